@@ -32,7 +32,7 @@ Port                      Dir   Width      Timing and use
 ``reg_addr``              in    8          Register address. Held with ``reg_req``.
 ``reg_wdata``             in    16         Write data. Held with ``reg_req``.
 ``reg_ack``               out   1          Register acknowledge.
-``reg_rdata``             out   16         Read data, valid while ``reg_ack`` is high.
+``reg_rdata``             out   16         Read data, valid from the rise of ``reg_ack``.
 ``line_start``            in    1          Line start request, asynchronous, rising edge.
 ``rst_n``                 in    1          Block reset, active low, asynchronous.
 ``ref_clk``               in    1          30 MHz PLL reference, also the register clock ``clk_ref``.
@@ -53,20 +53,23 @@ before the next one, and ``st_ready`` is sampled on the rising edge of
 Partition ``cadc_part``
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-================================  ====  ======  ================================================
-Port                              Dir   Width   Timing and use
-================================  ====  ======  ================================================
-``col_cmp``                       in    128     Comparator outputs of the partition's columns, asynchronous.
-``clk_ph0`` to ``clk_ph3``        in    1 each  The four counter clock phases.
-``rst_n``                         in    1       Partition reset, active low, asserted asynchronously.
-``win_cmd``                       in    3       Window command, sampled on ``clk_ph0``.
-``rd_en``                         in    1       Readout enable, sampled on ``clk_ph0``.
-``rd_addr``                       in    6       Readout word address, sampled on ``clk_ph0``.
-``rd_data``                       out   32      Readout data, launched on ``clk_ph0``.
-``test_mode``                     in    1       As at the top.
-``scan_en``                       in    1       As at the top.
-``scan_in``, ``scan_out``         in/out 4      Partition scan chains.
-================================  ====  ======  ================================================
+================================  ======  ======  ============================================
+Port                              Dir     Width   Timing and use
+================================  ======  ======  ============================================
+``col_cmp``                       in      128     Comparator outputs of the partition's columns,
+                                                  asynchronous.
+``clk_ph0`` to ``clk_ph3``        in      1 each  The four counter clock phases.
+``rst_n``                         in      1       Partition reset, active low, asserted
+                                                  asynchronously.
+``win_cmd``                       in      3       Window command, sampled on ``clk_ph0``.
+``rd_en``                         in      1       Readout enable, sampled on ``clk_ph0``.
+``rd_addr``                       in      6       Readout word address, sampled on ``clk_ph0``.
+``rd_data``                       out     32      Readout data, launched on ``clk_ph0``.
+``test_mode``                     in      1       As at the top.
+``scan_en``                       in      1       As at the top.
+``scan_in``                       in      4       Partition scan chain inputs.
+``scan_out``                      out     4       Partition scan chain outputs.
+================================  ======  ======  ============================================
 
 Partition ``p`` (instance ``u_part<p>``, left to right) serves top columns
 ``128p`` to ``128p + 127``; its ``col_cmp[j]`` is top ``col_cmp[128p + j]``.
@@ -117,15 +120,15 @@ Row program
 A row runs the following program on ``clk_ph0``. Cycle numbers count from the
 first auto-zero cycle, cycle 0 of the row.
 
-====================  =========================  ============  ==============  ==========
-Part                  Cycles                     ``ramp_code``  ``cmp_az``      ``cmp_en``
-====================  =========================  ============  ==============  ==========
-Auto-zero             0 to 63                    0             see below       1
-Reset ramp ``k``      64 + 128k, 128 cycles      0 to 127      0               1
-Transfer gap          64 + 128M, 128 cycles      0             0               1
-Signal ramp ``k``     192 + 128M + 1024k,        0 to 1,023    0               1
+====================  ==========================  =============  ============  ==========
+Part                  Cycles                      ``ramp_code``  ``cmp_az``    ``cmp_en``
+====================  ==========================  =============  ============  ==========
+Auto-zero             0 to 63                     0              see below     1
+Reset ramp ``k``      64 + 128k, 128 cycles       0 to 127       0             1
+Transfer gap          64 + 128M, 128 cycles       0              0             1
+Signal ramp ``k``     192 + 128M + 1024k,         0 to 1,023     0             1
                       1,024 cycles
-====================  =========================  ============  ==============  ==========
+====================  ==========================  =============  ============  ==========
 
 ``k`` runs from 0 to ``M - 1``. The row lasts ``192 + 1152M`` cycles: 1,344,
 2,496 and 4,800 for ``M`` = 1, 2 and 4. ``cmp_az[0]`` is high in cycles 0 to
@@ -187,10 +190,12 @@ A row running, no request waiting             The request waits and its row star
                                               the running row's last cycle.
 A row running and a request waiting           The new request is dropped and ``LINE_DROPS``
                                               counts it.
-Settings valid and ``ENABLE`` = 0             The request is ignored and not counted.
+Settings valid and ``ENABLE`` = 0             The request is ignored and not counted. A
+                                              request already waiting is discarded.
 Settings not yet valid after a core reset     The request waits (a second one is dropped) and
                                               its row starts once the settings have arrived.
-Core in reset                                 Ignored.
+Core in reset                                 Ignored. A ``line_start`` that is still high
+                                              when the reset ends is not a rising edge.
 ============================================  ===================================================
 
 With a request always waiting, rows run back to back with no idle cycle, so a
@@ -284,7 +289,9 @@ Unused bits read 0. A write to a read-only or unused address changes nothing
 and is acknowledged. A read of an unused address returns 0. The three
 counters live in the core, are cleared by a core reset and reach the port
 through a Gray code, so a read returns a value the counter really had at most
-4 ``clk_ref`` cycles earlier, never a mix of two values.
+4 ``clk_ref`` cycles earlier, never a mix of two values. The exception is a
+core reset, which clears every bit at once: a read during that change can
+return any value, so a host reads the counters again after a reset.
 
 A write to ``CTRL`` or ``BLACK`` starts a settings transfer. Writes that
 arrive while a transfer is on its way are collected, and one more transfer
@@ -297,24 +304,32 @@ Resets
 =================  ===============================  ===========================================
 Reset              Source                           Effect
 =================  ===============================  ===========================================
-Block reset        ``rst_n`` low                    Every register of the block, the register
-                                                    port and the clock divider. The PLL is
-                                                    disabled, since ``PLL_EN`` returns to 0.
+Block reset        ``rst_n`` low                    Every control register of the block, the
+                                                    register port and the clock divider. The
+                                                    PLL is disabled, since ``PLL_EN`` returns
+                                                    to 0, so the core stays in reset until the
+                                                    host sets ``PLL_EN`` and the PLL locks.
 Core reset         block reset, ``SOFT_RST`` = 1,   Sequencer, broadcast registers, partitions,
-                   or ``PLL_LOCK`` = 0               row buffer, formatter and the counters.
+                   or ``PLL_LOCK`` = 0              row buffer, formatter and the counters.
                                                     The register port and its registers keep
                                                     running and keep their values.
 =================  ===============================  ===========================================
 
 Both resets assert asynchronously and are released through synchronizers in
-each clock domain. Minimum lengths:
+each clock domain. The data registers of the columns (samplers, retiming
+registers, accumulators, shadow registers) and the readout data path have no
+reset. A row clears its accumulators before its first ramp, and no result is
+read before a row has been converted. Minimum lengths:
 
 - ``rst_n`` low for at least 2 ``clk_ref`` cycles (66.7 ns). Every register it
-  clears is cleared asynchronously, and the margin covers the release of the
-  two-stage synchronizers in the reference domain.
+  clears is cleared asynchronously, so the length only has to exceed the
+  flip-flops' minimum clear pulse (under 2 ns at the slow corner) on a slow
+  reset net. We give a whole clock margin so that a host can time it from
+  ``ref_clk``.
 - ``SOFT_RST`` is set and cleared by register writes, so it always lasts a
   whole access (more than 8 ``clk_ref`` cycles).
-- A lock loss lasts as long as the PLL keeps ``lock`` low.
+- A lock loss lasts as long as the PLL keeps ``lock`` low. The PLL model keeps
+  it low for at least 8 reference periods, far longer than any clear pulse.
 
 During a core reset ``st_valid`` is 0, line starts are ignored, the stream
 abandons the row in progress and all slots are emptied. After it, the next

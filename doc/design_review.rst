@@ -1,0 +1,153 @@
+Column ADC back end: design review
+==================================
+
+The plan was reviewed against the statement of work by readers who had no
+part in writing it. They worked concrete cases through it and recomputed its
+budgets, and each row below is a fault that they could show with a failing
+case. R1 to R11 come from the first reading and R12 to R15 from a second one.
+The fixes are in the plan (*Column ADC back end: plan*) and the interface
+specification. A test or run marked planned does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Back-to-back ramps share one window. At M = 2, R = 40, S = 600 the
+       flip flag from reset ramp 0 is never cleared, so ramp 1 adds nothing
+       and the result is 2,240 instead of 4,480.
+     - high
+     - An arm command opens every ramp's window, clears the flip flag and
+       reopens the clock gate.
+     - Bench run at M = 2 and M = 4 with a different flip time in each ramp,
+       checked against the reference model (planned).
+   * - R2
+     - Windows follow the code at the pins. With a 3-cycle round trip, R =
+       126 reads as 128, and at M = 2 ramp 1 sees ramp 0's flipped comparator
+       and adds 0.
+     - high
+     - Each window opens D = 3 cycles after its ramp's code 0 leaves the
+       pins. High at the first sample counts 0, no flip counts the whole
+       ramp.
+     - Bench runs with flips at the first two and last two codes of both
+       ramps at M = 1, 2 and 4, a comparator high from auto-zero and one that
+       never flips (planned).
+   * - R3
+     - In shift, a 1 passing the soft-reset flop resets the core and breaks
+       the chains, and a scanned PLL enable holds the core in reset through
+       lock.
+     - high
+     - In test modes every reset comes from ``rst_n`` alone, the soft-reset
+       and lock terms are gated off and the PLL is held disabled.
+     - Scan shift simulation through every chain with the soft-reset and
+       PLL-enable flops set, and the four-state reset simulation in test
+       mode (planned).
+   * - R4
+     - In capture all phases come from one scan clock through four unshared
+       trees. Sampler-to-retimer paths miss hold at ff by about 0.05 ns, and
+       hold buffers would cost the functional crossing 0.14 ns.
+     - high
+     - In test modes phases 1 to 3 take the inverted scan clock, so paths
+       between phase trees are half-period paths.
+     - Sign-off timing in shift and capture at ss and ff, at both levels and
+       flat (planned).
+   * - R5
+     - The quarter-period crossing was not summed. With 3.5 ns trees it
+       leaves +0.02 ns before any skew between the trees.
+     - high
+     - Insertion target of 2.2 ns, retiming leaves up to 0.2 ns late, and the
+       sum written out with sdfxtp_1 figures (0.34 ns on time).
+     - Placed and clock-tree timing of every phase-to-phase-0 path at ss in
+       the run records, and sign-off setup at ss (planned).
+   * - R6
+     - Phase-0 sampler leaves also drove the retiming flops, about 200 fF
+       against 61 fF for the other phases, so phase 0 came 0.15 to 0.25 ns
+       late at every column.
+     - high
+     - Sampler leaves carry only samplers, with the same load in each phase.
+       The retiming flops have leaves of their own.
+     - Phase-matching script at every column on flat timing at ss and ff
+       (planned).
+   * - R7
+     - Settings and counters crossed bit by bit. A black level changing from
+       0x00FF to 0x0100 at a row start is stored as 0x01FF, and a counter
+       read during a carry can return a mix.
+     - medium
+     - Settings move as one set by request and acknowledge into a core
+       holding register that each row copies in one cycle. Counters cross in
+       Gray code.
+     - Bench run writing M and the black level at random times against row
+       starts and reading counters during carries, and the crossings check
+       (planned).
+   * - R8
+     - After a core reset in mid-row the receiver cannot find the next row. A
+       lock loss at beat 100 gives 356 beats before ``st_last``.
+     - medium
+     - ``st_first`` marks beat 0 of each row, and a core reset abandons the
+       row in progress.
+     - Bench run with a soft reset and a lock loss in mid-row with
+       ``st_ready`` low (planned).
+   * - R9
+     - Eight rotated SRAMs, their inner gaps and the notch need 4,040 um,
+       which fits in 36 N only for N of 113 or more.
+     - medium
+     - The limit is stated. If synthesis forces N lower, the SRAMs go into
+       two rows and the floorplan is redone.
+     - Cell count and choice of N in the first synthesis run (planned).
+   * - R10
+     - The end SRAMs' read ports faced 10 and 20 um strips, with too few
+       tracks and no tapped rows for 34 pins limited to 27.6 fF.
+     - medium
+     - End gaps of 75 um, 146 um between pairs and 60 um inside pairs.
+     - Global route of the top with no overflow, and the electrical check on
+       the SRAM pins (planned).
+   * - R11
+     - A 240 um bottom strip had no room for the clock muxes or the ``VDDA``
+       straps, and a phase routed 270 um to its mux loaded the PLL with
+       about 58 fF.
+     - medium
+     - A 280 um strip, the PLL under the central SRAM gap, the muxes 20 um
+       above its pins and ``VDDA`` rising beside it inside the keep-out.
+     - Electrical check on the PLL outputs, and the grid and IR checks on
+       ``VDDA`` (planned).
+   * - R12
+     - A soft reset or a lock loss empties the core's settings, and nothing
+       resends them. The core then ignores line starts or converts with reset
+       values while the registers read back M = 4 and enabled.
+     - high
+     - After each core reset the core asks for the settings, and the
+       register port resends ``CTRL`` and ``BLACK`` without a host write. No
+       row starts before they arrive.
+     - The resets run, with no host write after each reset and rows checked
+       for the programmed M and black level (planned).
+   * - R13
+     - Stream ports were timed to ``clk_buf`` and not to ``st_clk`` at the
+       pin. With ``st_clk`` 0.5 ns slower to its pin than the data, the data
+       changes 0.2 ns before the edge while sign-off passes.
+     - high
+     - A generated clock on the ``st_clk`` port with its propagated delay.
+       The other stream ports are constrained against it.
+     - Sign-off timing of the stream ports at ss and ff (planned).
+   * - R14
+     - The phase-matching budget left out the derate. With 2.5 ns trees it
+       adds 0.25 ns to the 0.23 ns planned, 0.48 ns against 0.4 ns.
+     - high
+     - The budget includes the derate. Insertion is held to 2.2 ns and the
+       mismatch between phase trees to 0.08 ns, 0.38 ns in all.
+     - Phase-matching script at every column at ss and ff on flat timing,
+       derate included (planned).
+   * - R15
+     - The host could change the address and data once ``reg_ack`` rose. A
+       block reset before ``reg_req`` falls makes the port execute a new
+       request with whatever is on the bus.
+     - medium
+     - The host holds address, write flag and data until ``reg_req`` falls,
+       and a request still high after reset is executed again and
+       acknowledged.
+     - The register-port run, with a block reset between ``reg_ack`` rising
+       and ``reg_req`` falling, and the resets run (planned).

@@ -1,0 +1,680 @@
+Column ADC back end: plan
+=========================
+
+``cadc_top`` is the digital back end of the column-parallel counter ADC at one
+end of a rolling-shutter image sensor. It serves 512 columns (the chip has two
+of these blocks, one at each end of the array). Each column comparator flips
+when the ramp from the ramp DAC crosses the pixel level. We time that flip on
+four 120 MHz clock phases, subtract the reset level from the signal level
+(digital CDS) and stream one row of 16-bit results per line start. The block
+is built in sky130 (sky130_fd_sc_hd) as a top level holding four copies of
+the hardened partition ``cadc_part``, eight SRAMs and the analog team's
+four-phase PLL ``pll_4ph``.
+
+The ports, the register map and every rule that the host or a testbench can
+observe are in the interface specification (*Column ADC back end: interface*).
+This document explains how the design meets them, and it sets the floorplan,
+the clocking and the budgets. The review of this plan is in *Column ADC back
+end: design review*, whose findings are called R1 to R15 below.
+
+How a row flows
+---------------
+
+A rising edge on ``line_start`` asks for one row. The row sequencer
+(``cadc_seq``) then runs a fixed program on ``clk_ph0``. It auto-zeroes the
+comparators, drives ``ramp_code`` through M reset ramps, a transfer gap and M
+signal ramps, and sends window commands to the columns. Each column samples
+its comparator on the four phases, counts down through each reset ramp and up
+through each signal ramp, and stops counting at the flip. After the last
+signal ramp the accumulators are copied into shadow registers, and the next
+row can start at once.
+
+While that next row converts, the row buffer (``cadc_rowbuf``) reads the
+shadow registers of all four partitions into a free row slot in its SRAMs.
+The output formatter (``cadc_fmt``) drains full slots in order. It divides
+each result by M, subtracts the black level, saturates, and sends two results
+per beat on the 32-bit valid/ready stream, together with the forwarded clock
+``st_clk``. The host sets M, the black level, the enable and the PLL controls
+through the register port (``cadc_regs``), which runs on the 30 MHz reference
+clock.
+
+Normal operation
+----------------
+
+Row program and window commands
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The row program, the window command codes and their cycle alignment are given
+in the interface specification (sections Row program and Window commands).
+Here we explain where the alignment comes from.
+
+A ramp's code 0 leaves the ``ramp_code`` register at edge 0 of that ramp. We
+allow one cycle for the DAC and the comparator to settle, so the first sample
+of the window is taken at edge 1. The samplers take the comparator on
+``clk_ph0`` to ``clk_ph3``, and the retiming registers bring all four samples
+onto ``clk_ph0`` at edge 2. The column logic works on them during the cycle
+that starts at edge 2 and updates the accumulator at edge 3. This is the
+delay D = 3 (a parameter of ``cadc_seq``): one cycle for the DAC and the
+comparator and two for the sampler and its retiming register.
+
+The command for window cycle ``j`` must therefore sit in the column's group
+register during the cycle that starts at edge D - 1 + j. A command passes
+four registers on its way (the sequencer's output register, the broadcast
+register beside the partition, the partition's pin register and the group
+register of 16 columns), so the sequencer loads it one cycle before the ramp
+code it belongs to.
+
+For example, with M = 1 the reset ramp starts at row cycle 64. Code 0 leaves
+the pins at edge 64 and the first sample is taken at edge 65. ``ARM_DOWN``
+enters the sequencer's output register at edge 63, the broadcast register at
+64, the pin register at 65 and the group register at 66, and the accumulator
+takes its first step at edge 67. The four-register path is the same for
+all partitions and groups, so all columns see a command in the same cycle.
+
+Each ramp has its own window, opened by ``ARM_DOWN`` or ``ARM_UP``. The arm
+command clears the flip flag and reopens the accumulator's clock gate, so
+back-to-back ramps at M = 2 and M = 4 count independently (R1). Because the
+window is aligned to the sampled comparator and not to the code at the pins,
+a flip at the first or last codes of a ramp is counted in the right ramp
+(R2).
+
+Column arithmetic
+~~~~~~~~~~~~~~~~~
+
+In each window cycle before the flip the accumulator adds 4 for a signal
+ramp or subtracts 4 for a reset ramp. In the cycle of the flip it adds or
+subtracts the fine code ``f``, which is the number of low samples ahead of
+the first high sample in that cycle (0 to 3). The fine code takes the sign
+of the ramp. After the flip the accumulator holds until the next arm command.
+A ramp that flips in window cycle ``j`` with fine code ``f`` therefore gives
+``t = 4j + f``, in quarter cycles.
+
+Two cases sit at the ends of the window:
+
+- A comparator that is already high at the first sample of the window gives
+  ``t = 0``. The column adds nothing for that ramp.
+- A comparator that never flips inside the window gives the whole ramp,
+  ``t`` = 512 for a reset ramp and 4,096 for a signal ramp.
+
+The worked example below has M = 2. The reset ramps cross at codes 40 and
+41, the signal ramps at codes 600 and 598, and each flip falls at a different
+phase.
+
+=====================  ===========  =========  =======  ==================
+Ramp                   Flip cycle   Fine code  ``t``    Accumulator after
+=====================  ===========  =========  =======  ==================
+``CLEAR``              --           --         --       0
+Reset ramp 0           40           2          162      -162
+Reset ramp 1           41           0          164      -326
+Signal ramp 0          600          3          2,403    2,077
+Signal ramp 1          598          1          2,393    4,470
+=====================  ===========  =========  =======  ==================
+
+The result ``A`` = 4,470 is 4M(S - R) for the mean crossings S = 599 and
+R = 40.5, which is 4,468, plus the fine codes (3 + 1 - 2 - 0 = 2). In reset
+ramp 1 the flip is at the first sample of cycle 41, so the fine code is 0 and
+the step in that cycle is 0.
+
+Division, black level and saturation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The formatter computes ``Y = saturate(floor(A / M) - BLACK)`` as the
+interface specification gives it (section Output stream). The division is an
+arithmetic right shift by 0, 1 or 2 bits, so it rounds toward minus infinity
+and not toward zero. The shift keeps ``floor(A / M)`` between -512 and 4,096
+at any M, so saturation can only happen for a black level far from zero.
+
+=======  ==========  ===================  ==========  ========  ==================
+M        ``A``       ``floor(A / M)``     ``BLACK``   ``Y``     Note
+=======  ==========  ===================  ==========  ========  ==================
+2        4,470       2,235                100         2,135     worked example
+4        -6          -2                   0           -2        truncation gives -1
+2        -3          -2                   0           -2        truncation gives -1
+4        16,000      4,000                -30,000     32,767    saturates high
+1        -500        -500                 32,500      -32,768   saturates low
+=======  ==========  ===================  ==========  ========  ==================
+
+Each row is formatted with the M and black level that it was converted with,
+which the row buffer keeps with the row.
+
+Settings and row start
+~~~~~~~~~~~~~~~~~~~~~~
+
+The registers live in the ``clk_ref`` domain (register map in the interface
+specification, section Register map). A write to ``CTRL`` or ``BLACK`` sends
+``ENABLE``, ``MSEL`` and ``BLACK`` as one set to a holding register in the
+sequencer. The transfer uses a level request and acknowledge through
+``cadc_sync``, with the data held stable while the request is high. The
+sequencer copies the holding register in cycle 0 of each row, in one step, so
+a row always uses one complete set (R7).
+
+The three event counters are kept in the core and cross back to ``clk_ref``
+in Gray code, one ``cadc_sync`` per bit. ``PLL_LOCK`` crosses through its
+own synchronizer.
+
+Row buffer
+~~~~~~~~~~
+
+Each partition has a pair of ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros
+(``u_sram(2p)`` and ``u_sram(2p+1)`` for partition ``p``). Together the pair
+holds eight row slots of 64 words. Slots 0 to 3 are in the first SRAM of the
+pair and slots 4 to 7 in the second, and word ``w`` of slot ``s`` is at
+address ``(s mod 4) x 64 + w``. A row therefore uses one SRAM of each pair.
+
+Port 0 (1RW) only writes and port 1 (R) only reads. The writer copies a
+finished row from all four partitions in parallel, 64 words each. The reader
+sends a slot out in column order, partition 0 first. Each slot carries the
+M and black level of its row.
+
+=========  ============================================  =================================
+State      Meaning                                       Next state
+=========  ============================================  =================================
+Free       Holds no row that still has to be sent.       Writing, when a row is done and
+                                                         this is the next free slot.
+Writing    The writer is copying a row into the slot.    Full, after the last word.
+Full       The row is complete and waits for the         Reading, when it is the oldest
+           reader.                                       full slot and the stream is free.
+Reading    The reader is sending the row.                Free, after the last word is read.
+=========  ============================================  =================================
+
+A slot is read only after its last write and written only after its last
+read, so the two ports never access one word in the same cycle. A row that
+is done while no slot is free is dropped and counted in ``ROW_DROPS``. Full
+slots are sent in the order in which they were filled, so rows leave in the
+order in which they were converted.
+
+The buffer has plenty of headroom. At M = 1 a row takes 1,344 ``clk_ph0``
+cycles, which is 672 ``clk_buf`` cycles. The writer needs 64 of them and the
+stream 256 beats, so a stream that is ready most of the time never fills the
+buffer.
+
+Output stream
+~~~~~~~~~~~~~
+
+A row leaves as 256 beats in column order. Beat ``b`` carries column ``2b``
+in bits 15:0 and column ``2b + 1`` in bits 31:16, so partition 0 is sent
+first and partition 3 last. ``st_first`` marks beat 0 and ``st_last`` beat
+255. The SRAM returns read data after the falling edge of ``clk_buf``, and a
+read data register beside each pair takes it on the next rising edge. A skid
+buffer at the end of the formatter holds ``st_valid`` and the data stable
+until the serializer takes them, so ``st_ready`` may drop in any cycle.
+
+Units and pipeline latencies
+----------------------------
+
+============================  ===============  ==================  ==================================================
+Unit                          Module           Clock               Latency
+============================  ===============  ==================  ==================================================
+Column slice                  ``cadc_col``     ``clk_ph0`` to      Samples retimed at the next ``clk_ph0`` edge,
+                                               ``clk_ph3``         accumulator step D = 3 edges after the ramp code.
+Partition command path        ``cadc_part``    ``clk_ph0``         Two registers (pin and group).
+Partition readout             ``cadc_part``    ``clk_ph0``         Three edges: the pin register samples ``rd_en``
+                                                                   and ``rd_addr`` at edge ``e`` and ``rd_data``
+                                                                   changes at edge ``e + 3``.
+Broadcast                     ``cadc_bcast``   ``clk_ph0``,        One register for ``win_cmd`` (``clk_ph0``) and one
+                                               ``clk_buf``         for ``rd_en`` and ``rd_addr`` (``clk_buf``).
+Row sequencer                 ``cadc_seq``     ``clk_ph0``         Command path of four registers from its output
+                                                                   register to the group register.
+Row buffer                    ``cadc_rowbuf``  ``clk_buf``         Row copy as given in the interface specification.
+Output formatter              ``cadc_fmt``     ``clk_buf``         Not visible at the stream, which is valid/ready.
+Register port                 ``cadc_regs``    ``clk_ref``         Access time as given in the interface
+                                                                   specification.
+Clocks and resets             ``cadc_clkrst``  all                 Reset release two edges of each domain's clock.
+============================  ===============  ==================  ==================================================
+
+The readout runs on ``clk_ph0`` but is accessed at most once in two cycles,
+so the row buffer can drive it from ``clk_buf``. The row-done event goes from
+``clk_ph0`` to ``clk_buf`` as a pulse of two ``clk_ph0`` cycles, so that
+``clk_buf`` sees it exactly once.
+
+Clocks and modes
+----------------
+
+================  ======================================  =========================  ============  ================
+Clock             Source at the top                       Source in the partition    Period (ns)   Modes
+================  ======================================  =========================  ============  ================
+``clk_ph0``       PLL pin ``u_clkrst/u_pll/ph0``          port ``clk_ph0``           8.3333        func
+``clk_ph1`` to    PLL pins ``ph1`` to ``ph3``, waveforms  ports ``clk_ph1`` to       8.3333        func
+``clk_ph3``       offset by 2.0833 ns each                ``clk_ph3``
+``clk_buf``       divide by 2 of ``clk_ph0`` (generated,  --                         16.6667       func
+                  after the mux ``u_mux_buf``)
+``st_clk``        generated on port ``st_clk`` from       --                         16.6667       func
+                  ``clk_buf``, propagated
+``clk_ref``       port ``ref_clk``                        --                         33.3333       func
+``clk_scan``      port ``scan_clk``                       port ``clk_ph0``           40.0          shift, capture
+``clk_scan_n``    --                                      ports ``clk_ph1`` to       40.0, edges   shift, capture
+                                                          ``clk_ph3``                at 20 and 40
+================  ======================================  =========================  ============  ================
+
+============  =============  ==========
+Mode          ``test_mode``  ``scan_en``
+============  =============  ==========
+func          0              0
+shift         1              1
+capture       1              0
+============  =============  ==========
+
+``clk_ref`` is asynchronous to the core clocks. Each path between them
+passes a ``cadc_sync`` and is bounded by a maximum delay, never cut by a
+clock group. ``clk_buf`` is synchronous to ``clk_ph0``, and a path between
+them gets one ``clk_ph0`` period. Setup uncertainty is 3% of each period and
+hold uncertainty 50 ps. The PLL's quadrature error of 80 ps is added as
+uncertainty between the phase clocks. Setup is timed at ss_100C_1v60, hold at
+ff_n40C_1v95, with 5% derate on cells and nets and 10% on the SRAMs, whose
+only Liberty view is typical.
+
+The stream ports are timed against ``st_clk`` at the pin, where the
+serializer takes them (R13). A stream budget against ``clk_buf`` would leave
+out the delay of ``st_clk`` to its pin and could pass a hold failure at the
+pins.
+
+Resets
+------
+
+The interface specification gives what each reset clears and how long it must
+last (section Resets). Here we explain why those lengths are enough and what
+happens in each domain.
+
+Block reset
+~~~~~~~~~~~
+
+``rst_n`` clears all registers that have a reset, in all domains, at the
+moment it falls. That includes the synchronizers of each domain, the clock
+divider and the register port. Nothing in the block needs a clock to be
+cleared, which matters because the block reset also clears ``PLL_EN`` and so
+stops the four phases and ``clk_buf``. Registers without a reset are the
+samplers, retiming registers, accumulators and shadow registers of the
+columns, the readout data path and the SRAM contents. Each is written before
+it is used again, because every row starts with ``CLEAR``, the shadows load
+at ``XFER`` and the slots come out of reset empty.
+
+The minimum length in the interface specification is more than 30 times
+the minimum reset pulse of the flops (under 2 ns for sky130_fd_sc_hd__dfrtp_1
+at ss_100C_1v60, even with a 1 ns slew on the reset net), so a slow reset
+tree still clears them all. Both ends of each crossing are in reset at the
+same time, so no handshake is left half done. Afterwards the reference domain
+leaves reset two ``clk_ref`` edges after ``rst_n`` rises. The core stays in
+reset through ``PLL_LOCK`` = 0 until the host sets ``PLL_EN`` and the PLL
+locks.
+
+A register request that is still high when ``rst_n`` rises is executed again
+and acknowledged, as the interface specification requires. That is safe only
+because the host holds address, write flag and data until ``reg_req`` falls
+(R15).
+
+Core reset
+~~~~~~~~~~
+
+The core reset is ``rst_n`` low, ``SOFT_RST`` = 1 or ``PLL_LOCK`` = 0. It
+asserts asynchronously in the ``clk_ph0`` and ``clk_buf`` domains and is
+released by one synchronizer in each. It clears the sequencer, the broadcast
+registers, the partitions (through their ``rst_n`` port and the partition's
+own synchronizer), the row buffer, the formatter and the counters. The
+reference domain and the clock divider keep running, so ``clk_buf`` keeps its
+phase relative to ``clk_ph0``.
+
+A soft reset lasts at least one whole register access, which is about 32
+``clk_ph0`` cycles. The PLL model keeps ``lock`` low
+for at least eight reference periods after a drop. Either is far above the
+minimum reset pulse, and longer than the two-edge release of both core
+synchronizers, so the core registers are cleared and released cleanly.
+
+The handshakes that cross out of the core recover as follows:
+
+- The settings transfer. The core reset empties the holding register, and the
+  core then asks for the settings with a level that the register port sees
+  through a synchronizer. The port sends the current ``CTRL`` and ``BLACK``
+  through the same handshake without a host write, and no row starts until
+  the set has arrived (R12). A transfer that was on its way when the reset
+  came is simply taken again, because the port holds its data while its
+  request is high.
+- The row-done event and the readout. Both ends are in the core reset.
+- The stream. ``st_valid`` falls and the row in progress is abandoned. The
+  next row sent starts with ``st_first`` and has 256 beats (R8).
+
+After the core reset the ``clk_ph0`` domain leaves reset two ``clk_ph0``
+edges after the request ends and the ``clk_buf`` domain two ``clk_buf``
+edges after it. The first row can start only after the settings transfer,
+which takes several ``clk_ref`` cycles, so the buffer domain is running long
+before a row can finish.
+
+Test mode
+---------
+
+With ``test_mode`` = 1 every clock comes from ``scan_clk`` through the test
+clock muxes. ``clk_ph0``, ``clk_buf`` and ``clk_ref`` take it directly and
+``clk_ph1`` to ``clk_ph3`` take it inverted. A path between two phase trees
+is then a half-period path in shift and capture, whatever the skew between
+the trees, and needs no hold buffers that would cost the quarter-period
+crossing in functional mode (R4).
+
+Every reset comes from ``rst_n`` alone and bypasses its synchronizer. The
+``SOFT_RST`` and lock terms are gated off and the PLL's ``en`` is forced to 0,
+so a scanned 1 in the soft-reset or PLL-enable flop cannot reset the core in
+the middle of a shift (R3).
+
+The block has four scan chains. Chain ``k`` runs from ``scan_in[k]`` through
+the top's own flops and then through ``u_part0`` to ``u_part3`` to
+``scan_out[k]``. The links between the partitions are in the RTL, and the
+flops inside each level are stitched by the flow after a first placement. The clock gates
+(``cadc_icg``) are opened by ``scan_en`` during shift.
+
+Physical design
+---------------
+
+Partition size
+~~~~~~~~~~~~~~
+
+The partition sits under its own 128 columns. With columns at a 9 um pitch
+and a 20 um channel between partitions, its width is
+
+::
+
+   W_part = 9 N - 20 um = 1,132 um   (N = 128)
+
+Four partitions, three 20 um channels and 10 um at each side make up the die
+width of 36 N = 4,608 um. The ``col_cmp`` pins follow the column order on the
+top edge at 1,132 / 128 = 8.84 um pitch.
+
+The height follows from the 58% utilization, counted as cells and taps over
+the core. The core is inset by 2.76 um at the sides and 2.72 um (one row) at
+the top and bottom. Synthesis maps plain flops, and the scan swap replaces
+each with a scan flop that is 6.26 um² larger (sky130_fd_sc_hd__dfxtp_1 to
+sdfxtp_1, and dfrtp_1 to sdfrtp_1 alike). Taps of 0.46 um are placed every
+28 um along each row (a checkerboard at 14 um), which takes a share
+t = 0.46 / 28 = 1.6% of the core. So
+
+::
+
+   H_core = (A_syn + 6.26 um² x n_ff) / ((0.58 - t) x (W_part - 5.52 um))
+   H_part = H_core + 5.44 um, rounded up to whole 2.72 um rows
+
+where ``A_syn`` is the synthesized cell area and ``n_ff`` the number of flops
+(42 in each column). Both figures come from the first synthesis run in
+runs/, which also records the resulting height.
+
+Top size
+~~~~~~~~
+
+From bottom to top the die is stacked as follows.
+
+=========================  ==========  ===============================================
+Strip                      Height      Contents
+=========================  ==========  ===============================================
+Bottom strip               280 um      PLL, test clock muxes, formatter, register port,
+                                       row buffer control, bottom-edge ports
+SRAM row                   480 um      Eight SRAMs turned by 90 degrees
+Channel                    ``c``       Broadcast registers, clock trunk and H-trees
+Partitions                 ``H_part``  ``u_part0`` to ``u_part3``, left to right
+Port buffer strip          30 um       Buffers of the ``col_cmp`` ports
+=========================  ==========  ===============================================
+
+Top utilization counts the standard cells, the SRAMs and the PLL over the
+top's core less the partitions and the notch. The notch is 600 um wide and
+half the die height ``H`` tall. With ``A_top`` the top's own cell area, 52%
+gives
+
+::
+
+   0.52 = (A_top + 8 x 479.78 x 397.5 + 250 x 200) / (4,608 H - 300 H - 4 x 1,132 x H_part)
+
+   H = ((A_top + 1,575,700 um²) / 0.52 + 4,528 um x H_part) / 4,308 um
+
+The channel takes up the difference, ``c = H - 790 um - H_part``. We keep at
+least 40 um there for the broadcast registers beside each partition and the
+turn of the clock trunk. If the formula gives less, the channel stays at
+40 um and the top runs below 52%, which the run record states. For example,
+at the first estimates (``H_part`` = 390 um and 255,000 um² of top cells,
+which gave about 50% at a height of 1,260 um), 52% gives H = 1,227 um and a
+47 um channel. ``A_top`` comes from the first synthesis run in runs/ that
+includes the top.
+
+SRAM row
+~~~~~~~~
+
+Unrotated, eight SRAMs of 479.78 um do not fit in one row beside the notch
+with routing gaps. Turned by 90 degrees they are 397.5 um wide. The row then
+needs the eight SRAMs, four 60 um gaps inside the pairs, the 600 um notch and
+20 um beside it, which is 3,180 + 240 + 620 = 4,040 um. That fits in 36 N only
+for N of 113 or more (R9). If synthesis forces N below that, the SRAMs go
+into two rows and the floorplan is redone.
+
+At N = 128 the 588 um left over go to the gaps that carry the read data and
+the clock (R10).
+
+=================================  ===========  ============================================
+Gap                                Width        Use
+=================================  ===========  ============================================
+Inside a pair (4)                  60 um        Write data from the partition above, facing
+                                                both port-0 edges
+Between pairs (3)                  146 um       Read data down to the formatter, the clock
+                                                trunk in the central one
+Ends (2)                           75 um        Read ports of the end SRAMs, with rows and taps
+=================================  ===========  ============================================
+
+Pair ``p`` starts at x = 675 + 1,001 p um, so the pairs occupy 675 to
+1,530, 1,676 to 2,531, 2,677 to 3,532 and 3,678 to 4,533 um. The central gap
+is at x = 2,531 to 2,677 um, which is 300 um right of the die's centre line
+between ``u_part1`` and ``u_part2``. SRAM metal blocks met1 to met4, so only
+met5 crosses the macros.
+
+Bottom strip
+~~~~~~~~~~~~
+
+The PLL (250 x 200 um) sits below the central SRAM gap with its pins facing
+up, centred at x = 2,604 um. The strip height is the sum of the 20 um
+keep-out below the PLL, the PLL itself, the 20 um keep-out above its pins and
+40 um for the test clock muxes and the divider, which gives 280 um (R11).
+The muxes sit 20 um above the PLL pins, under the gap, so each phase output
+drives about 20 um of wire and one mux input (about 4 fF of wire and 2 fF of
+pin) against the PLL's 50 fF limit. ``VDDA`` and ``VSSA`` rise from their
+bottom-edge pins along the PLL's sides inside the keep-out. The rest of the
+strip right of the notch holds the formatter, the register port, the row
+buffer control and the bottom-edge ports.
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+The four phases leave the muxes as one bundle of identical buffer chains,
+rise through the central SRAM gap and turn in the channel to the root of four
+identical H-trees at x = 2,304 um. The leaves of the H-trees are the four
+clock pins at the bottom centre of each partition. Inside the partition each
+phase has a sampler tree of the same structure, a spine along the row of
+samplers at the top with one leaf buffer for each 16 columns. Each sampler
+leaf drives only the 16 samplers of its phase, so the four phases carry the
+same load at each leaf (R6).
+
+The retiming registers have their own ``clk_ph0`` leaf buffers beside the
+sampler leaves, which may run up to 0.2 ns later than the sampler leaves to
+give the quarter-period crossing more margin. The rest of ``clk_ph0`` in the
+partition hangs on a logic branch balanced to the sampler tree. The top's
+``clk_ph0`` registers tap the H-tree with delay matched to the partitions'
+insertion, and each broadcast register taps the leaf next to its partition.
+
+``clk_buf`` starts at the divider beside the muxes, about one clock-to-output
+and one mux delay after ``clk_ph0``. Its tree is built that much shorter, so
+that ``clk_buf`` and ``clk_ph0`` arrive together at the registers between the
+two domains. ``st_clk`` is taken from the ``clk_buf`` tree at the node that
+also clocks the stream output registers, and it leaves through a buffer
+beside theirs. The data then always changes after ``st_clk`` at the pins.
+
+The trees are built by script, with buffers placed by query and the tree
+builder run on the leaf nets.
+
+Phase matching
+~~~~~~~~~~~~~~
+
+Each phase must arrive within 0.4 ns of its nominal offset from phase 0 at
+every column. The four phase trees share no path, so the 5% derate acts on
+the whole insertion of both trees in the comparison. With phase 0 early and
+phase K late, the derate adds 10% of the insertion ``I``. The budget is
+
+::
+
+   0.08 ns (PLL) + s + 0.10 x I  <=  0.4 ns
+
+where ``s`` is the mismatch between the phase-K and phase-0 trees at one
+column. The first plan allowed 0.15 ns of mismatch at 2.5 ns of insertion,
+which adds up to 0.48 ns (R14). We set the targets as follows.
+
+======================================================  ============
+Term                                                    Budget (ns)
+======================================================  ============
+PLL quadrature error                                    0.08
+Mismatch of two phase trees at one column, ``s``        0.08
+Derate, 5% of ``I`` = 2.2 ns on each tree               0.22
+Total                                                   0.38
+Margin against 0.4 ns                                   0.02
+======================================================  ============
+
+Insertion from the PLL pin to a sampler is held to 2.2 ns at ss_100C_1v60.
+If the built tree comes out longer, the mismatch must shrink by 0.01 ns for
+each 0.1 ns of extra insertion. The phase-matching script checks the sum
+itself at each column, at ss and ff, on flat timing:
+
+::
+
+   | a_K - a_0 | + 0.05 x (a_K + a_0) + 0.08 ns  <=  0.4 ns
+
+where ``a_K`` is the insertion delay of phase K from its PLL pin to the
+sampler leaf of that column.
+
+The four samplers of a column share one ``col_cmp`` net and are placed side
+by side, so the net reaches them within a few picoseconds of each other. A
+spread there shifts the fine code just as a phase error does.
+
+Skew within a phase
+~~~~~~~~~~~~~~~~~~~
+
+Each phase may have 0.8 ns of skew over both levels. Here the sinks share
+the path from the PLL pin to the H-tree root, about 0.9 ns of the 2.2 ns, so
+the derate acts on the remaining 1.3 ns.
+
+=================================================  ============
+Term                                               Budget (ns)
+=================================================  ============
+H-tree, between the partitions' clock pins         0.10
+Partition tree, leaves and logic branch            0.25
+Retiming leaves late (``clk_ph0`` only)            0.20
+Derate on the unshared 1.3 ns, early and late      0.13
+Total                                              0.68
+Margin against 0.8 ns                              0.12
+=================================================  ============
+
+The skew across columns can be much larger than the mismatch between phases
+at one column. The four trees are built alike, so they follow each other
+from column to column.
+
+Quarter-period crossing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The phase-3 sample must reach its retiming register on the next ``clk_ph0``
+edge, 2.083 ns later. After the scan swap both registers are
+sky130_fd_sc_hd__sdfxtp_1 (the samplers have no reset). We read their timing
+from the ss_100C_1v60 Liberty at a 0.3 ns clock slew, which is the PLL's own
+output transition and the slew we aim for at the leaves. The sampler drives
+about 5 fF (the retiming register's D pin, the next scan input and a short
+wire), so its output slew is about 0.1 ns.
+
+=========================================================  ==========
+Term                                                       ns
+=========================================================  ==========
+Quarter period                                             2.083
+Setup uncertainty, 3% of 8.333 ns                          -0.250
+PLL quadrature error                                       -0.080
+Derate, 5% of 2.2 ns on each tree                          -0.220
+Mismatch of the phase-3 and phase-0 trees                  -0.080
+Clock to Q, falling, sdfxtp_1 (0.3 ns clock slew, 5 fF)    -0.693
+Setup, falling D, sdfxtp_1 (0.3 ns clock, 0.1 ns data)     -0.400
+Wire between sampler and retiming register                 -0.020
+Slack with the retiming leaf on time                       0.340
+=========================================================  ==========
+
+The falling edge binds. For a rising sample the clock to Q is 0.754 ns and
+the setup 0.217 ns, which is 0.12 ns less. Each 0.1 ns by which the retiming
+leaf runs late adds 0.1 ns of slack, up to 0.54 ns at the 0.2 ns limit. This
+slack is also the time the sampler has to resolve as the first stage of the
+comparator's synchronizer. Placed and clock-tree timing report each
+phase-to-phase-0 path at ss (R5).
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The static IR drop may be 3% of the supply in all. The drops of the two
+levels add at a partition's cells, so the budget is split as 1% in the
+partition and 2% at the top. Each SRAM is counted at 3 mW (an estimate,
+1.67 mA at 1.8 V) and the PLL at 4.5 mW on ``VDDA`` (2.5 mA).
+
+The partition has met1 rails and met4 straps, which are its supply pins. The
+top has met4 and met5 straps, met5 over the partitions and SRAMs, and a hole
+around the PLL. The core supply is fed at the ends of the grid on the die
+edges. A met5 strap set of total width ``W`` per net, ``L`` = 4,608 um long,
+fed at both ends and loaded evenly with current ``I``, drops ``I R / 8`` at
+its middle, with R = 0.0285 ohm/sq x L / W. With two thirds of the top's
+share (24 mV at 1.8 V) for met5 and the rest for met4 and vias,
+
+::
+
+   W >= 0.0285 ohm x 4,608 um x I / (8 x 24 mV)
+
+For example, 100 mW in the core (56 mA) needs about 38 um of met5 per net.
+The figure used for the straps is the workload power of the first power run.
+
+``VDDA`` and ``VSSA`` have their own straps, kept apart from the core grid.
+At the top's 2% (36 mV) they may have up to 14 ohm. A 5 um met4 strap of
+300 um has about 2.8 ohm, so it drops about 7 mV.
+
+Port timing budgets
+~~~~~~~~~~~~~~~~~~~
+
+Top-level budgets are shares of the clock period given to the outside world.
+
+=======================================  =====================  ============  ==========================
+Ports                                    Timed against          Outside       Delay
+=======================================  =====================  ============  ==========================
+``ramp_code``                            ``clk_ph0``            35%           output, 2.917 ns
+``cmp_az``, ``cmp_en``                   ``clk_ph0``            40%           output, 3.333 ns
+``st_data``, ``st_valid``,               ``st_clk`` at the pin  50%           output, 8.333 ns max,
+``st_first``, ``st_last``                                                     0 min
+``st_ready``                             ``st_clk`` at the pin  50%           input, 8.333 ns max, 0 min
+``col_cmp``, ``line_start``, ``rst_n``,  asynchronous           --            maximum delay to the first
+``reg_req``, ``reg_we``, ``reg_addr``,                                        register
+``reg_wdata``
+``reg_ack``, ``reg_rdata``               asynchronous           --            maximum delay from the
+                                                                              register
+=======================================  =====================  ============  ==========================
+
+The ``ramp_code`` and ``cmp_*`` registers sit beside their pins on the
+notch's inner edge. Their path inside is the ``clk_ph0`` insertion (2.2 ns),
+clock to Q (0.75 ns) and an output buffer (about 0.3 ns), 3.25 ns against
+5.17 ns for the ramp code and 4.75 ns for the comparator controls after
+uncertainty.
+
+The partition's budgets follow from the floorplan. The broadcast registers
+sit in the channel right below the partition, and the SRAM pair's write port
+is about 560 um away along the pair's inner gap.
+
+=====================  ======================  ==========  ==================================================
+Port                   Timed against           Outside     Reason
+=====================  ======================  ==========  ==================================================
+``win_cmd``            ``clk_ph0``             40% input   Outside: clock to Q, under 200 um of wire and the
+                                                           skew between the top's leaf and the partition,
+                                                           about 1.8 ns. Inside: one pin register.
+``rd_en``,             ``clk_ph0`` (launched   40% input   As ``win_cmd``. The ``clk_buf`` register and
+``rd_addr``            on ``clk_buf``)                     ``clk_ph0`` arrive together by construction.
+``rd_data``            ``clk_ph0`` (taken on   50% output  Outside: about 1 ns of repeated wire and the
+                       ``clk_buf``)                        SRAM's 0.1 ns setup. Inside: a pin register.
+``col_cmp``            asynchronous            --          At most 1.0 ns from pin to sampler, about half a
+                                                           sample interval, which keeps the samplers at
+                                                           their pins.
+``rst_n``              asynchronous            --          Released by the partition's synchronizer.
+``scan_in``,           ``clk_scan``            30%         A chain may start or end on a ``clk_scan_n``
+``scan_out``                                               register, which has half a period.
+=====================  ======================  ==========  ==================================================
+
+RTL freeze
+----------
+
+The RTL is not frozen yet. At freeze the outline joins the locked limits and
+coverage joins the checks run on each change. A later change to the
+architecture gets the same review as this plan.
