@@ -1,0 +1,86 @@
+# Column ADC top: sizes shared by the floorplan and power grid stages
+
+# Columns
+set cols_per_part 128
+set part_count 4
+set column_pitch 9.0
+
+# Horizontal strips, bottom to top
+set bottom_strip 280.0
+set sram_channel 80.0
+set top_strip 30.0
+
+# Ramp DAC notch at the bottom left
+set notch_width 600.0
+
+# Rows and core straps stay this far from every macro
+set macro_halo 2.0
+
+# PLL keep-out and its analog supply
+set pll_keepout 20.0
+
+# The PLL draws 4.5 mW, so 2.5 mA at 1.8 V. A 5 um met4 strap rising about
+# 240 um and a 5 um met5 jog of about 70 um come to roughly 2.7 ohm, which is
+# 7 mV (0.4%) against the 36 mV budget. The 3 um gaps keep the straps clear
+# of the PLL edge and of each other inside the 20 um keep-out.
+set analog_strap_width 5.0
+set analog_strap_gap 3.0
+
+# Analog supply route of the PLL. Each supply pin on the PLL's top edge gets a
+# met4 strap from the die's bottom edge up the nearer side of the PLL, a met5
+# jog across the keep-out above it, and a met4 stub down onto the pin. The pin
+# nearest a side takes the inner strap and the lower jog, so no two wires of
+# one layer cross. Rectangles are in microns, {x1 y1 x2 y2}.
+proc pll_supply_route {pll keepout width gap} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set box [$pll getBBox]
+  set left [expr {[$box xMin] / double($dbu)}]
+  set right [expr {[$box xMax] / double($dbu)}]
+  set top [expr {[$box yMax] / double($dbu)}]
+  set middle [expr {($left + $right) / 2.0}]
+
+  set pins {}
+  foreach iterm [$pll getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ne "POWER" && $type ne "GROUND"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set x1 [expr {[$pin xMin] / double($dbu)}]
+    set y1 [expr {[$pin yMin] / double($dbu)}]
+    set x2 [expr {[$pin xMax] / double($dbu)}]
+    set y2 [expr {[$pin yMax] / double($dbu)}]
+    if {$y2 < $top} {
+      error "PLL supply pin [[$iterm getMTerm] getName] is not on the top edge"
+    }
+    set side [expr {($x1 + $x2) / 2.0 < $middle ? "left" : "right"}]
+    set distance [expr {$side eq "left" ? $x1 - $left : $right - $x2}]
+    lappend pins [list $distance $side [string toupper [[$iterm getMTerm] getName]] $type $x1 $y1 $x2 $y2]
+  }
+
+  set route {}
+  set rank(left) 0
+  set rank(right) 0
+  foreach pin [lsort -real -index 0 $pins] {
+    lassign $pin distance side net type x1 y1 x2 y2
+    set offset [expr {$gap + $rank($side) * ($width + $gap)}]
+    incr rank($side)
+    if {$offset + $width > $keepout - $gap} {
+      error "PLL supply straps do not fit into the keep-out on the $side side"
+    }
+    set jog_low [expr {$top + $offset}]
+    set jog_high [expr {$jog_low + $width}]
+    if {$side eq "left"} {
+      set strap_x1 [expr {$left - $offset - $width}]
+      set strap [list $strap_x1 0.0 [expr {$left - $offset}] $jog_high]
+      set jog [list $strap_x1 $jog_low $x2 $jog_high]
+    } else {
+      set strap_x2 [expr {$right + $offset + $width}]
+      set strap [list [expr {$right + $offset}] 0.0 $strap_x2 $jog_high]
+      set jog [list $x1 $jog_low $strap_x2 $jog_high]
+    }
+    set stub [list $x1 $y1 $x2 $jog_high]
+    lappend route [dict create net $net type $type strap $strap jog $jog stub $stub]
+  }
+  return $route
+}
