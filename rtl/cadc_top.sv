@@ -1,8 +1,6 @@
 // Column ADC back end: four partitions, row sequencer, row buffer and stream
-module cadc_top #(
-  parameter int COLS = 128
-) (
-  input  logic [4*COLS-1:0] col_cmp,
+module cadc_top (
+  input  logic [511:0]      col_cmp,
   output logic [9:0]        ramp_code,
   output logic [1:0]        cmp_az,
   output logic              cmp_en,
@@ -27,6 +25,10 @@ module cadc_top #(
   input  logic [3:0]        scan_in,
   output logic [3:0]        scan_out
 );
+
+  // The partition is hardened once at its default width, so the top never
+  // overrides it and only follows it here.
+  localparam int COLS = 128;
 
   localparam int ADDR_WIDTH = $clog2(COLS / 2);
   localparam int STREAM_FIFO = 8;
@@ -260,9 +262,7 @@ module cadc_top #(
   assign chain[0] = scan_in;
   assign scan_out = chain[4];
 
-  cadc_part #(
-    .COLS(COLS)
-  ) u_part0 (
+  cadc_part u_part0 (
     .col_cmp  (col_cmp[0*COLS +: COLS]),
     .clk_ph0  (clk_ph0),
     .clk_ph1  (clk_ph1),
@@ -279,9 +279,7 @@ module cadc_top #(
     .scan_out (chain[1])
   );
 
-  cadc_part #(
-    .COLS(COLS)
-  ) u_part1 (
+  cadc_part u_part1 (
     .col_cmp  (col_cmp[1*COLS +: COLS]),
     .clk_ph0  (clk_ph0),
     .clk_ph1  (clk_ph1),
@@ -298,9 +296,7 @@ module cadc_top #(
     .scan_out (chain[2])
   );
 
-  cadc_part #(
-    .COLS(COLS)
-  ) u_part2 (
+  cadc_part u_part2 (
     .col_cmp  (col_cmp[2*COLS +: COLS]),
     .clk_ph0  (clk_ph0),
     .clk_ph1  (clk_ph1),
@@ -317,9 +313,7 @@ module cadc_top #(
     .scan_out (chain[3])
   );
 
-  cadc_part #(
-    .COLS(COLS)
-  ) u_part3 (
+  cadc_part u_part3 (
     .col_cmp  (col_cmp[3*COLS +: COLS]),
     .clk_ph0  (clk_ph0),
     .clk_ph1  (clk_ph1),
