@@ -1,0 +1,26 @@
+# Tools of the flow: names, versions and how each is called
+
+SYNTH := gatesyn
+PNR   := laypnr
+SIM   := poppy
+EQUIV := eqcheck
+
+# Versions the flow was run with; a change of version redoes every stage.
+SYNTH_VERSION := 0.19.0
+PNR_VERSION   := 0.25.0
+SIM_VERSION   := 2026-12-14
+EQUIV_VERSION := 0.14.0
+TOOL_VERSIONS := $(SYNTH)-$(SYNTH_VERSION) $(PNR)-$(PNR_VERSION)
+
+FLOW_THREADS ?= 8
+
+# Synthesis of one level; the environment names the design, sources,
+# libraries and outputs, which tools/synth.tcl reads.
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN     = $(SYNTH) $(SYNTH_SCRIPT) > $(1) 2>&1 || { tail -20 $(1); exit 1; }
+
+# One stage script in a fresh session: $(call PNR_RUN,SCRIPT,LOG)
+PNR_RUN = $(PNR) -exit -no_splash -threads $(FLOW_THREADS) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+
+# Hooks of the router, sourced by the stage scripts when present
+TOOL_HOOKS := $(wildcard tools/hooks/*.tcl)
