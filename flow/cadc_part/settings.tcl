@@ -1,0 +1,46 @@
+# Partition settings
+
+# Floorplan
+set core_utilization 0.58
+set column_pitch_top 9.0
+set partition_gap 20.0
+set core_margin_x 2.76
+set core_margin_y 2.72
+set tap_distance 14.0
+set pin_layer met2
+set pin_pitch 2.76
+set clock_pin_pitch 5.52
+
+# Sampler bands
+set columns_per_group 16
+set sampler_density 0.55
+set group_channel 5.52
+set sampler_pattern {^g_col\[(\d+)\]\.u_col\.(?:sample|retime)\d}
+
+# Power grid
+set rail_width 0.48
+set strap_width 1.6
+set strap_columns 16
+
+# Scan
+# The phases are chained backwards (3, 2, 1, 0), so in functional timing no
+# link between two phases is shorter than half a period, and every chain
+# starts on the inverted scan clock, half a period after whatever feeds it.
+# Phase 3 and phase 0 samplers are stitched ahead of their own retiming
+# flops, which keeps the scan load off the quarter-period crossing and ends
+# no chain on a synchronizer's first stage.
+set scan_domain_order {clk_ph3 clk_ph2 clk_ph1 clk_ph0}
+set scan_inverted_clocks {clk_ph1 clk_ph2 clk_ph3}
+set scan_unit_trees {clk_ph3 clk_ph0}
+
+# Placement and routing
+# Each sampler and its retiming flop form a cluster, which global placement
+# keeps side by side for the quarter-period crossing.
+set place_density 0.64
+
+# Only outputs get port buffers. A comparator input goes straight to its four
+# samplers in the sampler band, which no buffer may enter.
+set port_buffers {outputs}
+set cluster_pattern {^g_col\[(\d+)\]\.u_col\.(?:sample|retime)(\d)}
+set signal_layers met1-met4
+set clock_layers met3-met4

@@ -1,0 +1,120 @@
+# Libraries, corners and parasitics shared by every stage
+
+set level      $::env(LEVEL)
+set build_dir  $::env(BUILD_DIR)
+set views_dir  $::env(VIEWS_DIR)
+set part_dir   $::env(PART_DIR)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+set kit_dir    $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+set tech_lef   $kit_dir/techlef/sky130_fd_sc_hd__nom.tlef
+set cell_lef   $kit_dir/lef/sky130_fd_sc_hd.lef
+set rcx_dir    $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+
+set site       unithd
+set tap_cell   sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_cell   sky130_fd_sc_hd__conb_1
+set sram_cell  sky130_sram_1kbyte_1rw1r_32x256_8
+set pll_cell   pll_4ph
+set part_cell  cadc_part
+
+# Corners
+# The SRAM has a typical view only, so that view serves every corner and the
+# SDC derates it.
+set corners {
+  ss ss_100C_1v60
+  tt tt_025C_1v80
+  ff ff_n40C_1v95
+}
+
+# A timing view is written in a session that holds its own corner alone,
+# since a view written beside other corners mixes their delays.
+if {[info exists ::env(ONLY_CORNER)]} {
+  set corners [dict filter $corners value $::env(ONLY_CORNER)]
+}
+
+# Macros of each level
+set macro_lefs {}
+set macro_libs {}
+if {$level eq "cadc_top"} {
+  lappend macro_lefs $views_dir/$sram_cell.lef views/pll/$pll_cell.lef $part_dir/$part_cell.lef
+  foreach {corner name} $corners {
+    dict set macro_libs $corner [list \
+      $views_dir/${sram_cell}_TT_1p8V_25C.lib \
+      views/pll/${pll_cell}_$name.lib \
+      $part_dir/${part_cell}_$name.lib]
+  }
+}
+
+# Defaults that a level's settings may change
+set signal_layers met1-met5
+set clock_layers  met3-met5
+set place_density 0.60
+set port_buffers  {inputs outputs}
+
+# Level settings
+source flow/$level/settings.tcl
+
+# Load the design
+# The floorplan stage starts from the netlist, every later stage from the
+# database of the stage before.
+proc load_design {} {
+  global corners kit_dir tech_lef cell_lef macro_lefs macro_libs level
+
+  define_corners {*}[dict keys $corners]
+  foreach {corner name} $corners {
+    read_liberty -corner $corner $kit_dir/lib/sky130_fd_sc_hd__$name.lib
+    if {[dict exists $macro_libs $corner]} {
+      foreach lib [dict get $macro_libs $corner] {
+        read_liberty -corner $corner $lib
+      }
+    }
+  }
+
+  if {[info exists ::env(DB_IN)]} {
+    read_db $::env(DB_IN)
+  } else {
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach lef $macro_lefs {
+      read_lef $lef
+    }
+    read_verilog $::env(NETLIST)
+    link_design $level
+  }
+
+  read_sdc $::env(SDC_FILE)
+  set_dont_use $::env(DONT_USE)
+  set_parasitics
+  source_hook load
+}
+
+# Wire parasitics
+# Estimates follow the kit's extraction rules from its calibre deck. The max
+# rules go with the slow corner, which the placed timing judges.
+proc set_parasitics {} {
+  global rcx_dir
+  set_extraction_rules_file $rcx_dir/rules.openrcx.sky130A.max.calibre
+}
+
+# Optional stage hooks
+# The level's folder holds hooks in OpenROAD's commands and tools/hooks holds
+# those of the router itself.
+proc source_hook {name} {
+  global level
+  foreach hook [list tools/hooks/$name.tcl flow/$level/hooks/$name.tcl] {
+    if {[file exists $hook]} {
+      puts "hook: $hook"
+      uplevel #0 [list source $hook]
+    }
+  }
+}
+
+# Stage results
+proc save_stage {} {
+  set result $::env(RESULT)
+  write_db $result.odb
+  write_def $result.def
+  puts "saved $result.odb"
+}
