@@ -542,11 +542,28 @@ def main():
     run("scan", lambda: check_scan(design, macros))
     run("layers", lambda: check_layers(level, design, settings, layers))
 
+    # A miss listed in signoff/pending as floorplan.LEVEL.CHECK is printed
+    # as OPEN and does not fail the run; a could-not-run result always fails.
+    listed = read_pending(Path("signoff/pending"))
+    for index, (name, verdict, words) in enumerate(results):
+        if verdict == "FAIL" and not words.startswith("could not run") and f"floorplan.{level}.{name}" in listed:
+            results[index] = (name, "OPEN", words)
     for name, verdict, words in results:
         print(f"{verdict:5} {name:12}  {words}")
-    failed = [name for name, verdict, _ in results if verdict != "PASS"]
-    print(f"{level}: {len(results) - len(failed)} passed, {len(failed)} failed")
+    failed = [name for name, verdict, _ in results if verdict == "FAIL"]
+    opened = [name for name, verdict, _ in results if verdict == "OPEN"]
+    print(f"{level}: {len(results) - len(failed) - len(opened)} passed, {len(opened)} open, {len(failed)} failed")
     return 1 if failed else 0
+
+
+def read_pending(path):
+    keys = set()
+    if path.exists():
+        for line in path.read_text().splitlines():
+            words = line.split()
+            if words and not words[0].startswith("#"):
+                keys.add(words[0])
+    return keys
 
 
 if __name__ == "__main__":
