@@ -74,17 +74,21 @@ def add_gate_area(text):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("outdir", type=Path, help="folder for the copies, outside the repository")
+    parser.add_argument("outdir", type=Path, help="folder for the copies, under build/ or outside the repository")
     parser.add_argument("--pdk-root", type=Path, default=os.environ.get("PDK_ROOT"),
                         help="kit root (default: $PDK_ROOT)")
     args = parser.parse_args()
 
     if args.pdk_root is None:
         sys.exit("sram_views: set PDK_ROOT or give --pdk-root")
+    # The copies are build products: keep them out of the tracked tree.
     repo = Path(__file__).resolve().parents[2]
     outdir = args.outdir.resolve()
-    if outdir == repo or repo in outdir.parents:
-        sys.exit(f"sram_views: {args.outdir} lies inside the repository")
+    build = (repo / "build").resolve()
+    inside_repo = outdir == repo or repo in outdir.parents
+    inside_build = outdir == build or build in outdir.parents
+    if inside_repo and not inside_build:
+        sys.exit(f"sram_views: {args.outdir} lies in the tracked tree")
     outdir.mkdir(parents=True, exist_ok=True)
 
     kit_lib = args.pdk_root / KIT_LIB
