@@ -8,12 +8,32 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_ph0", "period_ns": 8.3333, "target_ns": 8.3333},
-    {"port": "clk_ph1", "period_ns": 8.3333, "target_ns": 8.3333},
-    {"port": "clk_ph2", "period_ns": 8.3333, "target_ns": 8.3333},
-    {"port": "clk_ph3", "period_ns": 8.3333, "target_ns": 8.3333}
+    {
+      "port": "clk_ph0",
+      "period_ns": 8.3333,
+      "target_ns": 8.3333
+    },
+    {
+      "port": "clk_ph1",
+      "period_ns": 8.3333,
+      "target_ns": 8.3333
+    },
+    {
+      "port": "clk_ph2",
+      "period_ns": 8.3333,
+      "target_ns": 8.3333
+    },
+    {
+      "port": "clk_ph3",
+      "period_ns": 8.3333,
+      "target_ns": 8.3333
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "cadc_tb",
     "instance": "dut.u_part0",
@@ -33,21 +53,30 @@
     "inc": [],
     "plusargs": [
       "+test=workload +period_ns=33.3333",
-      "+test=ramps +period_ns=33.3333",
-      "+test=stream +period_ns=33.3333",
-      "+test=registers +period_ns=33.3333",
-      "+test=lines +period_ns=33.3333",
-      "+test=settings +period_ns=33.3333",
-      "+test=midrow +period_ns=33.3333",
-      "+test=resets +period_ns=33.3333",
-      "+test=sweep +period_ns=33.3333"
-    ]
+      "+test=ramps +seed=2 +period_ns=33.3333",
+      "+test=stream +seed=3 +period_ns=33.3333",
+      "+test=registers +seed=4 +period_ns=33.3333",
+      "+test=settings +seed=5 +period_ns=33.3333",
+      "+test=midrow +seed=6 +period_ns=33.3333",
+      "+test=resets +seed=7 +period_ns=33.3333",
+      "+test=sweep +seed=8 +period_ns=33.3333",
+      "+test=registers +seed=9 +verilator+rand+reset+2 +verilator+seed+9 +period_ns=33.3333"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/cadc_model.sv",
   "macros": [],
   "platform": "sky130hd",
-  "flow": {"config": "flow/cadc_part/settings.tcl", "sdc": ["constraints/cadc_part.sdc"]},
+  "flow": {
+    "config": "flow/cadc_part/settings.tcl",
+    "sdc": [
+      "constraints/cadc_part.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

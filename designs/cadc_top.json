@@ -17,31 +17,62 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "ref_clk", "period_ns": 33.3333, "target_ns": 33.3333},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
+    {
+      "port": "ref_clk",
+      "period_ns": 33.3333,
+      "target_ns": 33.3333
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "cadc_tb",
-    "files": ["model/cadc_model.sv", "tb/cadc_tb.sv"],
+    "files": [
+      "model/cadc_model.sv",
+      "tb/cadc_tb.sv"
+    ],
     "inc": [],
     "plusargs": [
       "+test=workload",
-      "+test=ramps",
-      "+test=stream",
-      "+test=registers",
-      "+test=lines",
-      "+test=settings",
-      "+test=midrow",
-      "+test=resets",
-      "+test=sweep"
-    ]
+      "+test=ramps +seed=2",
+      "+test=stream +seed=3",
+      "+test=registers +seed=4",
+      "+test=settings +seed=5",
+      "+test=midrow +seed=6",
+      "+test=resets +seed=7",
+      "+test=sweep +seed=8",
+      "+test=registers +seed=9 +verilator+rand+reset+2 +verilator+seed+9"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/cadc_model.sv",
-  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8", "pll_4ph", "cadc_part"],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "pll_4ph",
+    "cadc_part"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/cadc_top/settings.tcl", "sdc": ["constraints/cadc_top.sdc"]},
-  "goal": {"figure": "bench_row_cycles_m4", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/cadc_top/settings.tcl",
+    "sdc": [
+      "constraints/cadc_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_row_cycles_m4",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,1886 @@
+`timescale 1ns / 1ps
+
+// Self-checking top-level testbench of cadc_top
+module cadc_tb;
+  import cadc_model_pkg::*;
+
+  localparam int MAX_ROWS = 96;
+  localparam int ROW_SLOTS = 8;
+  localparam realtime FOREVER = 1.0e12;
+
+  localparam logic [7:0] ADDR_ID = 8'h00;
+  localparam logic [7:0] ADDR_CTRL = 8'h01;
+  localparam logic [7:0] ADDR_BLACK = 8'h02;
+  localparam logic [7:0] ADDR_PLL = 8'h03;
+  localparam logic [7:0] ADDR_RESET = 8'h04;
+  localparam logic [7:0] ADDR_STATUS = 8'h05;
+  localparam logic [7:0] ADDR_LINE_DROPS = 8'h06;
+  localparam logic [7:0] ADDR_ROW_DROPS = 8'h07;
+  localparam logic [7:0] ADDR_ROWS_DONE = 8'h08;
+
+  // Design ports
+  logic [COLUMNS-1:0] col_cmp;
+  logic [9:0]         ramp_code;
+  logic [1:0]         cmp_az;
+  logic               cmp_en;
+  logic [31:0]        st_data;
+  logic               st_valid;
+  logic               st_first;
+  logic               st_last;
+  logic               st_ready;
+  logic               st_clk;
+  logic               reg_req;
+  logic               reg_we;
+  logic [7:0]         reg_addr;
+  logic [15:0]        reg_wdata;
+  logic               reg_ack;
+  logic [15:0]        reg_rdata;
+  logic               line_start;
+  logic               rst_n;
+  logic               ref_clk;
+  logic               scan_clk;
+  logic               test_mode;
+  logic               scan_en;
+  logic [3:0]         scan_in;
+  logic [3:0]         scan_out;
+
+  cadc_top dut (
+    .col_cmp    (col_cmp),
+    .ramp_code  (ramp_code),
+    .cmp_az     (cmp_az),
+    .cmp_en     (cmp_en),
+    .st_data    (st_data),
+    .st_valid   (st_valid),
+    .st_first   (st_first),
+    .st_last    (st_last),
+    .st_ready   (st_ready),
+    .st_clk     (st_clk),
+    .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .line_start (line_start),
+    .rst_n      (rst_n),
+    .ref_clk    (ref_clk),
+    .scan_clk   (scan_clk),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // Run settings
+  string   test_name;
+  int      seed;
+  real     ref_period;
+  int      ref_period_ps;
+  realtime cycle;
+  realtime buf_cycle;
+  realtime settle_time;
+  int      errors = 0;
+  bit      verbose = 1'b0;
+  bit      checking = 1'b0;
+  bit      core_checking = 1'b0;
+  bit      configured = 1'b0;
+
+  // Set while an access that resets the core is on its way, since the reset
+  // then comes before the acknowledge.
+  bit      reset_may_come = 1'b0;
+
+  function automatic void fail(string why);
+    errors++;
+    $display("BENCH FAIL %s (at %0.3f ns)", why, $realtime);
+    if (errors >= 5)
+      $finish;
+  endfunction
+
+  // Random numbers
+  longint unsigned random_state;
+
+  function automatic int unsigned random32();
+    random_state ^= random_state >> 12;
+    random_state ^= random_state << 25;
+    random_state ^= random_state >> 27;
+    return 32'((random_state * 64'h2545F4914F6CDD1D) >> 32);
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random32() % 32'(high - low + 1));
+  endfunction
+
+  function automatic real random_real(real low, real high);
+    return low + (high - low) * (real'(random32()) / 4294967296.0);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_range(0, 99) < percent;
+  endfunction
+
+  function automatic logic [COLUMNS-1:0] random_columns();
+    logic [COLUMNS-1:0] value;
+    for (int w = 0; w < COLUMNS / 32; w++)
+      value[32 * w +: 32] = random32();
+    return value;
+  endfunction
+
+  task automatic wait_until(realtime when);
+    if (when - $realtime > 0.0005)
+      #(when - $realtime);
+  endtask
+
+  // Reference clock
+  bit      stretch_request;
+  bit      stretch_active;
+  realtime lock_loss_time;
+  int      lock_losses;
+  event    lock_loss_event;
+
+  initial begin
+    ref_clk = 1'b0;
+    wait (configured);
+    forever begin
+      real stretch;
+      stretch = stretch_request ? 1.1 : 1.0;
+      ref_clk = 1'b1;
+      if (stretch_active) begin
+        stretch_active = 1'b0;
+        lock_loss_time = $realtime;
+        lock_losses++;
+        note_lock_loss();
+        ->lock_loss_event;
+      end
+      if (stretch_request) begin
+        stretch_request = 1'b0;
+        stretch_active = 1'b1;
+      end
+      #(stretch * (ref_period_ps / 2) / 1000.0);
+      ref_clk = 1'b0;
+      #(stretch * (ref_period_ps - ref_period_ps / 2) / 1000.0);
+    end
+  end
+
+  // Counter clock time base
+  // The PLL starts ph0 at every ref_clk rising edge and at each quarter of
+  // the period after it, so these ticks fall on the ph0 rising edges.
+  longint  ticks;
+  realtime tick_time;
+  event    tick_event;
+
+  always @(posedge ref_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (k > 0)
+        #(cycle);
+      ticks++;
+      tick_time = $realtime;
+      ->tick_event;
+    end
+  end
+
+  // Core reset bookkeeping
+  int      epoch;
+  bit      core_reset_sure;
+  realtime lock_reset_until;
+  realtime core_running_since;
+  realtime core_reset_time;
+
+  // Settings history, one entry per complete register state
+  int      set_ctrl [$];
+  int      set_black [$];
+  realtime set_time [$];
+  int      set_floor;
+  int      last_chosen_set;
+  realtime last_set_write;
+
+  // Register shadows
+  logic [15:0] shadow_ctrl;
+  logic [15:0] shadow_black;
+  logic [15:0] shadow_pll;
+  logic [15:0] shadow_reset;
+
+  // PLL lock knowledge
+  realtime lock_sure_from;
+  realtime unlock_sure_from;
+  realtime unlock_sure_until;
+
+  // Row records
+  typedef enum int {ROW_RUNNING, ROW_DONE, ROW_ABORTED, ROW_RECEIVED, ROW_DROPPED} row_status_t;
+
+  int          row_total;
+  row_status_t row_status [MAX_ROWS];
+  realtime     row_t0 [MAX_ROWS];
+  realtime     row_end_time [MAX_ROWS];
+  realtime     row_last_beat [MAX_ROWS];
+  longint      row_last_tick [MAX_ROWS];
+  int          row_epoch [MAX_ROWS];
+  int          row_samples [MAX_ROWS];
+  int          row_driven_samples [MAX_ROWS];
+  int          row_set_low [MAX_ROWS];
+  int          row_set_high [MAX_ROWS];
+  bit          row_back_to_back [MAX_ROWS];
+  int          row_flips [MAX_ROWS][2 * MAX_SAMPLES][COLUMNS];
+
+  int expect_queue [$];
+  int drive_queue [$];
+
+  // Counter histories: each increment lies between its earliest and latest time
+  realtime line_drop_early [$];
+  realtime line_drop_late [$];
+  realtime rows_done_early [$];
+  realtime rows_done_late [$];
+  int      row_drops_seen;
+
+  // Line start requests
+  typedef enum int {REQ_START, REQ_START_LATE, REQ_WAIT, REQ_DROP, REQ_IGNORE, REQ_EITHER} request_t;
+
+  int      pending_low;
+  int      pending_high;
+  realtime start_deadline;
+  realtime fast_start_rise;
+  int      rows_started;
+
+  // Stream receiver
+  typedef enum int {READY_ALWAYS, READY_NEVER, READY_RANDOM} ready_mode_t;
+
+  ready_mode_t ready_mode;
+  int          ready_percent;
+  int          rx_count;
+  longint      beat_tick;
+  logic [31:0] rx_data [BEATS];
+  int          rows_received;
+
+  // Row plan mix, in percent of columns
+  int plan_edges;
+  int plan_uniform;
+  int plan_glitches;
+
+  function automatic void note_core_reset(string why);
+    if (verbose)
+      $display("%0.3f ns: core reset by %s", $realtime, why);
+    epoch++;
+    core_reset_time = $realtime;
+    core_running_since = FOREVER;
+    expect_queue.delete();
+    rx_count = 0;
+    pending_low = 0;
+    pending_high = 0;
+    start_deadline = FOREVER;
+    fast_start_rise = -1.0;
+    line_drop_early.delete();
+    line_drop_late.delete();
+    rows_done_early.delete();
+    rows_done_late.delete();
+    row_drops_seen = 0;
+    set_floor = set_ctrl.size() - 1;
+  endfunction
+
+  function automatic void note_lock_loss();
+    note_core_reset("lock loss");
+    lock_reset_until = $realtime + 6 * ref_period;
+    unlock_sure_from = $realtime;
+    unlock_sure_until = $realtime + 6 * ref_period;
+    if (shadow_pll[0])
+      lock_sure_from = $realtime + 12 * ref_period;
+  endfunction
+
+  // When the core leaves reset it fetches the current registers, so every
+  // set written before that moment is the oldest a later row may use.
+  function automatic void raise_floor();
+    set_floor = set_ctrl.size() - 1;
+  endfunction
+
+  function automatic void push_settings();
+    set_ctrl.push_back(int'(shadow_ctrl));
+    set_black.push_back(int'(shadow_black));
+    set_time.push_back($realtime);
+  endfunction
+
+  function automatic int ctrl_samples(int ctrl);
+    return samples_of_msel((ctrl >> 1) & 3);
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Register port
+  // ---------------------------------------------------------------------
+
+  bit          port_busy;
+  bit          rdata_held;
+  logic [15:0] rdata_value;
+  realtime     last_req_rise;
+
+  always @(posedge reg_ack)
+    if (checking && rst_n && !reg_req)
+      fail("reg_ack rose with reg_req low");
+
+  always @(negedge reg_ack)
+    if (checking && rst_n && reg_req)
+      fail("reg_ack fell while reg_req was high");
+
+  always @(reg_rdata)
+    if (checking && rst_n && rdata_held && reg_rdata !== rdata_value)
+      fail($sformatf("reg_rdata changed from %h to %h after a read", rdata_value, reg_rdata));
+
+  always @(negedge rst_n)
+    rdata_held = 1'b0;
+
+  task automatic wait_ack(logic level, realtime limit, string what);
+    realtime deadline;
+    deadline = $realtime + limit;
+    while (reg_ack !== level) begin
+      if (!rst_n)
+        deadline = $realtime + limit;
+      if ($realtime > deadline) begin
+        fail($sformatf("no reg_ack %0d for %s", level, what));
+        return;
+      end
+      @(reg_ack or posedge ref_clk);
+    end
+  endtask
+
+  // Every access goes through this one process. An access is taken as
+  // performed when reg_ack rises.
+  bit          port_write;
+  logic [7:0]  port_address;
+  logic [15:0] port_wdata;
+  logic [15:0] port_rdata;
+  realtime     port_ack_time;
+  int          port_issued = 0;
+  int          port_served = 0;
+
+  initial begin
+    wait (configured);
+    forever begin
+      wait (port_served != port_issued);
+      reg_we = port_write;
+      reg_addr = port_address;
+      reg_wdata = port_write ? port_wdata : 16'(random32());
+      #(chance(30) ? random_real(0.1, 2.0) : random_real(2.0, 70.0));
+      reg_req = 1'b1;
+      last_req_rise = $realtime;
+      rdata_held = 1'b0;
+      wait_ack(1'b1, 12 * ref_period, $sformatf("access to %h", port_address));
+      port_ack_time = $realtime;
+      port_rdata = reg_rdata;
+      if (port_write)
+        note_write(port_address, port_wdata);
+      else begin
+        rdata_value = port_rdata;
+        rdata_held = 1'b1;
+        check_read(port_address, port_rdata, last_req_rise, port_ack_time);
+      end
+
+      #(chance(30) ? random_real(0.1, 2.0) : random_real(2.0, 90.0));
+      reg_req = 1'b0;
+      #(random_real(0.1, 3.0));
+      reg_we = 1'(random32());
+      reg_addr = 8'(random32());
+      reg_wdata = 16'(random32());
+      wait_ack(1'b0, 12 * ref_period, $sformatf("release of %h", port_address));
+      if (chance(50))
+        #(random_real(0.1, 60.0));
+      port_served = port_issued;
+    end
+  end
+
+  task automatic port_call(bit write, logic [7:0] address, logic [15:0] wdata, output logic [15:0] rdata);
+    while (port_busy)
+      @(posedge ref_clk);
+    port_busy = 1'b1;
+    port_write = write;
+    port_address = address;
+    port_wdata = wdata;
+    port_issued++;
+    wait (port_served == port_issued);
+    rdata = port_rdata;
+    port_busy = 1'b0;
+  endtask
+
+  function automatic void note_write(logic [7:0] address, logic [15:0] value);
+    case (address)
+      ADDR_CTRL: begin
+        logic [1:0] msel;
+        msel = value[2:1] == 2'd3 ? 2'd2 : value[2:1];
+        shadow_ctrl = {13'd0, msel, value[0]};
+        push_settings();
+        last_set_write = $realtime;
+      end
+      ADDR_BLACK: begin
+        shadow_black = value;
+        push_settings();
+        last_set_write = $realtime;
+      end
+      ADDR_PLL: begin
+        if (value[0] && !shadow_pll[0])
+          lock_sure_from = $realtime + 12 * ref_period;
+        if (!value[0]) begin
+          if (shadow_pll[0])
+            note_core_reset("PLL off");
+          lock_sure_from = FOREVER;
+          unlock_sure_from = $realtime;
+          unlock_sure_until = FOREVER;
+          core_reset_sure = 1'b1;
+        end else if (!shadow_pll[0]) begin
+          unlock_sure_until = $realtime + ref_period;
+        end
+        shadow_pll = {12'd0, value[3:0]};
+      end
+      ADDR_RESET: begin
+        if (value[0] && !shadow_reset[0]) begin
+          note_core_reset("soft reset");
+          core_reset_sure = 1'b1;
+        end
+        shadow_reset = {15'd0, value[0]};
+      end
+      default: ;
+    endcase
+  endfunction
+
+  task automatic reg_write(logic [7:0] address, logic [15:0] value);
+    logic [15:0] unused;
+    if (address == ADDR_RESET && !value[0])
+      core_reset_sure = 1'b0;
+    if ((address == ADDR_RESET && value[0] && !shadow_reset[0]) || (address == ADDR_PLL && !value[0] && shadow_pll[0]))
+      reset_may_come = 1'b1;
+    port_call(1'b1, address, value, unused);
+    reset_may_come = 1'b0;
+    if (address == ADDR_RESET && !value[0] && shadow_pll[0])
+      core_running_since = port_ack_time + 4 * ref_period;
+    if (address == ADDR_RESET && !value[0])
+      raise_floor();
+  endtask
+
+  task automatic reg_read(logic [7:0] address, output logic [15:0] value);
+    port_call(1'b0, address, 16'd0, value);
+  endtask
+
+  task automatic reg_check(logic [7:0] address);
+    logic [15:0] value;
+    port_call(1'b0, address, 16'd0, value);
+  endtask
+
+  function automatic int count_before(realtime times [$], realtime limit);
+    int count;
+    count = 0;
+    foreach (times[i])
+      if (times[i] <= limit)
+        count++;
+    return count;
+  endfunction
+
+  function automatic void check_counter(string name, int value, int low, int high);
+    if (value < low || value > high)
+      fail($sformatf("%s read %0d, expected %0d to %0d", name, value, low, high));
+  endfunction
+
+  // A counter read returns a value held at most 4 clk_ref cycles before the
+  // access, which itself comes some cycles after the request.
+  function automatic void check_read(logic [7:0] address, logic [15:0] value, realtime request_time,
+                                     realtime ack_time);
+    realtime early;
+    bit      reset_inside;
+    early = request_time - 5 * ref_period;
+    reset_inside = core_reset_time >= early || !core_checking;
+    case (address)
+      ADDR_ID:
+        if (value !== 16'hCAD1)
+          fail($sformatf("ID read %h", value));
+      ADDR_CTRL:
+        if (value !== shadow_ctrl)
+          fail($sformatf("CTRL read %h, expected %h", value, shadow_ctrl));
+      ADDR_BLACK:
+        if (value !== shadow_black)
+          fail($sformatf("BLACK read %h, expected %h", value, shadow_black));
+      ADDR_PLL:
+        if (value !== shadow_pll)
+          fail($sformatf("PLL read %h, expected %h", value, shadow_pll));
+      ADDR_RESET:
+        if (value !== shadow_reset)
+          fail($sformatf("RESET read %h, expected %h", value, shadow_reset));
+      ADDR_STATUS: begin
+        if (value[15:2] !== 14'd0)
+          fail($sformatf("STATUS read %h with unused bits set", value));
+        if (early >= lock_sure_from && value[0] !== 1'b1)
+          fail("STATUS shows no lock while the PLL is locked");
+        if (early >= unlock_sure_from && ack_time <= unlock_sure_until && value[0] !== 1'b0)
+          fail("STATUS shows lock while the PLL is unlocked");
+        if (early >= core_running_since + settle_time && early >= last_set_write + settle_time
+            && value[1] !== 1'b0)
+          fail("SET_BUSY is still 1 long after the last settings write");
+      end
+      ADDR_LINE_DROPS:
+        if (!reset_inside)
+          check_counter("LINE_DROPS", int'(value), count_before(line_drop_late, early),
+                        count_before(line_drop_early, ack_time));
+      ADDR_ROW_DROPS:
+        if (!reset_inside)
+          check_counter("ROW_DROPS", int'(value), row_drops_seen, row_drops_seen + expect_queue.size());
+      ADDR_ROWS_DONE:
+        if (!reset_inside)
+          check_counter("ROWS_DONE", int'(value), count_before(rows_done_late, early),
+                        count_before(rows_done_early, ack_time));
+      default:
+        if (value !== 16'd0)
+          fail($sformatf("unused address %h read %h", address, value));
+    endcase
+  endfunction
+
+  task automatic wait_lock();
+    logic [15:0] status;
+    realtime deadline;
+    deadline = $realtime + 40 * ref_period;
+    do begin
+      reg_read(ADDR_STATUS, status);
+      if ($realtime > deadline) begin
+        fail("PLL_LOCK never rose");
+        return;
+      end
+    end while (!status[0]);
+    lock_sure_from = $realtime;
+    core_checking = 1'b1;
+    if (!shadow_reset[0]) begin
+      core_reset_sure = 1'b0;
+      core_running_since = $realtime;
+    end
+    raise_floor();
+  endtask
+
+  task automatic wait_settings();
+    logic [15:0] status;
+    realtime deadline;
+    deadline = $realtime + settle_time;
+    do begin
+      reg_read(ADDR_STATUS, status);
+      if ($realtime > deadline) begin
+        fail("SET_BUSY never fell");
+        return;
+      end
+    end while (status[1]);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Block reset and bring-up
+  // ---------------------------------------------------------------------
+
+  function automatic void note_block_reset();
+    note_core_reset("block reset");
+    core_reset_sure = 1'b1;
+    shadow_ctrl = 16'h0000;
+    shadow_black = 16'h0000;
+    shadow_pll = 16'h0008;
+    shadow_reset = 16'h0000;
+    push_settings();
+    set_floor = set_ctrl.size() - 1;
+    lock_sure_from = FOREVER;
+    unlock_sure_from = $realtime;
+    unlock_sure_until = FOREVER;
+  endfunction
+
+  task automatic block_reset(realtime low_time);
+    rst_n = 1'b0;
+    note_block_reset();
+    #(low_time);
+    rst_n = 1'b1;
+    core_reset_sure = 1'b0;
+  endtask
+
+  task automatic enable_pll();
+    reg_write(ADDR_PLL, 16'h0009);
+    wait_lock();
+  endtask
+
+  task automatic program_settings(int msel, int black, bit enable = 1'b1);
+    reg_write(ADDR_BLACK, 16'(black));
+    reg_write(ADDR_CTRL, 16'((msel << 1) | int'(enable)));
+  endtask
+
+  task automatic bring_up(int msel, int black);
+    enable_pll();
+    program_settings(msel, black);
+    wait_settings();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Line start requests
+  // ---------------------------------------------------------------------
+
+  bit line_busy;
+
+  function automatic void book_request(request_t kind, realtime rise);
+    case (kind)
+      REQ_START: begin
+        pending_low++;
+        pending_high++;
+        fast_start_rise = rise;
+        start_deadline = rise + 6 * cycle + 0.01;
+      end
+      REQ_START_LATE: begin
+        pending_low++;
+        pending_high++;
+        if (start_deadline == FOREVER)
+          start_deadline = rise + settle_time;
+      end
+      REQ_WAIT: begin
+        pending_low++;
+        pending_high++;
+      end
+      REQ_DROP: begin
+        line_drop_early.push_back(rise);
+        line_drop_late.push_back(rise + 8 * cycle);
+      end
+      REQ_EITHER:
+        pending_high++;
+      default: ;
+    endcase
+  endfunction
+
+  request_t line_kind;
+  realtime  line_high;
+  int       line_issued = 0;
+  int       line_served = 0;
+
+  initial begin
+    wait (configured);
+    forever begin
+      realtime high_time;
+      wait (line_served != line_issued);
+      high_time = line_high;
+      if (high_time == 0.0)
+        high_time = chance(50) ? 3 * cycle + 0.2 : random_real(3 * cycle + 0.2, 8 * cycle);
+      line_start = 1'b1;
+      book_request(line_kind, $realtime);
+      #(high_time);
+      line_start = 1'b0;
+      #(chance(50) ? 3 * cycle + 0.2 : random_real(3 * cycle + 0.2, 8 * cycle));
+      line_served = line_issued;
+    end
+  end
+
+  task automatic line_request(request_t kind, realtime high_time = 0.0);
+    while (line_busy)
+      #(cycle);
+    line_busy = 1'b1;
+    line_kind = kind;
+    line_high = high_time;
+    line_issued++;
+    wait (line_served == line_issued);
+    line_busy = 1'b0;
+  endtask
+
+  // Requests left open (REQ_EITHER) are settled once no row can come from them
+  function automatic void settle_requests();
+    if (pending_low > 0)
+      fail($sformatf("%0d requested rows never started", pending_low));
+    pending_high = 0;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Row plans
+  // ---------------------------------------------------------------------
+
+  function automatic int edge_sample(int codes);
+    int last;
+    last = 4 * codes;
+    case (random_range(0, 15))
+      0: return 0;
+      1: return 1;
+      2: return 2;
+      3: return 3;
+      4: return 4;
+      5: return 5;
+      6: return last - 1;
+      7: return last - 2;
+      8: return last - 3;
+      9: return last - 4;
+      10: return last - 5;
+      11: return last - 8 + random_range(0, 3);
+      12: return NEVER;
+      13: return random_range(6, last - 9);
+      default: return random_range(0, last - 1);
+    endcase
+  endfunction
+
+  function automatic void plan_row(int n);
+    for (int c = 0; c < COLUMNS; c++) begin
+      int kind;
+      int pick;
+      kind = random_range(0, 99);
+      if (c % 64 == 5) begin
+        // high from the end of auto-zero and at every window start
+        for (int r = 0; r < 2 * MAX_SAMPLES; r++)
+          row_flips[n][r][c] = 0;
+      end else if (c % 64 == 9) begin
+        for (int r = 0; r < 2 * MAX_SAMPLES; r++)
+          row_flips[n][r][c] = NEVER;
+      end else if (kind < plan_uniform) begin
+        int reset_code;
+        int signal_code;
+        reset_code = random_range(0, RESET_CODES - 1);
+        signal_code = random_range(0, SIGNAL_CODES - 1);
+        for (int k = 0; k < MAX_SAMPLES; k++) begin
+          row_flips[n][k][c] = 4 * reset_code;
+          row_flips[n][MAX_SAMPLES + k][c] = 4 * signal_code;
+        end
+      end else if (kind < plan_uniform + plan_edges) begin
+        // edge samples, a different one in every ramp of a kind
+        for (int r = 0; r < 2 * MAX_SAMPLES; r++) begin
+          bit repeated;
+          int codes;
+          codes = r < MAX_SAMPLES ? RESET_CODES : SIGNAL_CODES;
+          do begin
+            pick = edge_sample(codes);
+            repeated = 1'b0;
+            for (int p = (r < MAX_SAMPLES ? 0 : MAX_SAMPLES); p < r; p++)
+              if (row_flips[n][p][c] == pick)
+                repeated = 1'b1;
+          end while (repeated);
+          row_flips[n][r][c] = pick;
+        end
+      end else begin
+        for (int r = 0; r < 2 * MAX_SAMPLES; r++) begin
+          int codes;
+          codes = r < MAX_SAMPLES ? RESET_CODES : SIGNAL_CODES;
+          pick = random_range(0, 4 * codes);
+          row_flips[n][r][c] = pick == 4 * codes ? NEVER : pick;
+        end
+      end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Comparator driver
+  // ---------------------------------------------------------------------
+
+  function automatic bit row_alive(int n);
+    return row_epoch[n] == epoch;
+  endfunction
+
+  // Waits in short steps, so the driver leaves a row aborted by a reset
+  // long before the next row needs it.
+  task automatic wait_in_row(int n, realtime when);
+    while (when - $realtime > 0.0005 && row_alive(n)) begin
+      if (when - $realtime > 16 * cycle)
+        #(16 * cycle);
+      else
+        #(when - $realtime);
+    end
+  endtask
+
+  task automatic glitch(int n, real first_cycle, real last_cycle);
+    for (int i = 0; i < 3; i++) begin
+      real at;
+      at = first_cycle + (last_cycle - first_cycle) * (i + random_real(0.0, 1.0)) / 3.0;
+      wait_in_row(n, row_t0[n] + at * cycle);
+      if (!row_alive(n))
+        return;
+      if (random_range(0, 99) < plan_glitches)
+        col_cmp = random_columns();
+    end
+  endtask
+
+  function automatic logic [COLUMNS-1:0] start_levels(int n, int r);
+    logic [COLUMNS-1:0] levels;
+    for (int c = 0; c < COLUMNS; c++)
+      levels[c] = row_flips[n][r][c] == 0;
+    return levels;
+  endfunction
+
+  // Every flip sits an eighth of a cycle before the sample that must see it,
+  // so no edge of any phase coincides with a comparator change.
+  task automatic drive_window(int n, int r, realtime first_sample, int codes);
+    logic [COLUMNS-1:0] masks [int];
+    for (int c = 0; c < COLUMNS; c++) begin
+      int flip;
+      flip = row_flips[n][r][c];
+      if (flip > 0 && flip < 4 * codes)
+        masks[flip][c] = 1'b1;
+    end
+    foreach (masks[q]) begin
+      wait_in_row(n, first_sample + (q / 4.0 - 0.125) * cycle);
+      if (!row_alive(n))
+        return;
+      col_cmp = col_cmp | masks[q];
+    end
+  endtask
+
+  task automatic drive_row(int n);
+    int samples;
+    int ramp_edge;
+
+    glitch(n, 2.0, 58.0);
+    wait_in_row(n, row_t0[n] + 60.125 * cycle);
+    if (!row_alive(n))
+      return;
+    col_cmp = start_levels(n, 0);
+
+    // Reset ramps. A ramp edge after the first may be the transfer gap
+    // instead, which ramp_code tells one cycle later.
+    samples = MAX_SAMPLES;
+    for (int k = 0; k < MAX_SAMPLES; k++) begin
+      ramp_edge = 64 + RESET_CODES * k;
+      if (k > 0) begin
+        wait_in_row(n, row_t0[n] + (ramp_edge + 0.875) * cycle);
+        if (!row_alive(n))
+          return;
+        col_cmp = start_levels(n, k);
+        wait_in_row(n, row_t0[n] + (ramp_edge + 1.0625) * cycle);
+        if (!row_alive(n))
+          return;
+        if (ramp_code != 10'd1) begin
+          samples = k;
+          break;
+        end
+      end
+      drive_window(n, k, row_t0[n] + (ramp_edge + 1) * cycle, RESET_CODES);
+      if (!row_alive(n))
+        return;
+    end
+    row_driven_samples[n] = samples;
+
+    // Transfer gap
+    ramp_edge = 64 + RESET_CODES * samples;
+    glitch(n, ramp_edge + 2.0, ramp_edge + 120.0);
+
+    // Signal ramps
+    for (int k = 0; k < samples; k++) begin
+      ramp_edge = 192 + RESET_CODES * samples + SIGNAL_CODES * k;
+      wait_in_row(n, row_t0[n] + (ramp_edge + 0.875) * cycle);
+      if (!row_alive(n))
+        return;
+      col_cmp = start_levels(n, MAX_SAMPLES + k);
+      drive_window(n, MAX_SAMPLES + k, row_t0[n] + (ramp_edge + 1) * cycle, SIGNAL_CODES);
+      if (!row_alive(n))
+        return;
+    end
+  endtask
+
+  initial begin
+    wait (configured);
+    forever begin
+      int n;
+      wait (drive_queue.size() > 0);
+      n = drive_queue.pop_front();
+      drive_row(n);
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Sequencer monitor
+  // ---------------------------------------------------------------------
+
+  // M is known once ramp_code shows whether a second and third reset ramp follow
+  localparam int TWO_OR_FOUR = 3;
+
+  int seq_row;
+  int seq_cycle;
+  int seq_samples;
+  int seq_length;
+  int seq_epoch;
+  int seq_grace;
+
+  function automatic void expected_outputs(int c, int samples, output int code, output logic [1:0] az);
+    az = 2'b00;
+    if (c < 64) begin
+      code = 0;
+      az = {c < 60, c < 56};
+    end else if (c < 64 + RESET_CODES * samples)
+      code = (c - 64) % RESET_CODES;
+    else if (c < 192 + RESET_CODES * samples)
+      code = 0;
+    else
+      code = (c - 192 - RESET_CODES * samples) % SIGNAL_CODES;
+  endfunction
+
+  function automatic int last_set_before(realtime limit);
+    int index;
+    index = -1;
+    foreach (set_time[i])
+      if (set_time[i] <= limit)
+        index = i;
+    return index;
+  endfunction
+
+  // The ramps show M long before the row is sent
+  function automatic void check_row_samples(int n, int samples);
+    for (int s = row_set_low[n]; s <= row_set_high[n]; s++)
+      if ((set_ctrl[s] & 1) == 1 && ctrl_samples(set_ctrl[s]) == samples)
+        return;
+    fail($sformatf("row %0d runs %0d ramps of each kind, which no recent settings set asks for", n, samples));
+  endfunction
+
+  function automatic void start_row(bit back_to_back);
+    int n;
+    if (row_total >= MAX_ROWS) begin
+      fail("too many rows for the bench");
+      return;
+    end
+    n = row_total++;
+    rows_started++;
+    row_status[n] = ROW_RUNNING;
+    row_t0[n] = tick_time;
+    row_epoch[n] = epoch;
+    row_back_to_back[n] = back_to_back;
+    row_samples[n] = 0;
+    row_driven_samples[n] = 0;
+    row_set_high[n] = last_set_before(tick_time + 2 * ref_period);
+    row_set_low[n] = last_set_before(tick_time - settle_time);
+    if (row_set_low[n] < set_floor)
+      row_set_low[n] = set_floor;
+    plan_row(n);
+    drive_queue.push_back(n);
+
+    if (pending_high == 0)
+      fail("a row started with no line start request");
+    else
+      pending_high--;
+    if (pending_low > 0)
+      pending_low--;
+    if (!back_to_back && fast_start_rise >= 0.0 && tick_time > fast_start_rise + 6 * cycle + 0.01)
+      fail($sformatf("row started %0.1f ns after its line start", tick_time - fast_start_rise));
+    fast_start_rise = -1.0;
+    start_deadline = FOREVER;
+
+    seq_row = n;
+    seq_cycle = 0;
+    seq_samples = 0;
+    seq_length = 99999;
+    seq_epoch = epoch;
+  endfunction
+
+  function automatic void finish_row();
+    int n;
+    n = seq_row;
+    row_status[n] = ROW_DONE;
+    row_samples[n] = seq_samples;
+    row_end_time[n] = row_t0[n] + seq_length * cycle;
+    if (row_driven_samples[n] != seq_samples)
+      fail($sformatf("row %0d: comparator driver saw M = %0d, monitor M = %0d", n, row_driven_samples[n],
+                     seq_samples));
+    expect_queue.push_back(n);
+    rows_done_early.push_back(row_end_time[n] + 2 * cycle);
+    rows_done_late.push_back(row_end_time[n] + 12 * cycle);
+  endfunction
+
+  function automatic void sequencer_sample(logic [9:0] code, logic [1:0] az, logic enable);
+    bit   row_ended;
+    int   want_code;
+    logic [1:0] want_az;
+    row_ended = 1'b0;
+
+    if (seq_row >= 0 && seq_epoch != epoch) begin
+      row_status[seq_row] = ROW_ABORTED;
+      seq_row = -1;
+      seq_grace = 1;
+    end
+    if (seq_grace > 0) begin
+      seq_grace--;
+      return;
+    end
+
+    if (seq_row >= 0) begin
+      seq_cycle++;
+      if (seq_cycle == seq_length) begin
+        finish_row();
+        seq_row = -1;
+        row_ended = 1'b1;
+      end else begin
+        if (seq_cycle == 64 + RESET_CODES + 1 && seq_samples == 0)
+          seq_samples = code == 10'd1 ? TWO_OR_FOUR : 1;
+        else if (seq_cycle == 64 + 2 * RESET_CODES + 1 && seq_samples == TWO_OR_FOUR)
+          seq_samples = code == 10'd1 ? 4 : 2;
+        if (seq_samples != 0 && seq_samples != TWO_OR_FOUR && seq_length != 192 + 1152 * seq_samples) begin
+          seq_length = 192 + 1152 * seq_samples;
+          check_row_samples(seq_row, seq_samples);
+        end
+        expected_outputs(seq_cycle, seq_samples == 0 || seq_samples == TWO_OR_FOUR ? 4 : seq_samples, want_code,
+                         want_az);
+        if (reset_may_come && (code !== 10'(want_code) || az !== want_az || enable !== 1'b1)) begin
+          row_status[seq_row] = ROW_ABORTED;
+          seq_row = -1;
+          seq_epoch = -1;
+          return;
+        end
+        if (code !== 10'(want_code) || az !== want_az || enable !== 1'b1)
+          fail($sformatf("row %0d cycle %0d: ramp_code %0d cmp_az %b cmp_en %b, expected %0d %b 1", seq_row,
+                         seq_cycle, code, az, enable, want_code, want_az));
+        return;
+      end
+    end
+
+    if (az === 2'b11) begin
+      if (code !== 10'd0 || enable !== 1'b1)
+        fail($sformatf("row start with ramp_code %0d cmp_en %b", code, enable));
+      start_row(row_ended);
+    end else begin
+      if (code !== 10'd0 || az !== 2'b00 || enable !== 1'b0)
+        fail($sformatf("idle sequencer drives ramp_code %0d cmp_az %b cmp_en %b", code, az, enable));
+      if (row_ended && pending_low > 0)
+        fail("a waiting line start did not start its row right after the previous one");
+      if (pending_low > 0 && $realtime > start_deadline)
+        fail("a line start request did not start a row in time");
+    end
+  endfunction
+
+  initial begin
+    wait (configured);
+    forever begin
+      @(tick_event);
+      #(cycle / 2);
+      if (checking && core_checking)
+        sequencer_sample(ramp_code, cmp_az, cmp_en);
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Stream receiver and checker
+  // ---------------------------------------------------------------------
+
+  // Rows that were not fully sent when row n finished
+  function automatic int occupied_slots(int n, realtime when);
+    int count;
+    count = 0;
+    for (int m = 0; m < n; m++)
+      if (row_epoch[m] == row_epoch[n] && row_status[m] == ROW_RECEIVED && row_last_beat[m] > when)
+        count++;
+    return count;
+  endfunction
+
+  function automatic bit row_matches(int n, bit report);
+    results_t accumulated;
+    beats_t   beats;
+    int       low;
+    int       high;
+    flips_t   reset_flips;
+    flips_t   signal_flips;
+
+    for (int c = 0; c < COLUMNS; c++) begin
+      for (int k = 0; k < MAX_SAMPLES; k++) begin
+        reset_flips[k] = row_flips[n][k][c];
+        signal_flips[k] = row_flips[n][MAX_SAMPLES + k][c];
+      end
+      accumulated[c] = column_result(row_samples[n], reset_flips, signal_flips);
+    end
+
+    low = row_set_low[n] > last_chosen_set ? row_set_low[n] : last_chosen_set;
+    high = row_set_high[n];
+    for (int s = low; s <= high; s++) begin
+      bit same;
+      if ((set_ctrl[s] & 1) == 0 || ctrl_samples(set_ctrl[s]) != row_samples[n])
+        continue;
+      row_beats(accumulated, row_samples[n], result_t'(set_black[s]), beats);
+      same = 1'b1;
+      for (int b = 0; b < BEATS; b++)
+        if (rx_data[b] !== beats[b].data)
+          same = 1'b0;
+      if (same) begin
+        last_chosen_set = s;
+        return 1'b1;
+      end
+    end
+
+    if (report) begin
+      int shown;
+      shown = 0;
+      $display("row %0d (M = %0d) matches no settings set %0d to %0d", n, row_samples[n], low, high);
+      for (int s = low; s <= high; s++)
+        $display("  set %0d: CTRL %h BLACK %h", s, set_ctrl[s], set_black[s]);
+      if (high >= 0) begin
+        row_beats(accumulated, row_samples[n], result_t'(set_black[high]), beats);
+        for (int b = 0; b < BEATS && shown < 6; b++)
+          if (rx_data[b] !== beats[b].data) begin
+            $display("  beat %0d: got %h, expected %h with set %0d (A %0d, %0d)", b, rx_data[b], beats[b].data,
+                     high, accumulated[2 * b], accumulated[2 * b + 1]);
+            shown++;
+          end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void row_received();
+    rows_received++;
+    while (expect_queue.size() > 0) begin
+      int      n;
+      realtime finish;
+      n = expect_queue[0];
+      finish = row_end_time[n] + 2 * cycle;
+      if (row_matches(n, 1'b0)) begin
+        if (occupied_slots(n, finish + 20 * buf_cycle) >= ROW_SLOTS)
+          fail($sformatf("row %0d was sent although %0d slots were full when it finished", n, ROW_SLOTS));
+        void'(expect_queue.pop_front());
+        row_status[n] = ROW_RECEIVED;
+        row_last_beat[n] = $realtime;
+        row_last_tick[n] = beat_tick;
+        if (verbose)
+          $display("row %0d: M %0d, start %0.3f, end %0.3f, last beat %0.3f (%0.2f cycles after the end)", n,
+                   row_samples[n], row_t0[n], row_end_time[n], row_last_beat[n],
+                   (row_last_beat[n] - row_end_time[n]) / cycle);
+        return;
+      end
+      if (occupied_slots(n, finish - 4 * buf_cycle) < ROW_SLOTS) begin
+        void'(row_matches(n, 1'b1));
+        fail($sformatf("stream row %0d does not match converted row %0d", rows_received, n));
+        void'(expect_queue.pop_front());
+        return;
+      end
+      void'(expect_queue.pop_front());
+      row_status[n] = ROW_DROPPED;
+      row_drops_seen++;
+    end
+    fail($sformatf("stream row %0d arrived with no converted row to match", rows_received));
+  endfunction
+
+  function automatic void take_beat(logic [31:0] data, logic first, logic last);
+    if (first) begin
+      if (rx_count > 0)
+        fail($sformatf("st_first after %0d beats of a row", rx_count));
+      rx_count = 0;
+    end else if (rx_count == 0) begin
+      fail("a row began without st_first");
+      return;
+    end
+    if (last !== (rx_count == BEATS - 1))
+      fail($sformatf("st_last is %b on beat %0d", last, rx_count));
+    rx_data[rx_count] = data;
+    rx_count++;
+    if (rx_count == BEATS) begin
+      rx_count = 0;
+      row_received();
+    end
+  endfunction
+
+  function automatic bit next_ready();
+    case (ready_mode)
+      READY_ALWAYS: return 1'b1;
+      READY_NEVER: return 1'b0;
+      default: return chance(ready_percent);
+    endcase
+  endfunction
+
+  initial begin
+    bit          held;
+    int          held_epoch;
+    logic [33:0] held_beat;
+    longint      last_ticks;
+    realtime     last_sample;
+    held = 1'b0;
+    held_epoch = 0;
+    held_beat = '0;
+    last_ticks = 0;
+    last_sample = -FOREVER;
+    wait (configured);
+    forever begin
+      logic        valid;
+      logic [33:0] beat;
+      bit          ready;
+      int          sample_epoch;
+
+      @(negedge st_clk);
+      #(1.0);
+      // st_clk is clk_ph0 divided by two, except where a block reset cuts a pulse
+      if (checking && core_checking && $realtime - last_sample < 3.5 * cycle && core_reset_time < last_sample
+          && ticks - last_ticks != 2)
+        fail($sformatf("st_clk period of %0d ph0 cycles", ticks - last_ticks));
+      last_ticks = ticks;
+      last_sample = $realtime;
+      valid = st_valid;
+      beat = {st_data, st_first, st_last};
+      sample_epoch = epoch;
+      beat_tick = ticks + 1;
+      if (checking && core_checking) begin
+        if ((core_reset_sure || $realtime < lock_reset_until) && valid !== 1'b0)
+          fail("st_valid is high during a core reset");
+        if (held && held_epoch == epoch && !reset_may_come) begin
+          if (valid !== 1'b1)
+            fail("st_valid fell before its beat was taken");
+          else if (beat !== held_beat)
+            fail("st_data, st_first or st_last changed before the beat was taken");
+        end
+      end
+      ready = next_ready();
+      st_ready = ready;
+
+      @(posedge st_clk);
+      held = 1'b0;
+      if (checking && core_checking && sample_epoch == epoch && valid === 1'b1) begin
+        if (ready)
+          take_beat(beat[33:2], beat[1], beat[0]);
+        else begin
+          held = 1'b1;
+          held_epoch = epoch;
+          held_beat = beat;
+        end
+      end
+    end
+  end
+
+  task automatic wait_drain(realtime limit);
+    realtime deadline;
+    deadline = $realtime + limit;
+    while (expect_queue.size() > 0 || rx_count > 0) begin
+      if ($realtime > deadline) begin
+        fail($sformatf("%0d converted rows were not sent", expect_queue.size()));
+        return;
+      end
+      #(100 * cycle);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Traffic helpers
+  // ---------------------------------------------------------------------
+
+  task automatic wait_row_start(int count, realtime limit);
+    realtime deadline;
+    deadline = $realtime + limit;
+    while (rows_started < count) begin
+      if ($realtime > deadline) begin
+        fail($sformatf("row %0d did not start", count));
+        return;
+      end
+      #(cycle);
+    end
+  endtask
+
+  task automatic wait_idle(realtime limit);
+    realtime deadline;
+    deadline = $realtime + limit;
+    while (seq_row >= 0 || pending_low > 0) begin
+      if ($realtime > deadline) begin
+        fail("the sequencer did not return to idle");
+        return;
+      end
+      #(cycle);
+    end
+  endtask
+
+  task automatic wait_row_cycle(int c);
+    while (seq_row < 0 || seq_cycle < c)
+      @(tick_event);
+  endtask
+
+  // Rows back to back: each request is made early in the running row, so it
+  // waits and its row follows with no idle cycle.
+  task automatic run_rows(int count);
+    int first;
+    while (seq_row >= 0 && seq_cycle > 1000)
+      @(tick_event);
+    first = rows_started;
+    for (int i = 0; i < count; i++) begin
+      if (pending_high == 0) begin
+        if (seq_row < 0)
+          line_request(REQ_START);
+        else begin
+          #(random_real(4.0, 200.0) * cycle);
+          line_request(REQ_WAIT);
+        end
+      end
+      wait_row_start(first + i + 1, 6000 * cycle);
+    end
+  endtask
+
+  task automatic finish_traffic();
+    wait_idle(6000 * cycle);
+    wait_drain(3000 * cycle);
+  endtask
+
+  task automatic check_counters(int rows_done, int line_drops, int row_drops);
+    logic [15:0] value;
+    #(8 * ref_period);
+    reg_read(ADDR_ROWS_DONE, value);
+    if (rows_done >= 0 && int'(value) != rows_done)
+      fail($sformatf("ROWS_DONE %0d, expected %0d", value, rows_done));
+    reg_read(ADDR_LINE_DROPS, value);
+    if (line_drops >= 0 && int'(value) != line_drops)
+      fail($sformatf("LINE_DROPS %0d, expected %0d", value, line_drops));
+    reg_read(ADDR_ROW_DROPS, value);
+    if (row_drops >= 0 && int'(value) != row_drops)
+      fail($sformatf("ROW_DROPS %0d, expected %0d", value, row_drops));
+  endtask
+
+  task automatic lose_lock();
+    stretch_request = 1'b1;
+    @(lock_loss_event);
+  endtask
+
+  // First ph0 cycle after the PLL relocks, eight good periods after the loss
+  task automatic wait_relock();
+    wait_until(lock_loss_time + 8 * ref_period);
+    @(tick_event);
+    #(cycle / 4);
+    raise_floor();
+  endtask
+
+  // Soft reset at its minimum length, a whole access each way. A line start
+  // follows in the first cycle after the clearing write is performed.
+  task automatic soft_reset_pulse(bit line_after);
+    reg_write(ADDR_RESET, 16'h0001);
+    if (line_after)
+      fork
+        begin
+          @(posedge reg_ack);
+          #(random_real(0.1, cycle));
+          line_request(REQ_EITHER);
+        end
+      join_none
+    reg_write(ADDR_RESET, 16'h0000);
+    wait (!line_busy);
+  endtask
+
+  // A write with rst_n pulsed low (2 clk_ref cycles) at offset after reg_req
+  // rises. With hold the request stays high across the reset, so the write
+  // is performed again; without it the request falls during the reset.
+  task automatic write_across_block_reset(logic [7:0] address, logic [15:0] value, realtime offset, bit hold);
+    while (port_busy)
+      @(posedge ref_clk);
+    port_busy = 1'b1;
+    reg_we = 1'b1;
+    reg_addr = address;
+    reg_wdata = value;
+    #(random_real(0.1, 5.0));
+    reg_req = 1'b1;
+    rdata_held = 1'b0;
+    #(offset);
+    rst_n = 1'b0;
+    note_block_reset();
+    #(2 * ref_period);
+    if (!hold) begin
+      reg_req = 1'b0;
+      #(random_real(1.0, 10.0));
+    end
+    rst_n = 1'b1;
+    core_reset_sure = 1'b0;
+    if (hold) begin
+      wait_ack(1'b1, 12 * ref_period, "a request held across a block reset");
+      note_write(address, value);
+      #(random_real(0.1, 40.0));
+      reg_req = 1'b0;
+    end
+    wait_ack(1'b0, 12 * ref_period, "release after a block reset");
+    port_busy = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Tests
+  // ---------------------------------------------------------------------
+
+  // Back-to-back rows at M = 4 and then at M = 1, stream always ready
+  task automatic test_workload();
+    longint sum [2];
+    int     count [2];
+    int     first;
+
+    plan_edges = 30;
+    plan_uniform = 30;
+    bring_up(3, 64);
+    first = row_total;
+    run_rows(2);
+    wait_row_cycle(40);
+    program_settings(0, 64);
+    run_rows(2);
+    finish_traffic();
+
+    sum = '{0, 0};
+    count = '{0, 0};
+    for (int n = first + 1; n < row_total; n++) begin
+      int group;
+      if (row_status[n] != ROW_RECEIVED || row_status[n - 1] != ROW_RECEIVED || !row_back_to_back[n]
+          || row_samples[n] != row_samples[n - 1])
+        continue;
+      group = row_samples[n] == 4 ? 0 : 1;
+      sum[group] += row_last_tick[n] - row_last_tick[n - 1];
+      count[group]++;
+    end
+    if (count[0] < 1 || count[1] < 1)
+      fail("too few back-to-back rows for the throughput figures");
+    else begin
+      $display("FIGURE row_cycles_m4 %0.1f", real'(sum[0]) / count[0]);
+      $display("FIGURE row_cycles_m1 %0.1f", real'(sum[1]) / count[1]);
+    end
+    check_counters(4, 0, 0);
+  endtask
+
+  // R1 and R2 at M = 2: a different flip in every ramp and the window edge
+  // samples, with a black level that saturates most results high
+  task automatic test_ramps();
+    plan_edges = 80;
+    plan_uniform = 10;
+    bring_up(1, -32000);
+    run_rows(1);
+    finish_traffic();
+    check_counters(1, 0, 0);
+  endtask
+
+  // Line start outcomes and a full row buffer. Requests made while one
+  // waits are dropped and counted, and LINE_DROPS is read while it carries.
+  // With st_ready low the ninth row finds every slot full and is dropped.
+  // The black level saturates negative results low.
+  bit reading = 1'b0;
+
+  task automatic read_counters_meanwhile();
+    while (reading)
+      reg_check(chance(70) ? ADDR_LINE_DROPS : ADDR_ROWS_DONE);
+  endtask
+
+  task automatic test_stream();
+    int first;
+    int drops;
+    plan_edges = 40;
+    plan_uniform = 20;
+    ready_mode = READY_NEVER;
+    bring_up(0, 32767);
+
+    // ENABLE = 0: ignored and not counted
+    reg_write(ADDR_CTRL, 16'h0000);
+    wait_settings();
+    line_request(REQ_IGNORE);
+    #(20 * cycle);
+    reg_write(ADDR_CTRL, 16'h0001);
+    wait_settings();
+    #(20 * cycle);
+
+    // start, wait, and the third request dropped
+    first = row_total;
+    line_request(REQ_START);
+    wait_row_start(1, 20 * cycle);
+    line_request(REQ_WAIT);
+    line_request(REQ_DROP);
+    drops = 1;
+    check_counters(-1, 1, 0);
+
+    // requests at the minimum length, each dropped, read meanwhile
+    reading = 1'b1;
+    fork
+      read_counters_meanwhile();
+    join_none
+    for (int i = 0; i < 2; i++) begin
+      wait_row_cycle(200);
+      while (seq_row >= 0 && seq_samples == 1 && seq_cycle < seq_length - 40) begin
+        line_request(REQ_DROP, 3 * cycle + 0.1);
+        drops++;
+      end
+      wait_row_start(i + 2, 100 * cycle);
+      line_request(REQ_WAIT);
+    end
+    reading = 1'b0;
+    if (drops < 260)
+      fail($sformatf("only %0d requests dropped", drops));
+
+    // fill the buffer
+    run_rows(ROW_SLOTS - 2);
+    line_request(REQ_WAIT);
+    while (row_status[first + ROW_SLOTS] == ROW_RUNNING)
+      @(tick_event);
+    #(40 * buf_cycle);
+    reg_check(ADDR_ROW_DROPS);
+    ready_mode = READY_RANDOM;
+    ready_percent = 95;
+    wait_idle(2000 * cycle);
+    wait_drain(8000 * cycle);
+    if (row_drops_seen != 1)
+      fail($sformatf("%0d rows dropped, expected 1", row_drops_seen));
+    if (row_status[first + ROW_SLOTS] != ROW_DROPPED)
+      fail($sformatf("row %0d was not the one dropped", first + ROW_SLOTS));
+    check_counters(ROW_SLOTS + 2, drops, 1);
+  endtask
+
+  // Every register with random handshakes, and block resets across accesses
+  task automatic test_registers();
+    logic [15:0] value;
+    logic [7:0]  address;
+
+    // reset values, with the PLL off and the core in reset
+    for (int a = 0; a <= 9; a++)
+      reg_check(8'(a));
+    reg_check(8'h0F);
+    reg_check(8'h80);
+    reg_check(8'hFF);
+
+    // random writes and reads
+    for (int i = 0; i < 40; i++) begin
+      case (random_range(0, 11))
+        0, 1: address = ADDR_CTRL;
+        2, 3: address = ADDR_BLACK;
+        4: address = ADDR_PLL;
+        5: address = ADDR_ID;
+        6: address = ADDR_STATUS;
+        7: address = 8'(random_range(6, 8));
+        8: address = 8'(random_range(9, 255));
+        default: address = 8'(random_range(0, 8));
+      endcase
+      value = 16'(random32());
+      if (address == ADDR_PLL)
+        value[0] = 1'b0;
+      if (chance(50))
+        reg_write(address, value);
+      reg_check(address);
+    end
+    reg_write(ADDR_CTRL, 16'hFFFF);
+    reg_check(ADDR_CTRL);
+
+    // a settings write cannot reach a core in reset
+    reg_write(ADDR_RESET, 16'h0001);
+    reg_write(ADDR_BLACK, 16'h1234);
+    reg_read(ADDR_STATUS, value);
+    if (value[1] !== 1'b1)
+      fail("SET_BUSY is 0 while the core in reset has not taken the settings");
+    reg_write(ADDR_RESET, 16'hFFFE);
+    reg_check(ADDR_RESET);
+
+    // block reset swept across a write
+    for (int k = 0; k < 12; k++) begin
+      #(random_real(0.0, ref_period));
+      write_across_block_reset(ADDR_BLACK, 16'(random32() | 1), k * ref_period / 2 + random_real(0.0, 2.0),
+                               k % 2 == 0);
+      reg_check(ADDR_BLACK);
+      reg_check(ADDR_CTRL);
+      reg_check(ADDR_PLL);
+    end
+
+    // an access in the first clk_ref cycle after a block reset
+    @(posedge ref_clk);
+    #(random_real(1.0, 10.0));
+    block_reset(2 * ref_period);
+    #(random_real(0.1, ref_period - 1.0));
+    reg_write(ADDR_BLACK, 16'h0F0F);
+    reg_check(ADDR_BLACK);
+
+    // settings that return after a soft reset give the row its M
+    enable_pll();
+    reg_write(ADDR_CTRL, 16'h0007);
+    reg_check(ADDR_CTRL);
+    wait_settings();
+    reg_check(ADDR_STATUS);
+    soft_reset_pulse(1'b0);
+    #(settle_time);
+    reg_check(ADDR_STATUS);
+    run_rows(1);
+    wait_row_cycle(2 * RESET_CODES + 80);
+    reg_check(ADDR_PLL);
+    soft_reset_pulse(1'b0);
+    check_counters(0, 0, 0);
+  endtask
+
+  // R7: settings written at random times around row starts
+  task automatic write_near_row_starts(int writes);
+    for (int i = 0; i < writes; i++) begin
+      realtime target;
+      while (seq_row < 0 || (seq_samples != 1 && seq_samples != 2 && seq_samples != 4))
+        @(tick_event);
+      target = row_t0[seq_row] + seq_length * cycle + random_real(-20.0, 20.0) * ref_period;
+      wait_until(target - 3 * ref_period);
+      case (random_range(0, 5))
+        0: reg_write(ADDR_BLACK, shadow_black == 16'h00FF ? 16'h0100 : 16'h00FF);
+        1: reg_write(ADDR_BLACK, shadow_black == 16'h7FFF ? 16'h8000 : 16'h7FFF);
+        2: reg_write(ADDR_BLACK, 16'(random32()));
+        3: reg_write(ADDR_CTRL, 16'(1 | (random_range(0, 1) << 1)));
+        4: begin
+          reg_write(ADDR_BLACK, 16'(random_range(-300, 300)));
+          reg_write(ADDR_CTRL, 16'(1 | (random_range(0, 1) << 1)));
+        end
+        default: reg_check(ADDR_ROWS_DONE);
+      endcase
+      repeat (random_range(0, 3))
+        reg_check(ADDR_ROWS_DONE);
+    end
+  endtask
+
+  task automatic test_settings();
+    plan_edges = 20;
+    plan_uniform = 30;
+    bring_up(0, 16'h00FF);
+    fork
+      write_near_row_starts(5);
+    join_none
+    run_rows(4);
+    finish_traffic();
+    check_counters(4, 0, 0);
+  endtask
+
+  // R8: soft reset and lock loss in mid-row with st_ready low
+  task automatic stall_mid_row();
+    while (rx_count < 100)
+      @(tick_event);
+    ready_mode = READY_NEVER;
+    wait_row_cycle(300);
+  endtask
+
+  task automatic test_midrow();
+    int received;
+    plan_edges = 30;
+    plan_uniform = 30;
+    bring_up(0, 16'h0123);
+
+    run_rows(2);
+    stall_mid_row();
+    soft_reset_pulse(1'b1);
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    #(settle_time);
+    settle_requests();
+    received = rows_received;
+    run_rows(seq_row >= 0 ? 2 : 3);
+    while (rows_received == received)
+      @(tick_event);
+
+    stall_mid_row();
+    lose_lock();
+    wait_relock();
+    line_request(REQ_EITHER);
+    ready_mode = READY_ALWAYS;
+    #(settle_time);
+    settle_requests();
+    if (seq_row < 0)
+      run_rows(1);
+    finish_traffic();
+    check_counters(-1, 0, 0);
+  endtask
+
+  // Each reset alone in mid-traffic with an access right after it, then together
+  task automatic traffic_until_mid_row();
+    int received;
+    received = rows_received;
+    if (seq_row < 0 && pending_high == 0)
+      line_request(REQ_START_LATE);
+    while (rows_received == received && seq_row >= 0)
+      @(tick_event);
+    if (seq_row < 0 && pending_high == 0)
+      line_request(REQ_START_LATE);
+    wait_row_cycle(random_range(200, 1200));
+  endtask
+
+  task automatic test_resets();
+    logic [15:0] value;
+    plan_edges = 30;
+    plan_uniform = 30;
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    bring_up(0, 16'h0040);
+
+    // block reset, then a register access and a line start in its first cycle
+    traffic_until_mid_row();
+    block_reset(2 * ref_period);
+    fork
+      begin
+        #(random_real(0.1, cycle - 0.2));
+        line_request(REQ_IGNORE);
+      end
+    join_none
+    #(random_real(0.1, ref_period - 1.0));
+    reg_write(ADDR_BLACK, 16'h0041);
+    reg_check(ADDR_BLACK);
+    wait (!line_busy);
+    enable_pll();
+    reg_write(ADDR_CTRL, 16'h0001);
+    wait_settings();
+    run_rows(2);
+
+    // soft reset
+    traffic_until_mid_row();
+    soft_reset_pulse(1'b1);
+    reg_check(ADDR_BLACK);
+    #(settle_time);
+    settle_requests();
+    run_rows(seq_row >= 0 ? 1 : 2);
+
+    // lock loss
+    traffic_until_mid_row();
+    lose_lock();
+    wait_relock();
+    fork
+      line_request(REQ_EITHER);
+    join_none
+    reg_check(ADDR_CTRL);
+    #(cycle);
+    wait (!line_busy);
+    #(settle_time);
+    settle_requests();
+    run_rows(seq_row >= 0 ? 1 : 2);
+
+    // all three together, the lock lost during the soft reset
+    traffic_until_mid_row();
+    reg_write(ADDR_RESET, 16'h0001);
+    lose_lock();
+    #(random_real(0.1, 2.0 * ref_period));
+    block_reset(2 * ref_period);
+    line_request(REQ_IGNORE);
+    reg_read(ADDR_RESET, value);
+    bring_up(1, 16'hFFF0);
+    run_rows(1);
+    finish_traffic();
+    check_counters(1, 0, 0);
+  endtask
+
+  // A reset in each cycle of a settings transfer. Each point writes a new M,
+  // and the next row shows on its ramps which set the core took.
+  function automatic logic [15:0] next_ctrl(int k);
+    return 16'(1 | ((k % 3) << 1));
+  endfunction
+
+  task automatic check_next_row();
+    line_request(REQ_START_LATE);
+    while (seq_row < 0 || seq_cycle < 2 * RESET_CODES + 80)
+      @(tick_event);
+  endtask
+
+  task automatic test_sweep();
+    int losses;
+    plan_edges = 20;
+    plan_uniform = 40;
+    bring_up(0, 16'h0010);
+
+    // lock loss, from before the write is performed to after the transfer
+    for (int k = 0; k < 5; k++) begin
+      losses = lock_losses;
+      fork
+        begin
+          @(posedge reg_req);
+          repeat (k)
+            @(posedge ref_clk);
+          stretch_request = 1'b1;
+        end
+      join_none
+      reg_write(ADDR_CTRL, next_ctrl(k));
+      wait (lock_losses > losses);
+      wait_relock();
+      #(2 * ref_period);
+      check_next_row();
+    end
+
+    // soft reset right behind the write
+    for (int k = 0; k < 3; k++) begin
+      reg_write(ADDR_CTRL, next_ctrl(k + 1));
+      #(k * ref_period / 2);
+      soft_reset_pulse(1'b0);
+      check_next_row();
+    end
+
+    // block reset, in steps of about two ph0 cycles after the request
+    for (int k = 0; k < 11; k++) begin
+      write_across_block_reset(ADDR_CTRL, next_ctrl(k + 2), k * 0.55 * ref_period, 1'b1);
+      reg_check(ADDR_CTRL);
+      enable_pll();
+      check_next_row();
+    end
+
+    // the last row runs to the end and is sent
+    finish_traffic();
+    check_counters(1, 0, 0);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Run
+  // ---------------------------------------------------------------------
+
+  initial begin
+    wait (configured);
+    #(4.0e6);
+    fail("watchdog: the run did not finish");
+    $finish;
+  end
+
+  initial begin
+    random_state = 64'h9E3779B97F4A7C15;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", ref_period))
+      ref_period = 33.3333;
+    random_state ^= 64'(seed) * 64'hD1B54A32D192ED03;
+    void'(random32());
+    ref_period_ps = int'(ref_period * 1000.0);
+    ref_period = ref_period_ps / 1000.0;
+    cycle = ref_period / 4.0;
+    buf_cycle = 2 * cycle;
+    settle_time = 30 * ref_period;
+
+    stretch_request = 1'b0;
+    stretch_active = 1'b0;
+    lock_loss_time = 0.0;
+    lock_losses = 0;
+    ticks = 0;
+    tick_time = 0.0;
+    epoch = 0;
+    core_reset_sure = 1'b1;
+    lock_reset_until = 0.0;
+    core_running_since = FOREVER;
+    core_reset_time = 0.0;
+    set_floor = 0;
+    last_chosen_set = 0;
+    last_set_write = 0.0;
+    lock_sure_from = FOREVER;
+    unlock_sure_from = 0.0;
+    unlock_sure_until = FOREVER;
+    row_total = 0;
+    row_drops_seen = 0;
+    pending_low = 0;
+    pending_high = 0;
+    start_deadline = FOREVER;
+    fast_start_rise = -1.0;
+    rows_started = 0;
+    ready_mode = READY_ALWAYS;
+    ready_percent = 100;
+    rx_count = 0;
+    beat_tick = 0;
+    rows_received = 0;
+    plan_edges = 20;
+    plan_uniform = 20;
+    plan_glitches = 60;
+    port_busy = 1'b0;
+    rdata_held = 1'b0;
+    rdata_value = '0;
+    last_req_rise = 0.0;
+    line_busy = 1'b0;
+    seq_row = -1;
+    seq_cycle = 0;
+    seq_samples = 0;
+    seq_length = 0;
+    seq_epoch = 0;
+    seq_grace = 0;
+
+    col_cmp = '0;
+    st_ready = 1'b0;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    line_start = 1'b0;
+    scan_clk = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    rst_n = 1'b1;
+
+    // Core registers from a random start are cleared only once the PLL
+    // clocks them under reset, so core outputs are judged after the first lock.
+    configured = 1'b1;
+    #(1.0);
+    rst_n = 1'b0;
+    note_block_reset();
+    #(2 * ref_period);
+    rst_n = 1'b1;
+    core_reset_sure = 1'b1;
+    checking = 1'b1;
+
+    case (test_name)
+      "workload": test_workload();
+      "ramps": test_ramps();
+      "stream": test_stream();
+      "registers": test_registers();
+      "settings": test_settings();
+      "midrow": test_midrow();
+      "resets": test_resets();
+      "sweep": test_sweep();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (pending_low > 0)
+      fail($sformatf("%0d requested rows never started", pending_low));
+    $display("%s: %0d rows started, %0d rows sent, %0d core resets", test_name, rows_started, rows_received, epoch);
+    if (errors == 0)
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
