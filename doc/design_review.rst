@@ -24,8 +24,9 @@ specification. A test or run marked planned does not exist yet.
      - high
      - An arm command opens every ramp's window, clears the flip flag and
        reopens the clock gate.
-     - Bench run at M = 2 and M = 4 with a different flip time in each ramp,
-       checked against the reference model (planned).
+     - ``+test=ramps`` (M = 2) and ``+test=workload`` (M = 4), with a
+       different flip time in every ramp of every column, checked against
+       the reference model.
    * - R2
      - Windows follow the code at the pins. With a 3-cycle round trip, R =
        126 reads as 128, and at M = 2 ramp 1 sees ramp 0's flipped comparator
@@ -34,9 +35,9 @@ specification. A test or run marked planned does not exist yet.
      - Each window opens D = 3 cycles after its ramp's code 0 leaves the
        pins. High at the first sample counts 0, no flip counts the whole
        ramp.
-     - Bench runs with flips at the first two and last two codes of both
-       ramps at M = 1, 2 and 4, a comparator high from auto-zero and one that
-       never flips (planned).
+     - ``+test=ramps`` and ``+test=workload``: flips at the first two and
+       last two samples of both windows at M = 1, 2 and 4, a comparator high
+       from auto-zero and one that never flips.
    * - R3
      - In shift, a 1 passing the soft-reset flop resets the core and breaks
        the chains, and a scanned PLL enable holds the core in reset through
@@ -44,9 +45,9 @@ specification. A test or run marked planned does not exist yet.
      - high
      - In test modes every reset comes from ``rst_n`` alone, the soft-reset
        and lock terms are gated off and the PLL is held disabled.
-     - Scan shift simulation through every chain with the soft-reset and
-       PLL-enable flops set, and the four-state reset simulation in test
-       mode (planned).
+     - The four-state simulation in test mode (``tb/cadc_four_state.sv``).
+       The scan shift simulation through every chain with the soft-reset
+       and PLL-enable flops set is planned.
    * - R4
      - In capture all phases come from one scan clock through four unshared
        trees. Sampler-to-retimer paths miss hold at ff by about 0.05 ns, and
@@ -62,8 +63,9 @@ specification. A test or run marked planned does not exist yet.
      - high
      - Insertion target of 2.2 ns, retiming leaves up to 0.2 ns late, and the
        sum written out with sdfxtp_1 figures (0.34 ns on time).
-     - Placed and clock-tree timing of every phase-to-phase-0 path at ss in
-       the run records, and sign-off setup at ss (planned).
+     - Placed timing of every phase-to-phase-0 path at ss (first placement
+       record, +0.57 ns at worst with ideal clocks). Clock-tree timing and
+       sign-off setup at ss are planned.
    * - R6
      - Phase-0 sampler leaves also drove the retiming flops, about 200 fF
        against 61 fF for the other phases, so phase 0 came 0.15 to 0.25 ns
@@ -81,24 +83,25 @@ specification. A test or run marked planned does not exist yet.
      - Settings move as one set by request and acknowledge into a core
        holding register that each row copies in one cycle. Counters cross in
        Gray code.
-     - Bench run writing M and the black level at random times against row
-       starts and reading counters during carries, and the crossings check
-       (planned).
+     - ``+test=settings`` (settings written at random times against row
+       starts) and ``+test=stream`` (``LINE_DROPS`` read through the carry
+       from 0xFF to 0x100). The crossings check is planned.
    * - R8
      - After a core reset in mid-row the receiver cannot find the next row. A
        lock loss at beat 100 gives 356 beats before ``st_last``.
      - medium
      - ``st_first`` marks beat 0 of each row, and a core reset abandons the
        row in progress.
-     - Bench run with a soft reset and a lock loss in mid-row with
-       ``st_ready`` low (planned).
+     - ``+test=midrow``: a soft reset and a lock loss in mid-row with
+       ``st_ready`` low, then a row with ``st_first`` and 256 beats.
    * - R9
      - Eight rotated SRAMs, their inner gaps and the notch need 4,040 um,
        which fits in 36 N only for N of 113 or more.
      - medium
      - The limit is stated. If synthesis forces N lower, the SRAMs go into
        two rows and the floorplan is redone.
-     - Cell count and choice of N in the first synthesis run (planned).
+     - First synthesis record: 18,272 cells at N = 128, so N stays at 128
+       and one SRAM row holds.
    * - R10
      - The end SRAMs' read ports faced 10 and 20 um strips, with too few
        tracks and no tapped rows for 34 pins limited to 27.6 fF.
@@ -123,8 +126,9 @@ specification. A test or run marked planned does not exist yet.
      - After each core reset the core asks for the settings, and the
        register port resends ``CTRL`` and ``BLACK`` without a host write. No
        row starts before they arrive.
-     - The resets run, with no host write after each reset and rows checked
-       for the programmed M and black level (planned).
+     - ``+test=registers`` (M comes back after a soft reset),
+       ``+test=midrow`` and ``+test=resets``, with no host write after each
+       reset and rows checked for the programmed M and black level.
    * - R13
      - Stream ports were timed to ``clk_buf`` and not to ``st_clk`` at the
        pin. With ``st_clk`` 0.5 ns slower to its pin than the data, the data
@@ -132,7 +136,8 @@ specification. A test or run marked planned does not exist yet.
      - high
      - A generated clock on the ``st_clk`` port with its propagated delay.
        The other stream ports are constrained against it.
-     - Sign-off timing of the stream ports at ss and ff (planned).
+     - Placed timing of the ``st_clk`` group (first placement record).
+       Sign-off timing of the stream ports at ss and ff is planned.
    * - R14
      - The phase-matching budget left out the derate. With 2.5 ns trees it
        adds 0.25 ns to the 0.23 ns planned, 0.48 ns against 0.4 ns.
@@ -149,5 +154,6 @@ specification. A test or run marked planned does not exist yet.
      - The host holds address, write flag and data until ``reg_req`` falls,
        and a request still high after reset is executed again and
        acknowledged.
-     - The register-port run, with a block reset between ``reg_ack`` rising
-       and ``reg_req`` falling, and the resets run (planned).
+     - ``+test=registers``: a block reset swept across a write, with
+       ``reg_req`` held and dropped, and an access in the first cycle after
+       the reset.

@@ -1,0 +1,61 @@
+Runs
+====
+
+One line per run that reached a stage worth recording. Figures are at
+ss_100C_1v60 with 5% derate, from the flow's own reports unless the record
+says otherwise. Before the clock tree, clocks are ideal and hold is not
+repaired, so the hold column is given only from the clock tree on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - `First synthesis <01-first-synthesis.rst>`_
+     - f6cfceb
+     - cadc_part
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 18,272 cells, 196,587 um2
+   * - `First synthesis <01-first-synthesis.rst>`_
+     - f6cfceb
+     - cadc_top
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 3,350 cells with 13 macros
+   * - `First placement <02-first-placement.rst>`_
+     - f6cfceb
+     - cadc_part
+     - placement
+     - +0.225
+     - 0
+     - not yet
+     - --
+     - --
+     - 24,434 cells, 58.4%
+   * - `First placement <02-first-placement.rst>`_
+     - f6cfceb
+     - cadc_top
+     - placement
+     - +0.196
+     - 0
+     - not yet
+     - --
+     - --
+     - 34,005 cells, 46.9%
