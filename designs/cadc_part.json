@@ -60,6 +60,8 @@
       "+test=midrow +seed=6 +period_ns=33.3333",
       "+test=resets +seed=7 +period_ns=33.3333",
       "+test=sweep +seed=8 +period_ns=33.3333",
+      "+test=handover +seed=10 +period_ns=33.3333",
+      "+test=chatter +seed=11 +period_ns=33.3333",
       "+test=registers +seed=9 +verilator+rand+reset+2 +verilator+seed+9 +period_ns=33.3333"
     ],
     "timescale": "1ns/1ps"

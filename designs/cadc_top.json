@@ -49,6 +49,8 @@
       "+test=midrow +seed=6",
       "+test=resets +seed=7",
       "+test=sweep +seed=8",
+      "+test=handover +seed=10",
+      "+test=chatter +seed=11",
       "+test=registers +seed=9 +verilator+rand+reset+2 +verilator+seed+9"
     ],
     "timescale": "1ns/1ps"

@@ -334,10 +334,13 @@ read before a row has been converted. Minimum lengths:
 During a core reset ``st_valid`` is 0, line starts are ignored, the stream
 abandons the row in progress and all slots are emptied. After it, the next
 row sent begins with ``st_first`` and has 256 beats. Each core reset also
-empties the holding register. When the core leaves reset it asks for the
-settings again, and the register port sends the current ``CTRL`` and
-``BLACK`` through the same handshake without a host write. No row starts
-before that transfer is complete.
+empties the holding register. While ``SOFT_RST`` or a lock loss holds the
+core in reset, no settings transfer starts, and one under way is dropped.
+When the core leaves reset it asks for the settings again, and the register
+port sends the values that ``CTRL`` and ``BLACK`` hold then, through the same
+handshake and without a host write. No row starts before that transfer is
+complete, so a row never uses a set written during the reset unless it is
+the last one.
 
 During a block reset ``reg_ack`` is 0. A request that is still high when
 ``rst_n`` rises is taken as a new request: it is performed once more and

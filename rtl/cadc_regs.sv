@@ -150,21 +150,23 @@ module cadc_regs (
   logic set_start;
   logic set_busy;
 
-  // The core's request is only taken while the lock and SOFT_RST show it
-  // running. This changes nothing in the hardware, where set_want is cleared
-  // by the core reset, but keeps a simulation from a random start state from
-  // acting on a core register that has seen no reset edge yet.
+  // While the lock or SOFT_RST holds the core in reset, no transfer starts
+  // and one under way is dropped and marked pending. Otherwise a set loaded
+  // before or during the reset would reach the core first after the release,
+  // and a row could start with it although newer values were written.
+  logic core_held;
   logic want_taken;
 
-  assign want_taken = want_sync & pll_lock & ~soft_rst;
+  assign core_held = soft_rst | ~pll_lock;
+  assign want_taken = want_sync & ~core_held;
   assign set_idle = ~set_req & ~ack_sync;
-  assign set_start = set_idle & (set_pending | want_taken);
+  assign set_start = set_idle & ~core_held & (set_pending | want_taken);
   assign set_busy = set_pending | (set_req & ~ack_sync);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       set_pending <= 1'b0;
-    end else if (write_settings) begin
+    end else if (write_settings || (core_held && set_req)) begin
       set_pending <= 1'b1;
     end else if (set_start) begin
       set_pending <= 1'b0;
@@ -173,6 +175,8 @@ module cadc_regs (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      set_req <= 1'b0;
+    end else if (core_held) begin
       set_req <= 1'b0;
     end else if (set_start) begin
       set_req <= 1'b1;

@@ -220,6 +220,8 @@ module cadc_tb;
   int          row_set_high [MAX_ROWS];
   bit          row_back_to_back [MAX_ROWS];
   int          row_flips [MAX_ROWS][2 * MAX_SAMPLES][COLUMNS];
+  int          row_falls [MAX_ROWS][2 * MAX_SAMPLES][COLUMNS];
+  int          row_returns [MAX_ROWS][2 * MAX_SAMPLES][COLUMNS];
 
   int expect_queue [$];
   int drive_queue [$];
@@ -254,6 +256,7 @@ module cadc_tb;
   int plan_edges;
   int plan_uniform;
   int plan_glitches;
+  int plan_pulses;
 
   function automatic void note_core_reset(string why);
     if (verbose)
@@ -345,6 +348,7 @@ module cadc_tb;
   logic [15:0] port_wdata;
   logic [15:0] port_rdata;
   realtime     port_ack_time;
+  realtime     port_request_time;
   int          port_issued = 0;
   int          port_served = 0;
 
@@ -355,7 +359,10 @@ module cadc_tb;
       reg_we = port_write;
       reg_addr = port_address;
       reg_wdata = port_write ? port_wdata : 16'(random32());
-      #(chance(30) ? random_real(0.1, 2.0) : random_real(2.0, 70.0));
+      if (port_request_time >= 0.0)
+        wait_until(port_request_time > $realtime + 0.1 ? port_request_time : $realtime + 0.1);
+      else
+        #(chance(30) ? random_real(0.1, 2.0) : random_real(2.0, 70.0));
       reg_req = 1'b1;
       last_req_rise = $realtime;
       rdata_held = 1'b0;
@@ -370,23 +377,33 @@ module cadc_tb;
         check_read(port_address, port_rdata, last_req_rise, port_ack_time);
       end
 
-      #(chance(30) ? random_real(0.1, 2.0) : random_real(2.0, 90.0));
-      reg_req = 1'b0;
-      #(random_real(0.1, 3.0));
+      if (port_request_time >= 0.0) begin
+        #(0.1);
+        reg_req = 1'b0;
+        #(0.1);
+      end else begin
+        #(chance(30) ? random_real(0.1, 2.0) : random_real(2.0, 90.0));
+        reg_req = 1'b0;
+        #(random_real(0.1, 3.0));
+      end
       reg_we = 1'(random32());
       reg_addr = 8'(random32());
       reg_wdata = 16'(random32());
       wait_ack(1'b0, 12 * ref_period, $sformatf("release of %h", port_address));
-      if (chance(50))
+      if (port_request_time < 0.0 && chance(50))
         #(random_real(0.1, 60.0));
       port_served = port_issued;
     end
   end
 
-  task automatic port_call(bit write, logic [7:0] address, logic [15:0] wdata, output logic [15:0] rdata);
+  // A request time of zero or more raises reg_req then and runs the rest of
+  // the handshake at the fastest pace the protocol allows.
+  task automatic port_call(bit write, logic [7:0] address, logic [15:0] wdata, output logic [15:0] rdata,
+                           input realtime request_time = -1.0);
     while (port_busy)
       @(posedge ref_clk);
     port_busy = 1'b1;
+    port_request_time = request_time;
     port_write = write;
     port_address = address;
     port_wdata = wdata;
@@ -436,13 +453,13 @@ module cadc_tb;
     endcase
   endfunction
 
-  task automatic reg_write(logic [7:0] address, logic [15:0] value);
+  task automatic reg_write(logic [7:0] address, logic [15:0] value, realtime request_time = -1.0);
     logic [15:0] unused;
     if (address == ADDR_RESET && !value[0])
       core_reset_sure = 1'b0;
     if ((address == ADDR_RESET && value[0] && !shadow_reset[0]) || (address == ADDR_PLL && !value[0] && shadow_pll[0]))
       reset_may_come = 1'b1;
-    port_call(1'b1, address, value, unused);
+    port_call(1'b1, address, value, unused, request_time);
     reset_may_come = 1'b0;
     if (address == ADDR_RESET && !value[0] && shadow_pll[0])
       core_running_since = port_ack_time + 4 * ref_period;
@@ -700,12 +717,43 @@ module cadc_tb;
     endcase
   endfunction
 
+  // A pulse starts at the flip and lasts one to three samples, and the
+  // comparator may return high later in the window. The phase of the flip
+  // turns with the column and the ramp, so an M = 2 row gives every column a
+  // flip in each phase. A pulse in phase 0 or 1 ends before sample 2 of its
+  // cycle, and a return comes at least a whole cycle after the fall.
+  function automatic void plan_pulses_of(int n, int c);
+    for (int r = 0; r < 2 * MAX_SAMPLES; r++) begin
+      int codes;
+      int phase;
+      int start;
+      int length;
+      codes = r < MAX_SAMPLES ? RESET_CODES : SIGNAL_CODES;
+      phase = (c + (r < MAX_SAMPLES ? r : r - MAX_SAMPLES + 2)) % 4;
+      start = chance(10) ? 0 : random_range(0, codes - 3);
+      case (phase)
+        0: length = random_range(1, 2);
+        1: length = 1;
+        default: length = random_range(1, 3);
+      endcase
+      row_flips[n][r][c] = 4 * start + phase;
+      row_falls[n][r][c] = 4 * start + phase + length;
+      row_returns[n][r][c] = chance(50) ? row_falls[n][r][c] + random_range(4, 40) : NEVER;
+    end
+  endfunction
+
   function automatic void plan_row(int n);
     for (int c = 0; c < COLUMNS; c++) begin
       int kind;
       int pick;
       kind = random_range(0, 99);
-      if (c % 64 == 5) begin
+      for (int r = 0; r < 2 * MAX_SAMPLES; r++) begin
+        row_falls[n][r][c] = NEVER;
+        row_returns[n][r][c] = NEVER;
+      end
+      if (kind >= 100 - plan_pulses) begin
+        plan_pulses_of(n, c);
+      end else if (c % 64 == 5) begin
         // high from the end of auto-zero and at every window start
         for (int r = 0; r < 2 * MAX_SAMPLES; r++)
           row_flips[n][r][c] = 0;
@@ -785,21 +833,44 @@ module cadc_tb;
     return levels;
   endfunction
 
-  // Every flip sits an eighth of a cycle before the sample that must see it,
-  // so no edge of any phase coincides with a comparator change.
+  // Every change sits an eighth of a cycle before the sample that must see
+  // it, so no edge of any phase coincides with a comparator change.
   task automatic drive_window(int n, int r, realtime first_sample, int codes);
-    logic [COLUMNS-1:0] masks [int];
+    logic [COLUMNS-1:0] rises [int];
+    logic [COLUMNS-1:0] falls [int];
     for (int c = 0; c < COLUMNS; c++) begin
       int flip;
+      int fall;
+      int again;
       flip = row_flips[n][r][c];
-      if (flip > 0 && flip < 4 * codes)
-        masks[flip][c] = 1'b1;
+      fall = row_falls[n][r][c];
+      again = row_returns[n][r][c];
+      if (flip > 0 && flip < 4 * codes) begin
+        if (!rises.exists(flip))
+          rises[flip] = '0;
+        rises[flip][c] = 1'b1;
+      end
+      if (fall > 0 && fall < 4 * codes) begin
+        if (!falls.exists(fall))
+          falls[fall] = '0;
+        falls[fall][c] = 1'b1;
+      end
+      if (again > 0 && again < 4 * codes) begin
+        if (!rises.exists(again))
+          rises[again] = '0;
+        rises[again][c] = 1'b1;
+      end
     end
-    foreach (masks[q]) begin
+    foreach (falls[q])
+      if (!rises.exists(q))
+        rises[q] = '0;
+    foreach (rises[q]) begin
       wait_in_row(n, first_sample + (q / 4.0 - 0.125) * cycle);
       if (!row_alive(n))
         return;
-      col_cmp = col_cmp | masks[q];
+      col_cmp = col_cmp | rises[q];
+      if (falls.exists(q))
+        col_cmp = col_cmp & ~falls[q];
     end
   endtask
 
@@ -1768,6 +1839,79 @@ module cadc_tb;
     check_counters(1, 0, 0);
   endtask
 
+  // Comparators in every column that fall back after their flip, as short
+  // pulses and with a later return, at M = 2
+  task automatic test_chatter();
+    plan_pulses = 100;
+    bring_up(1, -100);
+    run_rows(1);
+    finish_traffic();
+    check_counters(1, 0, 0);
+  endtask
+
+  // Settings writes that arrive while the core's own request for the
+  // settings is on its way. Each must still reach the core, and the next
+  // row, requested once the write has settled, shows its M.
+  task automatic check_row_after_write();
+    #(settle_time);
+    line_request(REQ_START_LATE);
+    wait_row_cycle(64 + RESET_CODES + 8);
+  endtask
+
+  task automatic test_handover();
+    realtime relock;
+    int      step;
+    plan_edges = 20;
+    plan_uniform = 40;
+    bring_up(0, 16'h0020);
+    step = 0;
+
+    // a write at the fastest pace behind the write that ends a soft reset
+    for (int k = 0; k < 3; k++) begin
+      reg_write(ADDR_RESET, 16'h0001);
+      reg_write(ADDR_RESET, 16'h0000, $realtime);
+      reg_write(ADDR_CTRL, 16'(1 | ((++step % 2) << 1)), $realtime + k * ref_period);
+      check_row_after_write();
+    end
+
+    // A write performed in each clk_ref cycle around the end of a lock loss.
+    // The PLL relocks on the eighth good reference edge after the loss, and a
+    // write is performed on the third edge after its request.
+    for (int k = -1; k < 8; k++) begin
+      lose_lock();
+      relock = lock_loss_time + 8 * ref_period;
+      reg_write(ADDR_CTRL, 16'(1 | ((++step % 2) << 1)), relock + (k - 2.5) * ref_period);
+      wait_relock();
+      check_row_after_write();
+    end
+
+    // Settings written while the core is held in soft reset. The row that a
+    // line start asks for right after the release must use the values that
+    // the registers hold at the release, never a set from inside the reset.
+    for (int k = 0; k < 3; k++) begin
+      int started;
+      started = rows_started;
+      reg_write(ADDR_RESET, 16'h0001);
+      reg_write(ADDR_BLACK, 16'(1000 + 2 * k));
+      reg_write(ADDR_CTRL, 16'h0003);
+      reg_write(ADDR_BLACK, 16'(1001 + 2 * k));
+      fork
+        begin
+          @(posedge reg_ack);
+          #(ref_period + cycle / 2 + 12 * k * cycle);
+          line_request(REQ_START_LATE);
+        end
+      join_none
+      reg_write(ADDR_RESET, 16'h0000);
+      wait (rows_started > started);
+      finish_traffic();
+      reg_write(ADDR_CTRL, 16'h0001);
+    end
+
+    finish_traffic();
+    check_counters(1, 0, 0);
+  endtask
+
   // ---------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------
@@ -1828,6 +1972,7 @@ module cadc_tb;
     plan_edges = 20;
     plan_uniform = 20;
     plan_glitches = 60;
+    plan_pulses = 0;
     port_busy = 1'b0;
     rdata_held = 1'b0;
     rdata_value = '0;
@@ -1873,6 +2018,8 @@ module cadc_tb;
       "midrow": test_midrow();
       "resets": test_resets();
       "sweep": test_sweep();
+      "chatter": test_chatter();
+      "handover": test_handover();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (pending_low > 0)
