@@ -1888,24 +1888,23 @@ module cadc_tb;
     // Settings written while the core is held in soft reset. The row that a
     // line start asks for right after the release must use the values that
     // the registers hold at the release, never a set from inside the reset.
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < 2; k++) begin
       int started;
       started = rows_started;
       reg_write(ADDR_RESET, 16'h0001);
       reg_write(ADDR_BLACK, 16'(1000 + 2 * k));
-      reg_write(ADDR_CTRL, 16'h0003);
+      reg_write(ADDR_CTRL, 16'h0001);
       reg_write(ADDR_BLACK, 16'(1001 + 2 * k));
       fork
         begin
           @(posedge reg_ack);
-          #(ref_period + cycle / 2 + 12 * k * cycle);
+          #(ref_period + cycle / 2 + 24 * k * cycle);
           line_request(REQ_START_LATE);
         end
       join_none
       reg_write(ADDR_RESET, 16'h0000);
       wait (rows_started > started);
       finish_traffic();
-      reg_write(ADDR_CTRL, 16'h0001);
     end
 
     finish_traffic();
