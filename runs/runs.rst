@@ -59,3 +59,13 @@ repaired, so the hold column is given only from the clock tree on.
      - --
      - --
      - 34,005 cells, 46.9%
+   * - `Bench and mutants <03-bench-mutants.rst>`_
+     - a601d02
+     - both
+     - bench, coverage, mutants
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 4 top and 1 partition survivors
