@@ -31,7 +31,7 @@ SEQUENTIAL = re.compile(r"__(s?e?df\w*|sdf\w*)$")
 SCAN_FLOP = re.compile(r"__(sdf|sedf)\w*$")
 LATCH = re.compile(r"__dlx\w*$")
 FIRST_STAGE = re.compile(r"sync\w*\.stage\[0\]|\.sample\d")
-BUFFER = re.compile(r"__(buf|clkbuf|inv|clkinv|dlygate|dlymetal)\w*$")
+BUFFER = re.compile(r"__(buf|bufinv|bufbuf|clkbuf|inv|clkinv|clkinvlp|dlygate|dlymetal|clkdlybuf|dlybuf)\w*$")
 
 
 class Miss(Exception):
