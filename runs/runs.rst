@@ -69,3 +69,13 @@ repaired, so the hold column is given only from the clock tree on.
      - --
      - --
      - 4 top and 1 partition survivors
+   * - `Top utilization <04-top-utilization.rst>`_
+     - d9c6697
+     - cadc_top
+     - placement (3 floorplans)
+     - +0.196 / +0.150 / --
+     - 0
+     - --
+     - --
+     - --
+     - 46.9%, 49.8%, 51.1%
