@@ -45,7 +45,8 @@ link_design
 # The SDC sources the sign-off helper for its port budgets.
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
-synthesize
+# The inner stages guide the equivalence checker and leave the netlist as it is.
+synthesize -stages $::env(SYNTH_STAGES)
 
 # Results
 write_netlist -flat -paths $netlist

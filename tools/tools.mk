@@ -24,3 +24,19 @@ PNR_RUN = $(PNR) -exit -no_splash -threads $(FLOW_THREADS) $(1) > $(2) 2>&1 || {
 
 # Hooks of the router, sourced by the stage scripts when present
 TOOL_HOOKS := $(wildcard tools/hooks/*.tcl)
+
+# Project checks
+# Flat timing, the scan chain trace and the parasitic estimates of a placed
+# level run in the router. Its timer joins each partition's parasitics to the
+# top's at the partition pins, where OpenSTA 3.1 leaves the crossing nets
+# without wire load.
+CHECK_THREADS ?= 4
+TIMING_RUN = $(PNR) -exit -no_splash -threads $(CHECK_THREADS) $(1) > $(2) 2>&1
+
+# One simulation in four states: $(call SIM_RUN,TOP,FILE_LIST,PLUSARGS,LOG)
+SIM_RUN = $(SIM) sim --threads $(CHECK_THREADS) --top $(1) -f $(2) $(3) > $(4) 2>&1
+
+# Equivalence of a level's last netlist with its RTL; the environment names
+# the level, its files, clocks and work folder, which tools/equiv.tcl reads.
+EQUIV_SCRIPT := tools/equiv.tcl
+EQUIV_RUN     = tclsh $(EQUIV_SCRIPT)
