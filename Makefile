@@ -52,21 +52,32 @@ cadc_top_VIEWS   := $(SRAM_LIB) $(VIEWS)/$(SRAM).lef views/pll/$(PLL).lef \
 FLOW_COMMON := flow/scripts/common.tcl flow/$$*/settings.tcl $(TOOL_HOOKS) \
   $$(wildcard flow/$$*/hooks/*.tcl)
 
-.PHONY: all part-synth part-floorplan part-pdn part-place part-abstract \
-  top-synth top-floorplan top-pdn top-place views ci signoff clean FORCE
+.PHONY: all part-synth part-floorplan part-pdn part-place part-cts part-route part-eco part-final \
+  part-gds part-abstract top-synth top-floorplan top-pdn top-place top-cts top-route top-eco \
+  top-final top-gds views handoff equiv ci ci-flow signoff clean FORCE
 FORCE:
 
-all: part-place top-place
+all: part-gds part-abstract top-gds
 
 part-synth:     $(BUILD)/cadc_part/synth.v
 part-floorplan: $(BUILD)/cadc_part/2_floorplan.odb
 part-pdn:       $(BUILD)/cadc_part/3_pdn.odb
 part-place:     $(BUILD)/cadc_part/place.def $(BUILD)/cadc_part/place.png
+part-cts:       $(BUILD)/cadc_part/5_cts.odb
+part-route:     $(BUILD)/cadc_part/6_route.odb
+part-eco:       $(BUILD)/cadc_part/7_eco.odb
+part-final:     $(BUILD)/cadc_part/final.odb $(BUILD)/cadc_part/final.png
+part-gds:       $(BUILD)/cadc_part/final.gds
 part-abstract:  $(PART_DIR)/cadc_part.lef $(PART_LIBS)
 top-synth:      $(BUILD)/cadc_top/synth.v
 top-floorplan:  $(BUILD)/cadc_top/2_floorplan.odb
 top-pdn:        $(BUILD)/cadc_top/3_pdn.odb
 top-place:      $(BUILD)/cadc_top/place.def $(BUILD)/cadc_top/place.png
+top-cts:        $(BUILD)/cadc_top/5_cts.odb
+top-route:      $(BUILD)/cadc_top/6_route.odb
+top-eco:        $(BUILD)/cadc_top/7_eco.odb
+top-final:      $(BUILD)/cadc_top/final.odb $(BUILD)/cadc_top/final.png
+top-gds:        $(BUILD)/cadc_top/final.gds
 views:          $(SRAM_LIB) $(VIEWS)/$(SRAM).lef
 
 # Content stamps
@@ -94,7 +105,7 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.stamp
 	@mkdir -p $(@D)/reports $(@D)/logs
 	DESIGN=$* SYNTH_SOURCES='$($*_RTL)' SYNTH_KEEP='$($*_KEEP)' SYNTH_BLACKBOXES='$($*_BOXES)' SYNTH_PARAMETERS='' \
 	SYNTH_LIBS='$($*_LIBS)' SYNTH_SDC=constraints/$*.sdc SYNTH_SDC_DIR=/opt/signoff TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
-	SYNTH_THREADS=$(FLOW_THREADS) SYNTH_NETLIST=$@ SYNTH_REPORTS=$(@D)/reports \
+	SYNTH_THREADS=$(FLOW_THREADS) SYNTH_NETLIST=$@ SYNTH_REPORTS=$(@D)/reports SYNTH_STAGES=$(@D)/stages \
 	$(call SYNTH_RUN,$(@D)/logs/1_synth.log)
 	@if grep -E '^\s*sky130_fd_sc_hd__dl' $@; then echo "$@: latches in the netlist"; rm $@; exit 1; fi
 	@grep -E '^\s+[0-9]+\s+[0-9.]+\s+cells' $(@D)/reports/cells.rpt
@@ -136,41 +147,146 @@ $(BUILD)/%/4_place.odb: $(BUILD)/%/4_place.stamp
 $(BUILD)/%/place.def: $(BUILD)/%/4_place.odb
 	cp $(basename $<).def $@
 
-# Layout picture
+# Stages 5 to 7 in the router: clock trees, routing and the ECO round
+$(BUILD)/%/5_cts.stamp: $(BUILD)/%/4_place.odb constraints/%.sdc $(FLOW_COMMON) flow/scripts/cts.tcl \
+    flow/scripts/clock_report.tcl flow/%/clock.tcl $$(wildcard flow/$$*/report.tcl) $$($$*_VIEWS) FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(DONT_USE))
+
+$(BUILD)/%/5_cts.odb: $(BUILD)/%/5_cts.stamp
+	$(stage_env) DB_IN=$(BUILD)/$*/4_place.odb \
+	$(call PNR_RUN,flow/scripts/cts.tcl,$(@D)/logs/5_cts.log)
+	@cat $(@D)/reports/cts_summary.txt
+
+$(BUILD)/%/6_route.stamp: $(BUILD)/%/5_cts.odb constraints/%.sdc $(FLOW_COMMON) flow/scripts/route.tcl \
+    flow/scripts/clock_report.tcl $$(wildcard flow/$$*/report.tcl) $$($$*_VIEWS) FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(DONT_USE))
+
+$(BUILD)/%/6_route.odb: $(BUILD)/%/6_route.stamp
+	$(stage_env) DB_IN=$(BUILD)/$*/5_cts.odb \
+	$(call PNR_RUN,flow/scripts/route.tcl,$(@D)/logs/6_route.log)
+	@cat $(@D)/reports/grt_summary.txt $(@D)/reports/route_checks.txt
+
+$(BUILD)/%/7_eco.stamp: $(BUILD)/%/6_route.odb constraints/%.sdc $(FLOW_COMMON) flow/scripts/eco.tcl \
+    flow/scripts/clock_report.tcl $$($$*_VIEWS) FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(DONT_USE))
+
+$(BUILD)/%/7_eco.odb: $(BUILD)/%/7_eco.stamp
+	$(stage_env) DB_IN=$(BUILD)/$*/6_route.odb \
+	$(call PNR_RUN,flow/scripts/eco.tcl,$(@D)/logs/7_eco.log)
+	@grep '^eco:' $(@D)/logs/7_eco.log
+	@cat $(@D)/reports/eco_checks.txt
+
+# Final views: database, DEF, netlist, SDC and parasitics of each corner
+$(BUILD)/%/final.odb: $(BUILD)/%/7_eco.odb flow/scripts/final.tcl flow/scripts/clock_report.tcl $(FLOW_COMMON) \
+    $$(wildcard flow/$$*/report.tcl)
+	$(stage_env) DB_IN=$< \
+	$(call PNR_RUN,flow/scripts/final.tcl,$(@D)/logs/final.log)
+	@cat $(@D)/reports/final_summary.txt
+
+$(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/final.odb
+	@test -s $@
+
+# GDS
+# The cells, the SRAMs and the partition come from their own GDS. The PLL
+# has none and stays an empty cell.
+cadc_part_GDS_LEFS :=
+cadc_part_GDS      :=
+cadc_part_BLACK    :=
+cadc_top_GDS_LEFS  := $(VIEWS)/$(SRAM).lef views/pll/$(PLL).lef $(PART_DIR)/cadc_part.lef
+cadc_top_GDS       := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds $(PART_DIR)/final.gds
+cadc_top_BLACK     := $(PLL)
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/scripts/gds.py $$($$*_GDS_LEFS) $$($$*_GDS)
+	klayout -zz -r flow/scripts/gds.py -rd def=$< -rd out=$@ -rd top=$* \
+	  -rd map=$(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map \
+	  -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF) $($*_GDS_LEFS))" \
+	  -rd gds="$(KIT_DIR)/gds/sky130_fd_sc_hd.gds $($*_GDS)" \
+	  -rd black_boxes="$($*_BLACK)" > $(@D)/logs/gds.log 2>&1 || { tail -20 $(@D)/logs/gds.log; exit 1; }
+	@tail -1 $(@D)/logs/gds.log
+
+# Layout pictures
 $(BUILD)/%/place.png: $(BUILD)/%/place.def flow/scripts/image.tcl $$($$*_VIEWS)
 	LEVEL=$* VIEWS_DIR=$(VIEWS) PART_DIR=$(PART_DIR) DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	openroad -exit -no_splash flow/scripts/image.tcl > $(BUILD)/$*/logs/place_image.log 2>&1
 
+$(BUILD)/%/final.png: $(BUILD)/%/final.def flow/scripts/image.tcl $$($$*_VIEWS)
+	LEVEL=$* VIEWS_DIR=$(VIEWS) PART_DIR=$(PART_DIR) DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	openroad -exit -no_splash flow/scripts/image.tcl > $(BUILD)/$*/logs/final_image.log 2>&1
+
 # Partition abstract
+# The views come from the routed partition with its extracted parasitics.
 # Each corner's timing view comes from a session that loads that corner
 # alone and an SDC without driving cells, so no arc counts the clock driver.
-$(PART_DIR)/abstract.stamp: $(PART_DIR)/4_place.odb constraints/cadc_part.sdc \
+$(PART_DIR)/abstract.stamp: $(PART_DIR)/final.odb constraints/cadc_part.sdc \
     flow/scripts/common.tcl flow/cadc_part/settings.tcl flow/scripts/abstract.tcl FORCE
 	$(call stamp,$(TOOL_VERSIONS))
 
 $(PART_DIR)/cadc_part.lef: $(PART_DIR)/abstract.stamp
 	LEVEL=cadc_part BUILD_DIR=$(PART_DIR) VIEWS_DIR=$(VIEWS) PART_DIR=$(PART_DIR) \
-	SDC_FILE=constraints/cadc_part.sdc DB_IN=$(PART_DIR)/4_place.odb ABSTRACT=lef RESULT=$(basename $@) \
+	SDC_FILE=constraints/cadc_part.sdc DB_IN=$(PART_DIR)/final.odb ABSTRACT=lef RESULT=$(basename $@) \
 	$(call PNR_RUN,flow/scripts/abstract.tcl,$(PART_DIR)/logs/abstract_lef.log)
 
 $(PART_DIR)/cadc_part_%.lib: $(PART_DIR)/abstract.stamp
 	LEVEL=cadc_part BUILD_DIR=$(PART_DIR) VIEWS_DIR=$(VIEWS) PART_DIR=$(PART_DIR) \
-	SDC_FILE=constraints/cadc_part.sdc DB_IN=$(PART_DIR)/4_place.odb ABSTRACT=lib ONLY_CORNER=$* SDC_NO_DRIVING_CELL=1 \
-	RESULT=$(basename $@) \
+	SDC_FILE=constraints/cadc_part.sdc DB_IN=$(PART_DIR)/final.odb ABSTRACT=lib ONLY_CORNER=$* SDC_NO_DRIVING_CELL=1 \
+	PARASITICS=$(PART_DIR)/final RESULT=$(basename $@) \
 	$(call PNR_RUN,flow/scripts/abstract.tcl,$(PART_DIR)/logs/abstract_$*.log)
 
-# CI: sign-off's quick groups on both levels, the flow through placement at
-# full size, the early sign-off checks and the floorplan check on each
-# placed layout, in this order.
+# Hand-off views of both levels
+HANDOFF := $(BUILD)/handoff
+handoff: $(BUILD)/cadc_part/final.gds $(PART_DIR)/cadc_part.lef $(PART_LIBS) $(BUILD)/cadc_top/final.gds
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/cadc_part $(HANDOFF)/cadc_top
+	cp $(PART_DIR)/cadc_part.lef $(PART_LIBS) $(HANDOFF)/cadc_part/
+	for level in cadc_part cadc_top; do \
+	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp $(BUILD)/$$level/final.sdc $(HANDOFF)/$$level/$$level.sdc; \
+	  for corner in $(CORNERS); do cp $(BUILD)/$$level/final.$$corner.spef $(HANDOFF)/$$level/$$level.$$corner.spef; done; \
+	done
+	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
+
+# Equivalence of each level's final netlist with its RTL
+# The partitions' scan input at the top comes from the top's own flops in
+# the layout and from the scan_in port in the RTL, so the checked copy of
+# the netlist takes the port again.
+cadc_part_CLOCKS  := clk_ph0 clk_ph1 clk_ph2 clk_ph3
+cadc_part_REWIRES :=
+cadc_top_CLOCKS   := ref_clk scan_clk
+cadc_top_REWIRES  := u_part0/scan_in scan_in
+EQUIV_WALL_S      := 1800
+
+equiv: equiv-cadc_part equiv-cadc_top
+
+equiv-%: $(BUILD)/%/final.v FORCE
+	EQUIV_LEVEL=$* EQUIV_NETLIST=$< EQUIV_STAGES=$(BUILD)/$*/stages EQUIV_SOURCES='$($*_RTL)' \
+	EQUIV_LIBS='$($*_LIBS)' EQUIV_BOXES='$($*_BOXES)' EQUIV_CLOCKS='$($*_CLOCKS)' \
+	EQUIV_REWIRES='$($*_REWIRES)' EQUIV_WORK=$(BUILD)/$*/equiv EQUIV_THREADS=$(FLOW_THREADS) \
+	EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIV_RUN)
+
+# CI: sign-off's quick groups on both levels, the flow at full size through
+# detailed routing and the ECO round, the early sign-off checks and the
+# floorplan check on each placed layout, the routing and slack check on each
+# routed one, and the equivalence of both final netlists with the RTL, in
+# this order.
 ci:
 	signoff run signoff/cadc_part.toml --only lock,design,bench
 	signoff run signoff/cadc_top.toml --only lock,design,bench
-	$(MAKE) part-place
-	$(MAKE) top-place
+	$(MAKE) ci-flow
 	signoff run signoff/cadc_part.toml --early $(BUILD)/cadc_part/place.def
 	signoff run signoff/cadc_top.toml --early $(BUILD)/cadc_top/place.def
 	$(PYTHON_EXE) flow/check_floorplan.py cadc_part $(BUILD)/cadc_part/place.def
 	$(PYTHON_EXE) flow/check_floorplan.py cadc_top $(BUILD)/cadc_top/place.def
+	$(PYTHON_EXE) flow/check_route.py cadc_part $(BUILD)/cadc_part/reports
+	$(PYTHON_EXE) flow/check_route.py cadc_top $(BUILD)/cadc_top/reports
+	$(MAKE) equiv
+
+# The top reads the partition's views from its routed layout, so the
+# partition goes through its final views before the top is placed. Each
+# level ends with its ECO round and final views, which take a minute.
+ci-flow:
+	$(MAKE) part-place part-final part-abstract
+	$(MAKE) top-place top-final
 
 # Full sign-off of both levels
 signoff:
@@ -178,4 +294,6 @@ signoff:
 	signoff run signoff/cadc_top.toml
 
 clean:
-	rm -rf $(BUILD)/cadc_part $(BUILD)/cadc_top $(VIEWS)
+	rm -rf $(BUILD)/cadc_part $(BUILD)/cadc_top $(VIEWS) $(HANDOFF)
+
+-include checks/checks.mk

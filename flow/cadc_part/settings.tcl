@@ -38,9 +38,18 @@ set scan_unit_trees {clk_ph3 clk_ph0}
 # keeps side by side for the quarter-period crossing.
 set place_density 0.64
 
+# Setup repair keeps this much in hand, for the slower clock edges that the
+# top's trunk brings to the pins compared with the SDC's driving cell.
+set setup_margin 0.2
+
 # Only outputs get port buffers. A comparator input goes straight to its four
 # samplers in the sampler band, which no buffer may enter.
 set port_buffers {outputs}
 set cluster_pattern {^g_col\[(\d+)\]\.u_col\.(?:sample|retime)(\d)}
 set signal_layers met1-met4
 set clock_layers met3-met4
+
+# Phase trunks: the nets of one level are routed alike in every phase
+set clock_matched_nets {{^clk_ph[0-3]$} {^clk_ph[0-3]_(left|right|leaf[0-7])_[0-9]+$}}
+set clock_trunk_layers met3-met4
+set clock_match_tolerance 5.0

@@ -203,6 +203,11 @@ set keepout [list [expr {$pll_x - $pll_keepout}] 0.0 \
                [expr {$pll_x + $pll_width + $pll_keepout}] [expr {$pll_y + $pll_height + $pll_keepout}]]
 create_blockage -region $keepout
 
+# The strip between the keep-out and the SRAM row is the only way across the
+# bottom strip below met5, so global placement leaves it to the clock muxes
+# and to the buffers that come later.
+create_blockage -region [list [lindex $keepout 0] [lindex $keepout 3] [lindex $keepout 2] $sram_y] -soft
+
 proc subtract_rects {outer holes} {
   lassign $outer ox1 oy1 ox2 oy2
   set xs [list $ox1 $ox2]
@@ -263,8 +268,8 @@ foreach iterm [$pll getITerms] {
   }
   set first_pin 0
 }
-set signal_window [list [expr {$signal_left - 5.0}] [lindex $pll_box 3] \
-                     [expr {$signal_right + 5.0}] [lindex $keepout 3]]
+set signal_window [list [expr {$signal_left - $pll_window_margin}] [lindex $pll_box 3] \
+                     [expr {$signal_right + $pll_window_margin}] [lindex $keepout 3]]
 
 set analog_route [pll_supply_route $pll $pll_keepout $analog_strap_width $analog_strap_gap]
 foreach layer_name {met1 met2 met3 met4 met5} {

@@ -19,6 +19,11 @@ set macro_halo 2.0
 # PLL keep-out and its analog supply
 set pll_keepout 20.0
 
+# The met4 window above the PLL's signal pins reaches this far past the
+# outer pins. At 5 um the router could reach the outermost pin (ref) only
+# through the keep-out's met3 blockage.
+set pll_window_margin 10.0
+
 # The PLL draws 4.5 mW, so 2.5 mA at 1.8 V. A 5 um met4 strap rising about
 # 240 um and a 5 um met5 jog of about 70 um come to roughly 2.7 ohm, which is
 # 7 mV (0.4%) against the 36 mV budget. The 3 um gaps keep the straps clear
@@ -84,3 +89,23 @@ proc pll_supply_route {pll keepout width gap} {
   }
   return $route
 }
+
+# Clock trees
+set clock_trunk_cell  sky130_fd_sc_hd__clkbuf_16
+set clock_tap_cell    sky130_fd_sc_hd__clkbuf_4
+set clock_delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkbuf_4}
+set clock_mux_cell    sky130_fd_sc_hd__mux2_4
+set clock_reference_cell sky130_fd_sc_hd__clkbuf_8
+
+# Routing
+# The top uses about 6% of its tracks, but all traffic across the bottom
+# strip passes the 40 um between the PLL keep-out and the SRAM row, and the
+# read data of the central pair turns there. Global routing overflowed there
+# with any capacity held back, and detailed routing closes without it.
+set routing_adjustments {met1 0.0 met2 0.0 met3 0.0 met4 0.0 met5 0.0}
+
+# Phase trunks: the nets of one level are routed alike in every phase.
+# On met4 and met5 the trunk came out 0.25 ns slower than on met3 and met4.
+set clock_matched_nets {^clk_ph[0-3]_(rise|root_left|root_right|u_part[0-3])_[0-9]+$}
+set clock_trunk_layers met3-met4
+set clock_match_tolerance 2.0

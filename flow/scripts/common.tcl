@@ -53,6 +53,27 @@ set clock_layers  met3-met5
 set place_density 0.60
 set port_buffers  {inputs outputs}
 
+set clock_tree_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_tree_root  sky130_fd_sc_hd__clkbuf_16
+set clock_tree_skew  0.1
+set hold_margin      0.05
+set setup_margin     0.0
+set hold_delay_cell  sky130_fd_sc_hd__clkdlybuf4s50_1
+
+set diode_cell     sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set fill_cells     {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+set physical_cells [concat $fill_cells sky130_fd_sc_hd__tapvpwrvgnd_1]
+set extraction_rules {ss max tt nom ff min}
+set abstract_gate_area 0.06
+set eco_rounds 2
+set test_modes {shift capture}
+set detailed_route_args {}
+
+# Global routing capacity left free on each layer, for pin access on met1
+# and the detailed router's detours above
+set routing_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15 met5 0.15}
+
 # Level settings
 source flow/$level/settings.tcl
 
@@ -84,6 +105,7 @@ proc load_design {} {
     link_design $level
   }
 
+  set_mode func
   read_sdc $::env(SDC_FILE)
   set_dont_use $::env(DONT_USE)
   set_parasitics
@@ -96,6 +118,37 @@ proc load_design {} {
 proc set_parasitics {} {
   global rcx_dir
   set_extraction_rules_file $rcx_dir/rules.openrcx.sky130A.max.calibre
+}
+
+# Test modes
+# Shift and capture run every clock from scan_clk, so crossings that are
+# asynchronous in func mode, and scan links between branches of a tree,
+# become hold paths there. They get scenes of their own at the slow and fast
+# corners, so that repair sees them too. The functional scenes keep the
+# corner names.
+proc add_test_modes {} {
+  global corners kit_dir macro_libs test_modes
+  foreach mode $test_modes {
+    set ::env(SIGNOFF_MODE) $mode
+    read_sdc -mode $mode $::env(SDC_FILE)
+    foreach {corner name} $corners {
+      if {$corner eq "tt"} {
+        continue
+      }
+      set libs [list $kit_dir/lib/sky130_fd_sc_hd__$name.lib]
+      if {[dict exists $macro_libs $corner]} {
+        lappend libs {*}[dict get $macro_libs $corner]
+      }
+      define_scene ${mode}_$corner -mode $mode -liberty $libs
+    }
+
+    # The port budgets count from the mean clock arrival, which the first
+    # reading of a new mode cannot measure yet, so the mode reads its SDC
+    # once more with its scenes and propagated clocks in place.
+    set_propagated_clock [all_clocks]
+    read_sdc -mode $mode $::env(SDC_FILE)
+  }
+  unset ::env(SIGNOFF_MODE)
 }
 
 # Optional stage hooks

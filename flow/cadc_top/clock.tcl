@@ -1,0 +1,479 @@
+# Top clock trunks: phase bundle, H-trees, register taps, buffer and reference trees
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set row_height 2.72
+
+proc box_of {object} {
+  global units
+  set box [$object getBBox]
+  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($units)}}
+}
+
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  lsort -real -index 1 [lmap inst $found {list $inst [lindex [box_of $inst] 0]}]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  error "clock: [$inst getName] drives nothing"
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc input_loads {net} {
+  lmap iterm [$net getITerms] {if {[$iterm getIoType] eq "INPUT"} {set iterm} continue}
+}
+
+# Register behind a net, through buffers and inverters
+proc source_register {net} {
+  set source [driver_of $net]
+  for {set depth 0} {$source ne "" && $depth < 6} {incr depth} {
+    set inst [$source getInst]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      return $inst
+    }
+    set inputs [lmap pin [$inst getITerms] {if {[$pin getIoType] eq "INPUT" && [$pin getNet] ne "NULL"} {set pin} continue}]
+    if {[llength $inputs] != 1} {
+      break
+    }
+    set source [driver_of [[lindex $inputs 0] getNet]]
+  }
+  error "clock: no register behind [$net getName]"
+}
+
+# Fixed place near a spot
+# The cell goes into the first row at or above y, on the site nearest x that
+# no fixed cell (taps, macros) or earlier fixed trunk cell covers. Held
+# FIRM, it keeps that place through legalization, so the muxes and rising
+# buffers of all phases get the same short wires.
+proc place_fixed {inst x y} {
+  global units fixed_boxes
+  set block [ord::get_db_block]
+  if {![info exists fixed_boxes]} {
+    set fixed_boxes {}
+    foreach other [$block getInsts] {
+      if {[$other getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
+        set box [$other getBBox]
+        lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set row_y ""
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] origin_x origin_y
+    set box [$row getBBox]
+    if {$origin_y >= round($y * $units) && [$box xMin] <= round($x * $units) && round($x * $units) <= [$box xMax]
+        && ($row_y eq "" || $origin_y < $row_y)} {
+      set row_y $origin_y
+      set row_x $origin_x
+      set row_x1 [$box xMax]
+      set row_orient [$row getOrient]
+      set site [[$row getSite] getWidth]
+    }
+  }
+  set start [expr {$row_x + round((round($x * $units) - $width / 2 - $row_x) / double($site)) * $site}]
+  for {set step 0} {$step < 200} {incr step} {
+    set x0 [expr {$start + (($step % 2) ? -1 : 1) * (($step + 1) / 2) * $site}]
+    set x1 [expr {$x0 + $width}]
+    set free [expr {$x0 >= $row_x && $x1 <= $row_x1}]
+    foreach box [expr {$free ? $fixed_boxes : {}}] {
+      lassign $box bx0 by0 bx1 by1
+      if {$x0 < $bx1 && $x1 > $bx0 && $row_y < $by1 && $row_y + $height > $by0} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      $inst setOrient $row_orient
+      $inst setLocation $x0 $row_y
+      $inst setPlacementStatus FIRM
+      lappend fixed_boxes [list $x0 $row_y $x1 [expr {$row_y + $height}]]
+      return
+    }
+  }
+  error "clock: no free place for [$inst getName] near $x $y"
+}
+
+# Places
+# The channel lies between the SRAM row and the partitions. The central SRAM
+# gap is the one above the PLL.
+set parts [lmap item [instances_of $part_cell] {lindex $item 0}]
+set srams [lmap item [instances_of $sram_cell] {lindex $item 0}]
+set pll [lindex [instances_of $pll_cell] 0 0]
+lassign [box_of $pll] pll_x0 pll_y0 pll_x1 pll_y1
+set pll_centre [expr {($pll_x0 + $pll_x1) / 2}]
+
+set sram_top 0.0
+foreach sram $srams {
+  set sram_top [expr {max($sram_top, [lindex [box_of $sram] 3])}]
+}
+set part_bottom [lindex [box_of [lindex $parts 0]] 1]
+set channel_y [expr {($sram_top + $part_bottom) / 2}]
+
+set gap_centre ""
+foreach left [lrange $srams 0 end-1] right [lrange $srams 1 end] {
+  set x0 [lindex [box_of $left] 2]
+  set x1 [lindex [box_of $right] 0]
+  if {$x0 <= $pll_centre && $pll_centre <= $x1} {
+    set gap_centre [expr {($x0 + $x1) / 2}]
+  }
+}
+if {$gap_centre eq ""} {
+  error "clock: no SRAM gap above the PLL"
+}
+puts [format "clock: channel at y %.1f, central gap at x %.1f" $channel_y $gap_centre]
+
+# Phase trees
+# The test muxes stand in a row right above their PLL pins, and each phase
+# leaves its mux through a buffer right above it (in two rows, since the
+# buffers are as wide as the pin pitch), at the foot of the central gap, and
+# rises to the channel. There a root for each half
+# drives two nodes midway between two partitions, and each node the clock pin
+# of one, so every wire from the mux to a partition pin has the same length.
+# The partition's own root buffer stands at its pin. The four phases run in
+# lanes one row pair apart and are built alike.
+set clock_trunk {}
+set clock_leaf_nets {}
+set phase_nets {}
+foreach phase {0 1 2 3} {
+  set mux_net [[$pll findITerm ph$phase] getNet]
+  set mux [[lindex [input_loads $mux_net] 0] getInst]
+  $mux swapMaster [$db findMaster $clock_mux_cell]
+  set net [output_net $mux]
+  dict set phase_nets $phase $net
+  lassign [box_of [$pll findITerm ph$phase]] pin_x0 pin_y0 pin_x1 pin_y1
+  set pin_centre [expr {($pin_x0 + $pin_x1) / 2}]
+  place_fixed $mux $pin_centre [expr {$pll_y1 + $pll_keepout}]
+  set lane_y [expr {$channel_y + ($phase - 1.5) * 2 * $row_height}]
+
+  set pins [lmap part $parts {$part findITerm clk_ph$phase}]
+  set pin_x [lmap iterm $pins {expr {([lindex [box_of $iterm] 0] + [lindex [box_of $iterm] 2]) / 2}}]
+  set roots {}
+  foreach side {left right} first {0 2} {
+    set pair [lrange $pins $first [expr {$first + 1}]]
+    set x [expr {([lindex $pin_x $first] + [lindex $pin_x [expr {$first + 1}]]) / 2}]
+    set nodes {}
+    foreach iterm $pair offset {-6.0 6.0} {
+      set part [[$iterm getInst] getName]
+      set node [odb_inst [insert_buffer -buffer_cell $clock_trunk_cell -load_pins [list [sta_pin $iterm]] \
+        -location [list [expr {$x + $offset}] $lane_y] -buffer_name clk_ph${phase}_node_$part -net_name clk_ph${phase}_${part}_]]
+      set part_net($part,$phase) [[$node findITerm X] getNet]
+      lappend nodes $node
+    }
+    set root_x [expr {([lindex $pin_x 1] + [lindex $pin_x 2]) / 2 + ($side eq "left" ? -6.0 : 6.0)}]
+    set root [odb_inst [insert_buffer -buffer_cell $clock_trunk_cell -load_pins [lmap node $nodes {buffer_input $node}] \
+      -location [list $root_x $lane_y] -buffer_name clk_ph${phase}_root_$side -net_name clk_ph${phase}_root_${side}_]]
+    lappend clock_trunk {*}$nodes $root
+    lappend roots $root
+  }
+  set rise [odb_inst [insert_buffer -buffer_cell $clock_trunk_cell -load_pins [lmap root $roots {buffer_input $root}] \
+    -buffer_name clk_ph${phase}_rise -net_name clk_ph${phase}_rise_]]
+  place_fixed $rise $pin_centre [expr {$pll_y1 + $pll_keepout + (2 + 2 * ($phase % 2)) * $row_height}]
+  lappend clock_trunk $rise
+  if {$phase == 0} {
+    set phase0_rise $rise
+  }
+}
+
+# Phase 0 taps
+# The divider takes clk_ph0 at the foot of the rising wire, so clk_buf starts
+# one buffer, one clock to output and one mux delay after clk_ph0. Each
+# broadcast unit taps the wire to its own partition's pin. The other clk_ph0
+# registers are spread over the whole die, so their tree is deep; they tap
+# the rising wire, behind a delay matched to the partitions' insertion once
+# the tree is built.
+set phase0_net [dict get $phase_nets 0]
+set buffer_source [lindex [get_property [get_clocks clk_buf] sources] 0]
+set buffer_mux [odb_inst [get_cells -of_objects $buffer_source]]
+set divider ""
+foreach iterm [$buffer_mux getITerms] {
+  if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set source [driver_of [$iterm getNet]]
+  set path {}
+  for {set depth 0} {$source ne "" && $depth < 4} {incr depth} {
+    set inst [$source getInst]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      set divider $inst
+      lappend path $inst
+      break
+    }
+    lappend path $inst
+    set inputs [lmap pin [$inst getITerms] {if {[$pin getIoType] eq "INPUT" && [$pin getNet] ne "NULL"} {set pin} continue}]
+    if {[llength $inputs] != 1} {
+      break
+    }
+    set source [driver_of [[lindex $inputs 0] getNet]]
+  }
+  if {$divider ne ""} {
+    break
+  }
+}
+if {$divider eq ""} {
+  error "clock: no divider register ahead of the buffer clock mux"
+}
+
+# The divider output is a clock net, which repair leaves as synthesis sized
+# it. Its register and the cells up to the mux get drive strength 4.
+foreach inst $path {
+  regexp {^(.*)_[0-9]+$} [[$inst getMaster] getName] -> base
+  set master [$db findMaster ${base}_4]
+  if {$master ne "NULL"} {
+    $inst swapMaster $master
+  }
+}
+
+# The divider, the cells behind it and the buffer clock mux stand beside the
+# phase 0 rising buffer, and the divider and the register tap hang on the
+# rising wire. The phase 0 mux then carries its trunk alone, as the other
+# three do, and the phase trees stay within a few picoseconds of each other.
+lassign [box_of $phase0_rise] x0 y0 x1 y1
+set offset 12.0
+foreach inst [concat [lreverse $path] [list $buffer_mux]] {
+  $inst setLocation [expr {round(($x0 - $offset) * $units)}] [expr {round($y0 * $units)}]
+  $inst setPlacementStatus PLACED
+  set offset [expr {$offset + 10.0}]
+}
+set divider_clock [$divider findITerm CLK]
+$divider_clock disconnect
+$divider_clock connect [[$phase0_rise findITerm X] getNet]
+
+# The divider output also feeds its own next state and the scan chain, some
+# of it far away. A buffer beside the divider takes those loads, so the
+# register drives the buffer clock mux over a short wire alone.
+set clock_path_cell [expr {[llength $path] > 1 ? [lindex $path end-1] : $buffer_mux}]
+set other_loads {}
+foreach iterm [input_loads [output_net $divider]] {
+  if {[$iterm getInst] ne $clock_path_cell} {
+    lappend other_loads [sta_pin $iterm]
+  }
+}
+if {[llength $other_loads]} {
+  lassign [box_of $divider] x0 y0 x1 y1
+  lappend clock_trunk [odb_inst [insert_buffer -buffer_cell $clock_tap_cell -load_pins $other_loads \
+    -location [list $x0 [expr {$y1 + $row_height}]] -buffer_name divider_fanout -net_name divider_fanout]]
+}
+
+set broadcast {}
+set registers {}
+foreach iterm [input_loads $phase0_net] {
+  set inst [$iterm getInst]
+  set name [string map {\\ {}} [$inst getName]]
+  if {$inst eq $divider || [[$inst getMaster] isBlock] || [$inst getName] in [lmap cell $clock_trunk {$cell getName}]} {
+    continue
+  }
+  if {[regexp {^u_bcast(\d+)\.} $name -> index]} {
+    dict lappend broadcast $index $iterm
+  } else {
+    lappend registers $iterm
+  }
+}
+dict for {index iterms} $broadcast {
+  set pin [[$block findInst u_part$index] findITerm clk_ph0]
+  lassign [box_of $pin] x0 y0 x1 y1
+  set tap [odb_inst [insert_buffer -buffer_cell $clock_tap_cell -load_pins [lmap iterm $iterms {sta_pin $iterm}] \
+    -location [list [expr {$x0 - 12.0}] [expr {$y0 - 5 * $row_height}]] -buffer_name clk_ph0_bcast$index -net_name clk_ph0_bcast$index]]
+  [$tap findITerm A] disconnect
+  [$tap findITerm A] connect $part_net(u_part$index,0)
+  lappend clock_trunk $tap
+  lappend clock_leaf_nets [[$tap findITerm X] getNet]
+}
+lassign [box_of $phase0_rise] x0 y0 x1 y1
+set register_tap [odb_inst [insert_buffer -buffer_cell $clock_tap_cell -load_pins [lmap iterm $registers {sta_pin $iterm}] \
+  -location [list $x1 $y0] -buffer_name clk_ph0_registers -net_name clk_ph0_registers]]
+[$register_tap findITerm A] disconnect
+[$register_tap findITerm A] connect [[$phase0_rise findITerm X] getNet]
+lappend clock_trunk $register_tap
+lappend clock_leaf_nets [[$register_tap findITerm X] getNet]
+puts "clock: clk_ph0 taps [llength $registers] top registers and [dict size $broadcast] broadcast units"
+
+# Buffer clock
+# Each SRAM clock pin gets a buffer of its own beside it, which the tree
+# builder then reaches like a register, or it would put the macros on one
+# cluster of their own. The st_clk port buffer comes off the net before the
+# tree is built and is hung on the register tree afterwards.
+set buffer_net [output_net $buffer_mux]
+set sram_pins {}
+set stream_clock_buffer ""
+foreach iterm [input_loads $buffer_net] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] eq $sram_cell} {
+    lappend sram_pins $iterm
+  } elseif {[[$inst getMaster] findMTerm CLK] eq "NULL" && [[$inst getMaster] findMTerm GATE_N] eq "NULL"} {
+    set stream_clock_buffer $inst
+    $iterm disconnect
+  }
+}
+if {$stream_clock_buffer eq ""} {
+  error "clock: no st_clk buffer on the buffer clock"
+}
+foreach iterm $sram_pins {
+  lassign [box_of $iterm] x0 y0 x1 y1
+  set name [string map {\\ {} . _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
+  lappend clock_trunk [odb_inst [insert_buffer -buffer_cell $clock_tap_cell -load_pins [list [sta_pin $iterm]] \
+    -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] -buffer_name $name -net_name $name]]
+}
+lappend clock_leaf_nets $buffer_net
+puts "clock: [llength $sram_pins] SRAM clock pins buffered"
+
+# Reference clock
+set reference_net ""
+foreach iterm [input_loads [[$block findBTerm ref_clk] getNet]] {
+  if {[[[$iterm getInst] getMaster] findMTerm S] ne "NULL"} {
+    set reference_net [output_net [$iterm getInst]]
+  }
+}
+if {$reference_net eq ""} {
+  error "clock: no mux behind ref_clk"
+}
+lappend clock_leaf_nets $reference_net
+
+# The PLL takes ref_clk straight from the port, over some 250 um of wire, so
+# a buffer above its keep-out gives the reference a sharp edge.
+set reference_pin [$pll findITerm ref]
+lassign [box_of $reference_pin] x0 y0 x1 y1
+lappend clock_trunk [odb_inst [insert_buffer -buffer_cell $clock_reference_cell -load_pins [list [sta_pin $reference_pin]] \
+  -location [list $x0 [expr {$pll_y1 + $pll_keepout + $row_height}]] -buffer_name pll_ref -net_name pll_ref]]
+
+set buffer_net [$buffer_net getName]
+set reference_net [$reference_net getName]
+set clock_leaf_nets [lmap net $clock_leaf_nets {$net getName}]
+puts "clock: [llength $clock_trunk] trunk cells, leaf nets $clock_leaf_nets"
+
+# st_clk leaves from the leaf that clocks the stream output registers, through
+# its port buffer placed beside theirs
+proc clock_after_tree {} {
+  global stream_clock_buffer
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm st_data\[0\]] getNet]
+  set port_buffer [[driver_of $port_net] getInst]
+  set register [source_register $port_net]
+  set stream_leaf [[$register findITerm CLK] getNet]
+  [$stream_clock_buffer findITerm A] connect $stream_leaf
+  $stream_clock_buffer setLocation {*}[$port_buffer getLocation]
+  $stream_clock_buffer setPlacementStatus PLACED
+  puts "clock: st_clk taken from [$stream_leaf getName]"
+}
+
+# Partition insertion from its timing view: the midpoint of the shortest and
+# longest clock tree path behind a pin, at the slew that the pin sees
+proc model_insertion {lib pin slew} {
+  set channel [open $lib]
+  set library [read $channel]
+  close $channel
+  set text $library
+  set start [string first "pin(\"$pin\")" $text]
+  set text [string range $text $start end]
+  set paths {}
+  foreach kind {min max} {
+    set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\((\w+)\) .\s*values\("([^"]+)"\)}]
+    if {![regexp $pattern $text -> template values]} {
+      error "clock: $lib has no $kind clock tree path behind $pin"
+    }
+    set values [split $values ,]
+    set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\).*?index_1\("([^"]+)"\)}]
+    regexp $pattern $library -> index
+    set index [split $index ,]
+    set value [lindex $values end]
+    for {set i 1} {$i < [llength $index]} {incr i} {
+      if {$slew <= [lindex $index $i]} {
+        set x0 [lindex $index [expr {$i - 1}]]
+        set x1 [lindex $index $i]
+        set y0 [lindex $values [expr {$i - 1}]]
+        set y1 [lindex $values $i]
+        set value [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+        break
+      }
+    }
+    lappend paths $value
+  }
+  expr {([lindex $paths 0] + [lindex $paths 1]) / 2}
+}
+
+proc mean_latency {clock scene {skip {}}} {
+  set values {}
+  foreach item [dict get [register_latencies $scene] $clock] {
+    lassign $item pin value
+    if {$skip eq "" || ![regexp $skip $pin]} {
+      lappend values $value
+    }
+  }
+  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+# One delay cell ahead of some pins, sized to the delay still missing
+proc add_delay {pins missing} {
+  global clock_delay_cells clock_trunk
+  set cell [expr {$missing > 0.5 ? [lindex $clock_delay_cells 0] : [lindex $clock_delay_cells 1]}]
+  set held [get_cells -of_objects $pins]
+  unset_dont_touch $held
+  set inst [odb_inst [insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name clk_delay -net_name clk_delay]]
+  set_dont_touch $held
+  set_dont_touch [get_cells [$inst getName]]
+  lappend clock_trunk $inst
+  estimate_parasitics -placement
+  return $inst
+}
+
+# Delay matching at the slow corner
+# The top's clk_ph0 registers are moved to the mean insertion of the
+# partitions' registers, and then clk_buf and clk_ref to the top's clk_ph0
+# registers. clk_ref is asynchronous in func mode, but in shift and capture
+# it is the scan clock like clk_ph0, and a late clk_ph0 would otherwise call
+# for nanoseconds of hold delay on every crossing.
+proc clock_balance {} {
+  global parts part_dir part_cell register_tap buffer_net reference_net
+  set lib $part_dir/${part_cell}_ss_100C_1v60.lib
+  set targets {}
+  foreach part $parts {
+    set pin [get_pins [$part getName]/clk_ph0]
+    lassign [clock_latency $pin ss] clock arrival
+    with_output_to_variable text {report_slews -scene ss $pin}
+    set slew [lindex [regexp -all -inline {[0-9]+\.[0-9]+} $text] 0]
+    lappend targets [expr {$arrival + [model_insertion $lib clk_ph0 $slew]}]
+  }
+  set target [expr {[tcl::mathop::+ {*}$targets] / [llength $targets]}]
+
+  for {set step 0} {$step < 12} {incr step} {
+    set missing [expr {$target - [mean_latency clk_ph0 ss {^u_bcast}]}]
+    puts [format "clock: top clk_ph0 registers %.3f ns ahead of the partitions" $missing]
+    if {$missing < 0.1} {
+      break
+    }
+    add_delay [buffer_input $register_tap] $missing
+  }
+
+  set phase0 [mean_latency clk_ph0 ss {^u_bcast}]
+  foreach clock {clk_buf clk_ref} net [list $buffer_net $reference_net] {
+    for {set step 0} {$step < 12} {incr step} {
+      set missing [expr {$phase0 - [mean_latency $clock ss]}]
+      puts [format "clock: %s registers %.3f ns ahead of the top clk_ph0 registers" $clock $missing]
+      if {$missing < 0.1} {
+        break
+      }
+      add_delay [lmap iterm [input_loads [[ord::get_db_block] findNet $net]] {sta_pin $iterm}] $missing
+    }
+  }
+}

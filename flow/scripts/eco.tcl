@@ -1,0 +1,91 @@
+# Stage 7: ECO round on the routed database for the last setup, hold and slew misses
+
+source flow/scripts/common.tcl
+source flow/scripts/clock_report.tcl
+load_design
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+add_test_modes
+source_hook eco_pre
+
+# Setup misses at the slow corner, hold misses at the fast corner of every
+# mode, and slew and load misses
+proc misses {} {
+  set setup [llength [lmap slack [end_slacks -path_delay max -scenes ss] {if {$slack < 0} {set slack} continue}]]
+  set hold 0
+  foreach scene [lmap scene [sta::scenes] {$scene name}] {
+    if {[regexp {^(\w+_)?ff$} $scene]} {
+      incr hold [llength [lmap slack [end_slacks -path_delay min -scenes $scene] {if {$slack < 0} {set slack} continue}]]
+    }
+  }
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+  set electrical [regexp -all -line {\(VIOLATED\)$} $text]
+  list $setup $hold $electrical
+}
+
+extract_corners $report_dir/eco
+lassign [misses] setup hold electrical
+puts "eco: before, $setup setup, $hold hold and $electrical slew or load misses"
+
+set rounds 0
+while {$setup + $hold + $electrical > 0 && $rounds < $eco_rounds} {
+  incr rounds
+  set block [ord::get_db_block]
+
+  # Only new and resized cells may move. The rest stay locked through the
+  # legalization and are freed again afterwards.
+  remove_fillers
+  set before {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+
+  # Nets whose pins were added, moved or resized lose their wires and are
+  # routed again.
+  set touched {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+    set state [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $state} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: round $rounds reroutes [dict size $touched] nets"
+  global_route -end_incremental
+  repair_antennas $diode_cell -ratio_margin $antenna_margin
+  detailed_route -output_drc $report_dir/eco_drc_passes.rpt -verbose 1
+  mend_antennas eco
+  filler_placement $fill_cells
+  global_connect
+
+  extract_corners $report_dir/eco
+  lassign [misses] setup hold electrical
+  puts "eco: after round $rounds, $setup setup, $hold hold and $electrical slew or load misses"
+}
+
+check_placement
+report_route_checks eco
+source_hook eco_post
+save_stage
