@@ -196,12 +196,17 @@ cadc_top_GDS_LEFS  := $(VIEWS)/$(SRAM).lef views/pll/$(PLL).lef $(PART_DIR)/cadc
 cadc_top_GDS       := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds $(PART_DIR)/final.gds
 cadc_top_BLACK     := $(PLL)
 
+# The stream goes to a temporary file that is renamed when complete, so a
+# reader never sees a GDS that is still being written or one older than the
+# DEF beside it.
 $(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/scripts/gds.py $$($$*_GDS_LEFS) $$($$*_GDS)
-	klayout -zz -r flow/scripts/gds.py -rd def=$< -rd out=$@ -rd top=$* \
+	rm -f $@ $(@D)/final.part.gds
+	klayout -zz -r flow/scripts/gds.py -rd def=$< -rd out=$(@D)/final.part.gds -rd top=$* \
 	  -rd map=$(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map \
 	  -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF) $($*_GDS_LEFS))" \
 	  -rd gds="$(KIT_DIR)/gds/sky130_fd_sc_hd.gds $($*_GDS)" \
-	  -rd black_boxes="$($*_BLACK)" > $(@D)/logs/gds.log 2>&1 || { tail -20 $(@D)/logs/gds.log; exit 1; }
+	  -rd black_boxes="$($*_BLACK)" > $(@D)/logs/gds.log 2>&1 || { rm -f $(@D)/final.part.gds; tail -20 $(@D)/logs/gds.log; exit 1; }
+	mv $(@D)/final.part.gds $@
 	@tail -1 $(@D)/logs/gds.log
 
 # Layout pictures
@@ -264,17 +269,23 @@ equiv-%: $(BUILD)/%/final.v FORCE
 	EQUIV_REWIRES='$($*_REWIRES)' EQUIV_WORK=$(BUILD)/$*/equiv EQUIV_THREADS=$(FLOW_THREADS) \
 	EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIV_RUN)
 
-# CI: sign-off's quick groups on both levels, the flow at full size through
-# detailed routing and the ECO round, the early sign-off checks and the
-# floorplan check on each placed layout, the routing and slack check on each
-# routed one, and the equivalence of both final netlists with the RTL, in
-# this order.
+# CI: sign-off's quick groups and the mutants on both levels, the flow at
+# full size through detailed routing and the ECO round, the early sign-off
+# checks and the floorplan check on each placed layout, the routing and
+# slack check on each routed one, and the equivalence of both final netlists
+# with the RTL, in this order. Each sign-off run writes a folder of its own.
+# The sign-off configurations read their layouts from build/, so CI runs
+# with the default BUILD.
+CI_OUT     := $(BUILD)/ci
+CI_GROUPS  := lock,design,bench,coverage,mutants
+CI_THREADS ?= 4
+
 ci:
-	signoff run signoff/cadc_part.toml --only lock,design,bench
-	signoff run signoff/cadc_top.toml --only lock,design,bench
+	signoff run signoff/cadc_part.toml --only $(CI_GROUPS) -j $(CI_THREADS) --out $(CI_OUT)/cadc_part
+	signoff run signoff/cadc_top.toml --only $(CI_GROUPS) -j $(CI_THREADS) --out $(CI_OUT)/cadc_top
 	$(MAKE) ci-flow
-	signoff run signoff/cadc_part.toml --early $(BUILD)/cadc_part/place.def
-	signoff run signoff/cadc_top.toml --early $(BUILD)/cadc_top/place.def
+	signoff run signoff/cadc_part.toml --early $(BUILD)/cadc_part/place.def --out $(CI_OUT)/cadc_part_early
+	signoff run signoff/cadc_top.toml --early $(BUILD)/cadc_top/place.def --out $(CI_OUT)/cadc_top_early
 	$(PYTHON_EXE) flow/check_floorplan.py cadc_part $(BUILD)/cadc_part/place.def
 	$(PYTHON_EXE) flow/check_floorplan.py cadc_top $(BUILD)/cadc_top/place.def
 	$(PYTHON_EXE) flow/check_route.py cadc_part $(BUILD)/cadc_part/reports

@@ -26,12 +26,15 @@ set strap_columns 16
 # The phases are chained backwards (3, 2, 1, 0), so in functional timing no
 # link between two phases is shorter than half a period, and every chain
 # starts on the inverted scan clock, half a period after whatever feeds it.
-# Phase 3 and phase 0 samplers are stitched ahead of their own retiming
-# flops, which keeps the scan load off the quarter-period crossing and ends
-# no chain on a synchronizer's first stage.
+# Every sampler is stitched right ahead of its own retiming flop, so its
+# output feeds that flop's D and SI and nothing else, as the synchronizer
+# rule asks. A sampler and its retiming flop are on opposite scan clock
+# edges in phases 1 to 3, and so is a retiming flop and the next sampler,
+# so the chains need no lockup latch. The link from a retiming flop into a
+# phase 1 sampler's SCD is timed in func mode with a quarter period.
 set scan_domain_order {clk_ph3 clk_ph2 clk_ph1 clk_ph0}
 set scan_inverted_clocks {clk_ph1 clk_ph2 clk_ph3}
-set scan_unit_trees {clk_ph3 clk_ph0}
+set scan_unit_trees {clk_ph3 clk_ph2 clk_ph1 clk_ph0}
 
 # Placement and routing
 # Each sampler and its retiming flop form a cluster, which global placement
@@ -42,9 +45,11 @@ set place_density 0.64
 # top's trunk brings to the pins compared with the SDC's driving cell.
 set setup_margin 0.2
 
-# Only outputs get port buffers. A comparator input goes straight to its four
-# samplers in the sampler band, which no buffer may enter.
+# Comparator inputs are buffered beside their samplers, not at the port,
+# and the other inputs get their buffers from buffer_inputs.
 set port_buffers {outputs}
+set column_input_pattern {^col_cmp\[}
+set clock_ports {clk_ph0 clk_ph1 clk_ph2 clk_ph3}
 set cluster_pattern {^g_col\[(\d+)\]\.u_col\.(?:sample|retime)(\d)}
 set signal_layers met1-met4
 set clock_layers met3-met4

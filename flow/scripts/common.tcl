@@ -52,6 +52,10 @@ set signal_layers met1-met5
 set clock_layers  met3-met5
 set place_density 0.60
 set port_buffers  {inputs outputs}
+set input_buffer_cell  sky130_fd_sc_hd__buf_4
+set column_buffer_cell sky130_fd_sc_hd__buf_2
+set column_input_pattern {}
+set clock_ports {}
 
 set clock_tree_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_tree_root  sky130_fd_sc_hd__clkbuf_16
@@ -108,6 +112,10 @@ proc load_design {} {
   set_mode func
   read_sdc $::env(SDC_FILE)
   set_dont_use $::env(DONT_USE)
+
+  # The tie cell breaks npc.2 beside some cells, so it keeps a site free on
+  # each side through every legalisation of every stage.
+  set_placement_padding -masters $::tie_cell -left 1 -right 1
   set_parasitics
   source_hook load
 }

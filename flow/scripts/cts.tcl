@@ -5,8 +5,6 @@ source flow/scripts/clock_report.tcl
 load_design
 source_hook cts_pre
 
-set_placement_padding -masters $tie_cell -left 1 -right 1
-
 # Trunk helpers
 proc sta_pin {iterm} {
   get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]

@@ -5,10 +5,6 @@ source flow/scripts/scan.tcl
 load_design
 source_hook place_pre
 
-# The tie cell breaks npc.2 beside some cells, so it keeps a site free on
-# each side through every legalisation.
-set_placement_padding -masters $tie_cell -left 1 -right 1
-
 # Placement clusters
 # Instances whose names give the same key under the level's cluster_pattern
 # are placed together.
@@ -37,6 +33,73 @@ scan_enable_tree
 # at the border. Without it a partition's output register can sit deep
 # inside the block and drive its pin through a long wire.
 buffer_ports {*}[lmap kind $port_buffers {string cat - $kind}]
+
+# Inputs that buffer_ports leaves out
+# It skips ports that the SDC holds constant (scan_en, test_mode), and a
+# level may keep its column inputs from it. Each such input gets a buffer
+# here unless a hardened block is its only load or a buffer already is. A
+# column input gets one buffer at the centre of its samplers, in their band,
+# so the spread between them stays a few picoseconds. Both kinds are kept
+# from timing repair, which removed the column buffers on their slack.
+proc buffer_inputs {} {
+  global input_buffer_cell column_buffer_cell column_input_pattern clock_ports
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set port_count 0
+  set column_count 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || $name in $clock_ports} {
+      continue
+    }
+    set loads [lmap iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {set iterm} else continue
+    }]
+    set cells [lmap iterm $loads {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock]} continue
+      $master getName
+    }]
+    if {![llength $cells]} {
+      continue
+    }
+    if {[llength $loads] == 1 && [regexp {__(clk)?buf_[0-9]+$} [lindex $cells 0]]} {
+      continue
+    }
+
+    if {$column_input_pattern ne "" && [regexp $column_input_pattern $name]} {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach iterm $loads {
+        set box [[$iterm getInst] getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      }
+      set count [llength $loads]
+      set location [list [expr {$sum_x / $count / $units}] [expr {$sum_y / $count / $units}]]
+      set pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+      set buffer [insert_buffer -buffer_cell $column_buffer_cell -load_pins $pins -location $location \
+        -buffer_name column_input -net_name column_input]
+      set_dont_touch $buffer
+      set group [[lindex $loads 0] getInst]
+      set group [$group getGroup]
+      if {$group ne "NULL"} {
+        $group addInst [$block findInst [get_full_name $buffer]]
+      }
+      incr column_count
+    } else {
+      set box [$bterm getBBox]
+      set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+      set_dont_touch [insert_buffer -buffer_cell $input_buffer_cell -net $name -location $location \
+        -buffer_name input_port -net_name input_port]
+      incr port_count
+    }
+  }
+  puts "place: $port_count input buffers at the ports, $column_count beside the samplers"
+}
+buffer_inputs
 
 # Timing-driven placement of the stitched netlist
 global_placement -incremental -timing_driven -density $place_density

@@ -9,7 +9,6 @@ read_sdc $::env(SDC_FILE)
 add_test_modes
 source_hook route_pre
 
-set_placement_padding -masters $tie_cell -left 1 -right 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 foreach {layer adjustment} $routing_adjustments {

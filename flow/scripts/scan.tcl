@@ -6,6 +6,7 @@ set scan_buffer_cell sky130_fd_sc_hd__buf_4
 set scan_chain_count 4
 set scan_strip_height 20.0
 set scan_enable_fanout 24
+set scan_enable_root_fanout 4
 
 # Scan twin of a flop master, or an empty string for other cells
 # Every sky130 flop has a twin named with a leading s (dfxtp_1 and sdfxtp_1,
@@ -379,54 +380,151 @@ proc scan_close_chain {block end net} {
   $object connect $net
 }
 
+# Enable net as synthesis left it
+# Synthesis buffers the enable like any static net, with inverter pairs, so
+# a clock gate's SCE can sit behind one inverter with fifty loads across the
+# block. Every load that sees the enable through buffers or an even number of
+# inverters goes back onto the port net, and the cells left without loads are
+# removed. Loads behind an odd number of inversions keep their inverters.
+proc scan_enable_flatten {} {
+  set block [ord::get_db_block]
+  set port_net [scan_port_net $block scan_en]
+  set pending [list [list $port_net 0]]
+  set repeaters {}
+  set direct {}
+  while {[llength $pending]} {
+    set pending [lassign $pending item]
+    lassign $item net parity
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[regexp {__(clk)?buf_[0-9]+$} $master_name]} {
+        set output [[$inst findITerm X] getNet]
+        set flip 0
+      } elseif {[regexp {__(clk)?inv_[0-9]+$} $master_name]} {
+        set output [[$inst findITerm Y] getNet]
+        set flip 1
+      } else {
+        if {!$parity && $net ne $port_net} {
+          lappend direct $iterm
+        }
+        continue
+      }
+      if {$output ne "NULL"} {
+        lappend repeaters [$inst getName]
+        lappend pending [list $output [expr {$parity ^ $flip}]]
+      }
+    }
+  }
+  foreach iterm $direct {
+    $iterm disconnect
+    $iterm connect $port_net
+  }
+
+  set removed 0
+  set repeaters [lreverse $repeaters]
+  foreach name $repeaters {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output [$iterm getNet]
+      }
+    }
+    if {$output eq "" || $output eq "NULL"} {
+      continue
+    }
+    set loads [llength [lmap iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {set iterm} else continue
+    }]]
+    if {$loads || [llength [$output getBTerms]]} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  puts "scan: enable has [llength $direct] loads moved to the port, $removed repeaters removed"
+}
+
 # Scan enable tree
-# The enable is read by every flop and clock gate. We cluster its loads on a
-# grid and give each cluster a buffer at its centre, level by level, until
-# the port drives no more than scan_enable_fanout loads.
+# The enable is read by every flop and clock gate. Its loads are cut in two
+# along the longer side of their bounding box until each part has no more
+# than scan_enable_fanout loads, and each part gets a buffer at its centre.
+# The buffers of one level are then cut the same way, in parts of at most
+# a quarter of the level, until the port buffer drives no more than
+# scan_enable_root_fanout loads. At 16 loads across the block a buf_4 at
+# the port gave 1.62 ns of slew at ss.
+proc scan_enable_parts {points limit} {
+  if {[llength $points] <= $limit} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $index $points]
+  set half [expr {[llength $sorted] / 2}]
+  concat [scan_enable_parts [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [scan_enable_parts [lrange $sorted $half end] $limit]
+}
+
 proc scan_enable_tree {} {
-  global scan_buffer_cell scan_enable_fanout
+  global scan_buffer_cell scan_enable_fanout scan_enable_root_fanout
+  scan_enable_flatten
   set block [ord::get_db_block]
   set net [scan_port_net $block scan_en]
   set units [$block getDbUnitsPerMicron]
-  set core [$block getCoreArea]
-  set core_area [expr {double([$core dx]) * [$core dy]}]
   set level 0
+  set tree {}
 
   while {1} {
-    set loads {}
+    set points {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
-        lappend loads $iterm
+        lassign [scan_center [$iterm getInst]] x y
+        lappend points [list $x $y $iterm]
       }
     }
-    if {[llength $loads] <= $scan_enable_fanout} {
+    set count [llength $points]
+    if {$count <= $scan_enable_root_fanout} {
       break
     }
 
-    set bin [expr {int(sqrt($core_area * $scan_enable_fanout / [llength $loads]))}]
-    set clusters {}
-    foreach iterm $loads {
-      lassign [scan_center [$iterm getInst]] x y
-      dict lappend clusters "[expr {$x / $bin}],[expr {$y / $bin}]" [list $x $y $iterm]
-    }
     set buffers 0
-    dict for {key members} $clusters {
+    set limit [expr {min($scan_enable_fanout, max($scan_enable_root_fanout, ($count + 3) / 4))}]
+    foreach part [scan_enable_parts $points $limit] {
       set sum_x 0
       set sum_y 0
       set pins {}
-      foreach member $members {
-        lassign $member x y iterm
+      foreach point $part {
+        lassign $point x y iterm
         incr sum_x $x
         incr sum_y $y
         lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
       }
-      set count [llength $members]
+      set count [llength $part]
       set location [list [expr {double($sum_x) / $count / $units}] [expr {double($sum_y) / $count / $units}]]
-      insert_buffer -buffer_cell $scan_buffer_cell -load_pins $pins -location $location \
-        -buffer_name scan_en_buf_${level}_ -net_name scan_en_${level}_
+      set buffer [insert_buffer -buffer_cell $scan_buffer_cell -load_pins $pins -location $location \
+        -buffer_name scan_en_buf_${level}_ -net_name scan_en_${level}_]
+      lappend tree $buffer
       incr buffers
     }
     puts "scan: enable tree level $level has $buffers buffers"
     incr level
+  }
+
+  # The SDC holds the enable constant in every mode, so timing repair sees
+  # no path through the tree and would take its buffers out again.
+  if {[llength $tree]} {
+    set_dont_touch $tree
+    set_dont_touch [get_nets -of_objects [get_pins -of_objects $tree -filter "direction == output"]]
   }
 }
