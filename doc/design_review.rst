@@ -45,9 +45,10 @@ specification. A test or run marked planned does not exist yet.
      - high
      - In test modes every reset comes from ``rst_n`` alone, the soft-reset
        and lock terms are gated off and the PLL is held disabled.
-     - The four-state simulation in test mode (``tb/cadc_four_state.sv``).
-       The scan shift simulation through every chain with the soft-reset
-       and PLL-enable flops set is planned.
+     - The four-state simulation in test mode (``tb/cadc_four_state.sv``)
+       and the scan shift simulation of the final netlists through every
+       chain with the soft-reset and PLL-enable flops set (``make
+       check-scan``).
    * - R4
      - In capture all phases come from one scan clock through four unshared
        trees. Sampler-to-retimer paths miss hold at ff by about 0.05 ns, and
@@ -55,17 +56,20 @@ specification. A test or run marked planned does not exist yet.
      - high
      - In test modes phases 1 to 3 take the inverted scan clock, so paths
        between phase trees are half-period paths.
-     - Sign-off timing in shift and capture at ss and ff, at both levels and
-       flat (planned).
+     - Flat timing in shift and capture at ss, tt and ff
+       (``checks/flat_timing.tcl``): hold first missed by 1.79 ns from
+       ``clk_ref`` to ``clk_ph0`` registers, then passed once the repairs
+       took the test modes (clock tree and routing record). Sign-off slack
+       of both levels passed in every mode.
    * - R5
      - The quarter-period crossing was not summed. With 3.5 ns trees it
        leaves +0.02 ns before any skew between the trees.
      - high
      - Insertion target of 2.2 ns, retiming leaves up to 0.2 ns late, and the
        sum written out with sdfxtp_1 figures (0.34 ns on time).
-     - Placed timing of every phase-to-phase-0 path at ss (first placement
-       record, +0.57 ns at worst with ideal clocks). Clock-tree timing and
-       sign-off setup at ss are planned.
+     - Every phase-to-phase-0 path at ss after placement (+0.57 ns, ideal
+       clocks) and after routing (+1.28 ns, clock tree and routing record),
+       and sign-off setup at ss of the partition.
    * - R6
      - Phase-0 sampler leaves also drove the retiming flops, about 200 fF
        against 61 fF for the other phases, so phase 0 came 0.15 to 0.25 ns
@@ -73,8 +77,9 @@ specification. A test or run marked planned does not exist yet.
      - high
      - Sampler leaves carry only samplers, with the same load in each phase.
        The retiming flops have leaves of their own.
-     - Phase-matching script at every column on flat timing at ss and ff
-       (planned).
+     - ``checks/phase_match.tcl`` at every column on flat timing: mismatch
+       of the phase trees 0.007 ns in a group after the phase 0 pin load was
+       cut from 26 to 9 fF (clock tree and routing record).
    * - R7
      - Settings and counters crossed bit by bit. A black level changing from
        0x00FF to 0x0100 at a row start is stored as 0x01FF, and a counter
@@ -85,7 +90,7 @@ specification. A test or run marked planned does not exist yet.
        Gray code.
      - ``+test=settings`` (settings written at random times against row
        starts) and ``+test=stream`` (``LINE_DROPS`` read through the carry
-       from 0xFF to 0x100). The crossings check is planned.
+       from 0xFF to 0x100), and the crossings check of both sign-off runs.
    * - R8
      - After a core reset in mid-row the receiver cannot find the next row. A
        lock loss at beat 100 gives 356 beats before ``st_last``.
@@ -107,8 +112,9 @@ specification. A test or run marked planned does not exist yet.
        tracks and no tapped rows for 34 pins limited to 27.6 fF.
      - medium
      - End gaps of 75 um, 146 um between pairs and 60 um inside pairs.
-     - Global route of the top with no overflow, and the electrical check on
-       the SRAM pins (planned).
+     - Global route of the top with no overflow (clock tree and routing
+       record) and the electrical check on the SRAM pins in the top's
+       sign-off run.
    * - R11
      - A 240 um bottom strip had no room for the clock muxes or the ``VDDA``
        straps, and a phase routed 270 um to its mux loaded the PLL with
@@ -116,8 +122,11 @@ specification. A test or run marked planned does not exist yet.
      - medium
      - A 280 um strip, the PLL under the central SRAM gap, the muxes 20 um
        above its pins and ``VDDA`` rising beside it inside the keep-out.
-     - Electrical check on the PLL outputs, and the grid and IR checks on
-       ``VDDA`` (planned).
+     - The top's sign-off run: the grid check on ``VDD``, ``VSS``, ``VDDA``
+       and ``VSSA`` and the IR check passed, and the PLL outputs drive only
+       their muxes. The band above the PLL keep-out was the one place of the
+       top that overflowed in global routing (clock tree and routing
+       record).
    * - R12
      - A soft reset or a lock loss empties the core's settings, and nothing
        resends them. The core then ignores line starts or converts with reset
@@ -136,16 +145,18 @@ specification. A test or run marked planned does not exist yet.
      - high
      - A generated clock on the ``st_clk`` port with its propagated delay.
        The other stream ports are constrained against it.
-     - Placed timing of the ``st_clk`` group (first placement record).
-       Sign-off timing of the stream ports at ss and ff is planned.
+     - Placed timing of the ``st_clk`` group (first placement record), and
+       the sdc, slack and clocks checks of the top's sign-off run, which
+       time the stream ports against ``st_clk`` at ss and ff.
    * - R14
      - The phase-matching budget left out the derate. With 2.5 ns trees it
        adds 0.25 ns to the 0.23 ns planned, 0.48 ns against 0.4 ns.
      - high
      - The budget includes the derate. Insertion is held to 2.2 ns and the
        mismatch between phase trees to 0.08 ns, 0.38 ns in all.
-     - Phase-matching script at every column at ss and ff on flat timing,
-       derate included (planned).
+     - ``checks/phase_match.tcl`` at every column on flat timing with the
+       derate: 0.383 ns at ss and 0.19 ns at ff against 0.4 ns, at 2.55 to
+       2.63 ns of insertion (clock tree and routing record).
    * - R15
      - The host could change the address and data once ``reg_ack`` rose. A
        block reset before ``reg_req`` falls makes the port execute a new

@@ -675,6 +675,13 @@ Port                   Timed against           Outside     Reason
 RTL freeze
 ----------
 
-The RTL is not frozen yet. At freeze the outline joins the locked limits and
-coverage joins the checks run on each change. A later change to the
-architecture gets the same review as this plan.
+The RTL is frozen at commit a601d02. The runs up to then called for one
+change: the handover run of the testbench showed rows that took a settings
+set written during a soft reset, against the Resets section of the interface
+specification (``BENCH FAIL stream row 2 does not match converted row 13``),
+and the register port now starts no transfer while the core is held. The
+whole sign-off runs of both levels that followed asked for no RTL change.
+
+From the freeze on, coverage and mutants run on every change, and an RTL
+change needs a reason from a report, a review or a failing test. A later
+change to the architecture gets the same review as this plan.
