@@ -17,6 +17,7 @@ KIT_DIR  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 SLOW_LIB := $(KIT_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 TECH_LEF := $(KIT_DIR)/techlef/sky130_fd_sc_hd__nom.tlef
 CELL_LEF := $(KIT_DIR)/lef/sky130_fd_sc_hd.lef
+FLOW_CELL_LEF := $(VIEWS)/sky130_fd_sc_hd.lef
 SRAM     := sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LIB := $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib
 PLL      := pll_4ph
@@ -78,7 +79,7 @@ top-route:      $(BUILD)/cadc_top/6_route.odb
 top-eco:        $(BUILD)/cadc_top/7_eco.odb
 top-final:      $(BUILD)/cadc_top/final.odb $(BUILD)/cadc_top/final.png
 top-gds:        $(BUILD)/cadc_top/final.gds
-views:          $(SRAM_LIB) $(VIEWS)/$(SRAM).lef
+views:          $(SRAM_LIB) $(VIEWS)/$(SRAM).lef $(FLOW_CELL_LEF)
 
 # Content stamps
 # A stage is redone when the content of its inputs changes, not their dates.
@@ -96,6 +97,14 @@ $(VIEWS)/views.stamp: flow/scripts/sram_views.py FORCE
 
 $(SRAM_LIB) $(VIEWS)/$(SRAM).lef &: $(VIEWS)/views.stamp
 	$(PYTHON_EXE) flow/scripts/sram_views.py $(VIEWS)
+
+# Cell LEF of the layout stages, with the diode's antenna values as
+# sign-off reads them
+$(VIEWS)/cells.stamp: flow/scripts/cell_views.py FORCE
+	$(call stamp,$(PDK_ROOT))
+
+$(FLOW_CELL_LEF): $(VIEWS)/cells.stamp
+	$(PYTHON_EXE) flow/scripts/cell_views.py $(VIEWS)
 
 # 1: synthesis
 $(BUILD)/%/1_synth.stamp: $$($$*_RTL) constraints/%.sdc $(SYNTH_SCRIPT) $$($$*_LIBS) FORCE
@@ -119,7 +128,7 @@ stage_env = LEVEL=$* BUILD_DIR=$(BUILD)/$* VIEWS_DIR=$(VIEWS) PART_DIR=$(PART_DI
   SDC_FILE=constraints/$*.sdc RESULT=$(basename $@)
 
 $(BUILD)/%/2_floorplan.stamp: $(BUILD)/%/1_synth.v constraints/%.sdc $(FLOW_COMMON) \
-    flow/scripts/floorplan.tcl flow/scripts/scan.tcl flow/%/floorplan.tcl $$($$*_VIEWS) FORCE
+    flow/scripts/floorplan.tcl flow/scripts/scan.tcl flow/%/floorplan.tcl $(FLOW_CELL_LEF) $$($$*_VIEWS) FORCE
 	$(call stamp,$(TOOL_VERSIONS) $(DONT_USE))
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.stamp

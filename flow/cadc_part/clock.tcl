@@ -33,10 +33,13 @@ foreach inst [$block getInsts] {
   if {![regexp {^g_col\[(\d+)\]\.u_col\.(sample|retime)(\d)\$} $name -> column kind index]} {
     continue
   }
-  set spine [expr {$kind eq "sample" ? "clk_ph$index" : "clk_ph0_retime$index"}]
+  set spine [expr {$kind eq "sample" ? "clk_ph$index" : "clk_ph0_retime"}]
   set pin [$inst findITerm CLK]
   set box [$inst getBBox]
   set group [expr {$column / $columns_per_group}]
+  if {$kind eq "retime"} {
+    set group [expr {$group * 4 + $index}]
+  }
   dict lappend spine_sinks $spine $group
   lappend sinks($spine,$group) [list [expr {([$box xMin] + [$box xMax]) / 2}] $pin]
 }
@@ -95,7 +98,7 @@ proc build_spine {spine slot groups root_cell} {
 
 set clock_leaf_cell  sky130_fd_sc_hd__clkbuf_16
 set clock_branch_cell sky130_fd_sc_hd__clkbuf_4
-set clock_retime_branch_cell sky130_fd_sc_hd__clkbuf_16
+set clock_retime_root_cell sky130_fd_sc_hd__clkbuf_8
 set clock_gate_cell  sky130_fd_sc_hd__sdlclkp_4
 set clock_spine_cell sky130_fd_sc_hd__clkbuf_16
 set clock_trunk {}
@@ -105,18 +108,11 @@ foreach spine {clk_ph0 clk_ph1 clk_ph2 clk_ph3} slot {0 1 2 3} {
   build_spine $spine $slot [dict get $spine_sinks $spine] ""
 }
 
-# Each retiming index has a spine like a sampler spine, so its half spines
-# carry four leaves each. Their eight half spines hang on one clkbuf_8
-# beside the pin, which puts the retiming leaves about one buffer after the
-# sampler leaves. With one spine for all four indexes (sixteen leaves a
-# half) behind the branch buffer they came 0.82 ns late, which left the scan
-# link from a retiming flop into the next phase 1 sampler (a quarter period
-# in func mode) 0.6 ns short.
-set retime_halves {}
-foreach index {0 1 2 3} {
-  build_spine clk_ph0_retime$index [expr {4 + $index}] [dict get $spine_sinks clk_ph0_retime$index] ""
-  lappend retime_halves {*}[lrange $clock_trunk end-1 end]
-}
+# The retiming spine has a root of its own, behind the branch buffer below.
+# Its leaves then run later than the sampler leaves, which the
+# quarter-period crossing gains from.
+build_spine clk_ph0_retime 4 [dict get $spine_sinks clk_ph0_retime] $clock_retime_root_cell
+set retime_root [lindex $clock_trunk end]
 
 # Clock gates
 # The gated registers come about two cell delays after their gate's clock
@@ -166,18 +162,12 @@ foreach side {left right} leaves [list [lrange $gate_leaves 0 [expr {$count / 2 
 }
 
 # Every phase must load its pin alike, or the sampler trees part at the
-# pin. The gate roots and the retiming half spines of clk_ph0 therefore hang
-# on one small buffer beside the pin, the gate roots behind a second one.
-set branch [odb_inst [insert_buffer -buffer_cell $clock_branch_cell \
-  -load_pins [list [buffer_input $gate_root(left)] [buffer_input $gate_root(right)]] \
+# pin. The gate roots and the retiming root of clk_ph0 therefore hang on one
+# small buffer beside the pin, which costs them about 0.2 ns.
+set branch_pins [list [buffer_input $gate_root(left)] [buffer_input $gate_root(right)] [buffer_input $retime_root]]
+lappend clock_trunk [odb_inst [insert_buffer -buffer_cell $clock_branch_cell -load_pins $branch_pins \
   -location [list [expr {$pin_x + 2.0}] [expr {$core_bottom + 2 * $row_height}]] \
   -buffer_name clk_ph0_branch -net_name clk_ph0_branch]]
-lappend clock_trunk $branch
-set retime_pins [lmap half $retime_halves {buffer_input $half}]
-lappend retime_pins [buffer_input $branch]
-lappend clock_trunk [odb_inst [insert_buffer -buffer_cell $clock_retime_branch_cell -load_pins $retime_pins \
-  -location [list [expr {$pin_x + 2.0}] [expr {$core_bottom + 3 * $row_height}]] \
-  -buffer_name clk_ph0_retime -net_name clk_ph0_retime]]
 lappend clock_trunk {*}$gate_leaves
 
 foreach gate $shadow_gates {

@@ -30,8 +30,7 @@ set strap_columns 16
 # output feeds that flop's D and SI and nothing else, as the synchronizer
 # rule asks. A sampler and its retiming flop are on opposite scan clock
 # edges in phases 1 to 3, and so is a retiming flop and the next sampler,
-# so the chains need no lockup latch. The link from a retiming flop into a
-# phase 1 sampler's SCD is timed in func mode with a quarter period.
+# so the chains need no lockup latch.
 set scan_domain_order {clk_ph3 clk_ph2 clk_ph1 clk_ph0}
 set scan_inverted_clocks {clk_ph1 clk_ph2 clk_ph3}
 set scan_unit_trees {clk_ph3 clk_ph2 clk_ph1 clk_ph0}

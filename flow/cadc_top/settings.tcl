@@ -97,11 +97,10 @@ set clock_delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkbuf_
 set clock_mux_cell    sky130_fd_sc_hd__mux2_4
 set clock_reference_cell sky130_fd_sc_hd__clkbuf_8
 
-# Ports that carry clocks get no port buffer. The comparator inputs go
-# straight to the partitions, which buffer them beside their samplers, so
-# the inputs take their buffers from buffer_inputs, which leaves out ports
-# that only a hardened block loads. A second buffer at the top port left
-# the col_cmp bound of 1 ns 0.30 ns short.
+# Ports that carry clocks get no port buffer. The comparator inputs, which
+# only a partition loads, get a buf_4 at their pins from the place_pre hook,
+# and the other inputs from buffer_inputs. A clkbuf_1 that buffer_ports put
+# there earlier left the col_cmp bound of 1 ns 0.30 ns short.
 set clock_ports {ref_clk scan_clk}
 set port_buffers {outputs}
 

@@ -9,7 +9,7 @@ file mkdir $report_dir
 
 set kit_dir    $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 set tech_lef   $kit_dir/techlef/sky130_fd_sc_hd__nom.tlef
-set cell_lef   $kit_dir/lef/sky130_fd_sc_hd.lef
+set cell_lef   $views_dir/sky130_fd_sc_hd.lef
 set rcx_dir    $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 
 set site       unithd
@@ -56,6 +56,7 @@ set input_buffer_cell  sky130_fd_sc_hd__buf_4
 set column_buffer_cell sky130_fd_sc_hd__buf_2
 set column_input_pattern {}
 set clock_ports {}
+set static_ports {test_mode scan_en}
 
 set clock_tree_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_tree_root  sky130_fd_sc_hd__clkbuf_16
@@ -157,6 +158,58 @@ proc add_test_modes {} {
     read_sdc -mode $mode $::env(SDC_FILE)
   }
   unset ::env(SIGNOFF_MODE)
+}
+
+# Static nets
+# The timer propagates no slew into a net that case analysis holds, so
+# design repair leaves such nets unbuffered while sign-off still checks
+# their slew. Repair runs in func mode with the case analysis of the static
+# ports lifted and their nets freed, and the buffers and inverters that then
+# drive the cones are kept from timing repair, which sees no path through
+# them. The placement stage and every ECO round call it, since buffers that
+# timing repair adds in between are not kept.
+proc static_cone {ports} {
+  set block [ord::get_db_block]
+  set pending [lmap port $ports {[$block findBTerm $port] getNet}]
+  set cone {}
+  set nets {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [dict exists $cone [$inst getName]]} {
+        continue
+      }
+      if {![regexp {__(clk)?(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} {
+        continue
+      }
+      dict set cone [$inst getName] 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  list [dict keys $cone] $nets
+}
+
+proc repair_static_nets {} {
+  global static_ports
+  set_mode func
+  lassign [static_cone $static_ports] cells nets
+  foreach net $nets {
+    $net setDoNotTouch 0
+  }
+  unset_case_analysis [get_ports $static_ports]
+  repair_design
+  read_sdc $::env(SDC_FILE)
+  lassign [static_cone $static_ports] cells nets
+  if {[llength $cells]} {
+    set_dont_touch [get_cells $cells]
+  }
+  puts "static nets: [llength $cells] buffers and inverters kept"
 }
 
 # Optional stage hooks

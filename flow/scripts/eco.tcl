@@ -28,8 +28,10 @@ extract_corners $report_dir/eco
 lassign [misses] setup hold electrical
 puts "eco: before, $setup setup, $hold hold and $electrical slew or load misses"
 
+# The first round always runs, for the static nets that the counts above
+# cannot see.
 set rounds 0
-while {$setup + $hold + $electrical > 0 && $rounds < $eco_rounds} {
+while {($rounds == 0 || $setup + $hold + $electrical > 0) && $rounds < $eco_rounds} {
   incr rounds
   set block [ord::get_db_block]
 
@@ -45,6 +47,7 @@ while {$setup + $hold + $electrical > 0 && $rounds < $eco_rounds} {
   }
 
   global_route -start_incremental
+  repair_static_nets
   repair_design
   repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin

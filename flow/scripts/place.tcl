@@ -104,6 +104,7 @@ buffer_inputs
 # Timing-driven placement of the stitched netlist
 global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
+repair_static_nets
 repair_design
 repair_timing -setup
 detailed_placement
