@@ -115,8 +115,11 @@ if {$mode eq "func"} {
     # Each phase 1 sampler takes its scan data from a clk_ph0 retiming
     # register a quarter period earlier. With scan_en held at 0 the flop
     # loads D and never SCD, but the scan flop's Liberty puts no condition
-    # on the SCD checks, so the timer keeps these shift-only links.
-    set_false_path -to [get_pins -hierarchical *sample1*/SCD]
+    # on the SCD checks, so the timer keeps these shift-only links. They are
+    # bounded like a crossing, within one period, and not held to the phase.
+    set phase1_scan_pins [get_pins -hierarchical *sample1*/SCD]
+    set_max_delay 8.0 -ignore_clock_latency -to $phase1_scan_pins
+    set_false_path -hold -to $phase1_scan_pins
 } else {
     # Scan ports get 30% because a chain can start or end on a clk_scan_n
     # register, which leaves half a period on that side.

@@ -156,6 +156,22 @@ if {$mode eq "func"} {
     set_false_path -hold -from [get_ports scan_in*]
     set_max_delay 8.0 -ignore_clock_latency -to [get_ports scan_out*]
     set_false_path -hold -to [get_ports scan_out*]
+
+    # The chain links into the partitions reach scan flops whose SCD checks
+    # the scan flop's Liberty leaves unconditioned, so with scan_en held at 0
+    # the timer still times these shift-only links against a phase. They are
+    # bounded like a crossing, within one period.
+    set_max_delay 8.0 -ignore_clock_latency -through [get_pins u_part*/scan_in*]
+    set_false_path -hold -through [get_pins u_part*/scan_in*]
+
+    # Flat timing of both levels reads only this file, so it repeats the
+    # partition's bound on the shift-only links into its phase 1 samplers.
+    # At the top alone the partitions are macros and the guard finds no pin.
+    set phase1_scan_pins [get_pins -quiet -hierarchical *sample1*/SCD]
+    if {[llength $phase1_scan_pins]} {
+        set_max_delay 8.0 -ignore_clock_latency -to $phase1_scan_pins
+        set_false_path -hold -to $phase1_scan_pins
+    }
 } else {
     # Scan ports get 30% because a chain can start or end on a register of
     # an inverted phase tree, which leaves half a period on that side.
@@ -177,9 +193,20 @@ set_false_path -hold -from [get_ports col_cmp*]
 # and the host holds the register data until reg_req falls. The bound keeps
 # each within one clk_ph0 period of its pin, well inside the two clk_ref
 # cycles after which the port reads the held data.
-set async_inputs [get_ports {reg_req reg_we reg_addr* reg_wdata* line_start rst_n}]
+set async_inputs [get_ports {reg_req reg_we reg_addr* reg_wdata* line_start}]
 set_max_delay 8.0 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
+
+# In functional mode rst_n only reaches the reset synchronizers. In test
+# mode it bypasses them and clears every register of both levels directly,
+# the partitions' included, while the tester holds the scan clock, so there
+# it gets 40% of the 40 ns scan period instead of one clk_ph0 period.
+if {$mode eq "func"} {
+    set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
+} else {
+    set_max_delay [expr {0.40 * $scan_period}] -ignore_clock_latency -from [get_ports rst_n]
+}
+set_false_path -hold -from [get_ports rst_n]
 
 # The host samples reg_ack through its own synchronizer and reads reg_rdata
 # only after reg_ack rises, so both outputs are asynchronous.
