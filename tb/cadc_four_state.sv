@@ -186,6 +186,11 @@ module cadc_four_state;
     reg_write(8'h04, 16'h0001);
     reg_write(8'h03, 16'h0001);
     #(20 * SCAN_PERIOD);
+
+    // Shifting moves the unknown contents of flops without reset along the
+    // chains and onto outputs, so the outputs are judged again only after the
+    // reset that follows the shift.
+    watching = 1'b0;
     scan_en = 1'b1;
     scan_in = 4'b1010;
     #(4 * SCAN_PERIOD);
@@ -193,6 +198,7 @@ module cadc_four_state;
     rst_n = 1'b0;
     #(2 * SCAN_PERIOD);
     rst_n = 1'b1;
+    watching = 1'b1;
     #(20 * SCAN_PERIOD);
 
     if (errors == 0)
