@@ -309,9 +309,13 @@ ci-flow:
 	$(MAKE) top-place top-final
 
 # Full sign-off of both levels
-signoff:
-	signoff run signoff/cadc_part.toml
-	signoff run signoff/cadc_top.toml
+# Every check runs even after one fails, and the target fails if any did.
+signoff: all
+	status=0; \
+	signoff run signoff/cadc_part.toml || status=1; \
+	signoff run signoff/cadc_top.toml || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/cadc_part $(BUILD)/cadc_top $(VIEWS) $(HANDOFF)
