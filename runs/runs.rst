@@ -79,3 +79,23 @@ repaired, so the hold column is given only from the clock tree on.
      - --
      - --
      - 46.9%, 49.8%, 51.1%
+   * - `Clock trees and routing <05-clock-trees-routing.rst>`_
+     - 2f2e7d8
+     - both
+     - GDS
+     - +0.45 / +0.45
+     - 0
+     - +0.06 / +0.12
+     - 0
+     - 0
+     - 63% part, 47.2% top
+   * - `Clock trees and routing <05-clock-trees-routing.rst>`_
+     - efdb58d
+     - both
+     - GDS, sign-off
+     - +0.24 / +0.74
+     - 0
+     - +0.08 / +0.09
+     - 0
+     - 0
+     - 63.8% part, 47.3% top

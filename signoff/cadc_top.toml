@@ -202,9 +202,9 @@ reason = "each comparator input goes straight to its partition, whose samplers a
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_part0/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's scan flops are swapped in after the floorplan and stitched after global placement, between the scan_in ports and the first partition's chains"
+reason = "the top's scan flops are swapped in after the floorplan and stitched after global placement"
 
 # Scan lockup latches
 [[allow]]
