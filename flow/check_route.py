@@ -7,6 +7,8 @@ import re
 import sys
 from pathlib import Path
 
+from check_floorplan import read_pending
+
 # Report, its line and the check that it gives. Setup is judged at the slow
 # corner and hold at the fast one, on the placed, global-route, routed and
 # final (after the ECO round) figures of the flow's own reports. Router
@@ -33,16 +35,6 @@ def find(path, pattern):
     if not match:
         raise ValueError(f"could not run: no line '{pattern}' in {path}")
     return match.group(1)
-
-
-def read_pending(path):
-    keys = set()
-    if path.exists():
-        for line in path.read_text().splitlines():
-            words = line.split()
-            if words and not words[0].startswith("#"):
-                keys.add(words[0])
-    return keys
 
 
 def main():
