@@ -99,3 +99,13 @@ repaired, so the hold column is given only from the clock tree on.
      - 0
      - 0
      - 63.8% part, 47.3% top
+   * - `Whole sign-off <06-signoff.rst>`_
+     - efdb58d
+     - both
+     - sign-off
+     - +0.261 / +0.735
+     - 0
+     - +0.064 / +0.089
+     - 0
+     - 0
+     - part PASS, top FAIL
