@@ -92,7 +92,7 @@ define stamp
 endef
 
 # Run-time views of the SRAM
-$(VIEWS)/views.stamp: flow/scripts/sram_views.py FORCE
+$(VIEWS)/views.stamp: flow/scripts/sram_views.py flow/scripts/view_copies.py FORCE
 	$(call stamp,$(PDK_ROOT))
 
 $(SRAM_LIB) $(VIEWS)/$(SRAM).lef &: $(VIEWS)/views.stamp
@@ -100,7 +100,7 @@ $(SRAM_LIB) $(VIEWS)/$(SRAM).lef &: $(VIEWS)/views.stamp
 
 # Cell LEF of the layout stages, with the diode's antenna values as
 # sign-off reads them
-$(VIEWS)/cells.stamp: flow/scripts/cell_views.py FORCE
+$(VIEWS)/cells.stamp: flow/scripts/cell_views.py flow/scripts/view_copies.py FORCE
 	$(call stamp,$(PDK_ROOT))
 
 $(FLOW_CELL_LEF): $(VIEWS)/cells.stamp

@@ -1,11 +1,10 @@
 #!/usr/bin/env python3
 """Write a run-time copy of the kit's cell LEF for the layout flow."""
 
-import argparse
-import os
 import re
 import sys
-from pathlib import Path
+
+from view_copies import parse
 
 KIT_LEF = "sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef"
 SCRIPT = "flow/scripts/cell_views.py"
@@ -40,24 +39,9 @@ def drop_diode_gate_area(text):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("outdir", type=Path, help="folder for the copy, under build/ or outside the repository")
-    parser.add_argument("--pdk-root", type=Path, default=os.environ.get("PDK_ROOT"),
-                        help="kit root (default: $PDK_ROOT)")
-    args = parser.parse_args()
+    pdk_root, outdir = parse(__doc__, "cell_views")
 
-    if args.pdk_root is None:
-        sys.exit("cell_views: set PDK_ROOT or give --pdk-root")
-    repo = Path(__file__).resolve().parents[2]
-    outdir = args.outdir.resolve()
-    build = (repo / "build").resolve()
-    inside_repo = outdir == repo or repo in outdir.parents
-    inside_build = outdir == build or build in outdir.parents
-    if inside_repo and not inside_build:
-        sys.exit(f"cell_views: {args.outdir} lies in the tracked tree")
-    outdir.mkdir(parents=True, exist_ok=True)
-
-    kit_lef = args.pdk_root / KIT_LEF
+    kit_lef = pdk_root / KIT_LEF
     text, removed = drop_diode_gate_area(kit_lef.read_text())
     if not re.search(r"^MACRO\s+sky130_fd_sc_hd__", text, flags=re.M):
         sys.exit(f"cell_views: {kit_lef} holds no cell")

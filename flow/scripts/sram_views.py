@@ -1,11 +1,9 @@
 #!/usr/bin/env python3
 """Write run-time copies of the kit SRAM's Liberty and LEF views."""
 
-import argparse
-import os
 import re
-import sys
-from pathlib import Path
+
+from view_copies import parse
 
 MACRO = "sky130_sram_1kbyte_1rw1r_32x256_8"
 KIT_LIB = f"sky130A/libs.ref/sky130_sram_macros/lib/{MACRO}_TT_1p8V_25C.lib"
@@ -73,26 +71,10 @@ def add_gate_area(text):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("outdir", type=Path, help="folder for the copies, under build/ or outside the repository")
-    parser.add_argument("--pdk-root", type=Path, default=os.environ.get("PDK_ROOT"),
-                        help="kit root (default: $PDK_ROOT)")
-    args = parser.parse_args()
+    pdk_root, outdir = parse(__doc__, "sram_views")
 
-    if args.pdk_root is None:
-        sys.exit("sram_views: set PDK_ROOT or give --pdk-root")
-    # The copies are build products: keep them out of the tracked tree.
-    repo = Path(__file__).resolve().parents[2]
-    outdir = args.outdir.resolve()
-    build = (repo / "build").resolve()
-    inside_repo = outdir == repo or repo in outdir.parents
-    inside_build = outdir == build or build in outdir.parents
-    if inside_repo and not inside_build:
-        sys.exit(f"sram_views: {args.outdir} lies in the tracked tree")
-    outdir.mkdir(parents=True, exist_ok=True)
-
-    kit_lib = args.pdk_root / KIT_LIB
-    kit_lef = args.pdk_root / KIT_LEF
+    kit_lib = pdk_root / KIT_LIB
+    kit_lef = pdk_root / KIT_LEF
 
     lib_text, buses = strip_pin_limits(kit_lib.read_text())
     lib_out = outdir / kit_lib.name
