@@ -33,3 +33,8 @@ name = "clk_scan*"
 modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# Outline at 58% partition utilization: 1,132 um wide and 375.36 um tall
+[[goal]]
+figure = "die_area_um2"
+max = 425000

@@ -73,3 +73,8 @@ max = 4800
 [[goal]]
 figure = "bench_row_cycles_m1"
 max = 1344
+
+# Outline at 52% top utilization: 4,608 um wide and at most 1,152 um tall
+[[goal]]
+figure = "die_area_um2"
+max = 5310000
