@@ -36,6 +36,9 @@ TIMING_RUN = $(PNR) -exit -no_splash -threads $(CHECK_THREADS) $(1) > $(2) 2>&1
 # One simulation in four states: $(call SIM_RUN,TOP,FILE_LIST,PLUSARGS,LOG)
 SIM_RUN = $(SIM) sim --threads $(CHECK_THREADS) --top $(1) -f $(2) $(3) > $(4) 2>&1
 
+# Drops the simulator's own lines (its banner and progress) from a log excerpt
+SIM_FILTER = grep -v '^$(SIM)'
+
 # Equivalence of a level's last netlist with its RTL; the environment names
 # the level, its files, clocks and work folder, which tools/equiv.tcl reads.
 EQUIV_SCRIPT := tools/equiv.tcl
