@@ -105,7 +105,7 @@ check-scan: check-placed-estimates
 	  cat $(CHECK_DIR)/scan/chains.txt >> $(CHECK_DIR)/scan/files.f; \
 	  $(call SIM_RUN,scan_shift_tb,$(CHECK_DIR)/scan/files.f,,$(CHECK_DIR)/scan/sim.log) \
 	    || echo "FAIL simulator exit $$?" >> $(CHECK_DIR)/scan/sim.log; \
-	  sed -n '/^chain  latency/,$$p' $(CHECK_DIR)/scan/sim.log | grep -v '^poppy' || true; \
+	  sed -n '/^chain  latency/,$$p' $(CHECK_DIR)/scan/sim.log | $(SIM_FILTER) || true; \
 	fi
 	@$(CHECK_SUMMARY) $@ trace $(CHECK_DIR)/scan/trace.txt shift $(CHECK_DIR)/scan/sim.log | tee $(CHECK_DIR)/$@.txt
 
