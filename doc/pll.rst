@@ -26,7 +26,7 @@ lower left corner.
 ===========  ======  =============  =================================
 Pin          Dir     Centre x (um)  Use
 ===========  ======  =============  =================================
-``ref``      in      78.66          Reference clock, 30 MHz
+``fref``     in      78.66          Reference clock, 30 MHz
 ``en``       in      87.86          1 runs the PLL, 0 stops it
 ``trim[0]``  in      97.06          Trim code, bit 0
 ``trim[1]``  in      106.26         Trim code, bit 1
@@ -73,7 +73,7 @@ Within +-80 ps of quadrature        Not modelled, but added as 80 ps to the SDC'
 ==================================  ============================================================
 
 A few values in the views are not from the data sheet. These are the input
-capacitances (4 fF on ``ref``, 3 fF on ``en`` and each ``trim`` bit), the
+capacitances (4 fF on ``fref``, 3 fF on ``en`` and each ``trim`` bit), the
 zero arc delays and the slew thresholds. We take the 300 ps as the time
 from 20% to 80% of the swing, as the kit's cell libraries do.
 
@@ -111,16 +111,16 @@ from the timing arcs into it. A pin with no arc gets zero slew, also for a
 propagated clock, and preset or clear arcs from ``en`` are not used by the
 delay calculator in its default setting, so they leave the slew at zero as
 well. We therefore give ``ph0`` to ``ph3`` and ``lock`` a ``rising_edge``
-arc from ``ref``, which matches the model, where every change of these
+arc from ``fref``, which matches the model, where every change of these
 pins starts at a reference edge. The arcs have zero delay and a transition
 of 0.300 ns at every input slew and at loads from 0.5 to 50 fF. They do not
 change the phase clocks, which start at the pins, but they make ``lock`` a
-signal launched by ``clk_ref``. ``ref`` is marked as a clock pin.
+signal launched by ``clk_ref``. ``fref`` is marked as a clock pin.
 
 An exception on the lock path must name the pin with ``-through``, as in
 ``set_max_delay 8.0 -ignore_clock_latency -through [get_pins u_pll/lock]``.
 OpenSTA ignores ``-from`` on that pin with warning 1554 (not a valid start
-point), because the path starts at ``ref``, and the synchronizer input then
+point), because the path starts at ``fref``, and the synchronizer input then
 stays unconstrained in ``check_setup``.
 
 With a clock created on ``u_pll/ph0``, propagated clocks, 49 fF of wire on
@@ -147,7 +147,7 @@ Behavioural model
 -----------------
 
 The model measures every reference period from rising edge to rising edge
-of ``ref`` and drives the phases from the second edge after ``en`` rises.
+of ``fref`` and drives the phases from the second edge after ``en`` rises.
 At each reference edge, ``ph0`` rises and then rises again 1/4, 2/4 and 3/4
 of the period later, each pulse high for half of its 1/4 period. Phase
 ``phK`` is the same waveform delayed by ``K`` quarters of the ``ph0``
@@ -158,8 +158,8 @@ Condition                                   Result
 ==========================================  ===============================================
 ``en`` = 0                                  ``ph0`` to ``ph3`` and ``lock`` are 0 at once,
                                             and the measurement starts again
-First ``ref`` edge after ``en`` rises       Edge time stored, phases still low
-Every later ``ref`` edge                    A burst of four ``ph0`` periods at the
+First ``fref`` edge after ``en`` rises      Edge time stored, phases still low
+Every later ``fref`` edge                   A burst of four ``ph0`` periods at the
                                             measured period
 8 consecutive periods within 1% of          ``lock`` rises at the edge that ends the
 the first of them                           eighth period
@@ -176,10 +176,9 @@ phases keep an 8.333 ns period during the next bursts and leave a gap before
 each reference edge, and ``lock`` rises again seven long periods later,
 after which ``ph0`` runs at 9.167 ns.
 
-``ref`` is a SystemVerilog keyword, so the model declares the port as the
-escaped name ``\ref`` and an instance connects it as ``.\ref (ref_clk)``,
-with a space before the parenthesis. Synthesis writes the same form in its
-netlist, and the LEF, the Liberty and OpenSTA call the pin ``ref``.
+The reference pin is called ``fref`` in every view. An earlier name,
+``ref``, is a SystemVerilog keyword, and any reader of a netlist or stub
+that did not escape it stopped there.
 
 The model runs in Verilator 5 (``--binary --timing``), in the project's
 simulator and in Icarus Verilog (``-g2012``), with a timescale of 1 ns /

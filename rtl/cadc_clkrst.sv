@@ -31,7 +31,7 @@ module cadc_clkrst (
   logic pll_ph3;
 
   pll_4ph u_pll (
-    .\ref (ref_clk),
+    .fref (ref_clk),
     .en   (pll_en & ~test_mode),
     .trim (pll_trim),
     .lock (pll_lock_raw),

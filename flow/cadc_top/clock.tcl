@@ -352,7 +352,7 @@ lappend clock_leaf_nets $reference_net
 
 # The PLL takes ref_clk straight from the port, over some 250 um of wire, so
 # a buffer above its keep-out gives the reference a sharp edge.
-set reference_pin [$pll findITerm ref]
+set reference_pin [$pll findITerm fref]
 lassign [box_of $reference_pin] x0 y0 x1 y1
 lappend clock_trunk [odb_inst [insert_buffer -buffer_cell $clock_reference_cell -load_pins [list [sta_pin $reference_pin]] \
   -location [list $x0 [expr {$pll_y1 + $pll_keepout + $row_height}]] -buffer_name pll_ref -net_name pll_ref]]

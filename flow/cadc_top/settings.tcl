@@ -20,7 +20,7 @@ set macro_halo 2.0
 set pll_keepout 20.0
 
 # The met4 window above the PLL's signal pins reaches this far past the
-# outer pins. At 5 um the router could reach the outermost pin (ref) only
+# outer pins. At 5 um the router could reach the outermost pin (fref) only
 # through the keep-out's met3 blockage.
 set pll_window_margin 10.0
 

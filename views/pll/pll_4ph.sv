@@ -9,7 +9,7 @@
 `timescale 1ns / 1ps
 
 module pll_4ph (
-  input  logic       \ref ,
+  input  logic       fref,
   input  logic       en,
   input  logic [2:0] trim,
   output logic       lock,
@@ -70,7 +70,7 @@ module pll_4ph (
   endtask
   /* verilator lint_on ZERODLY */
 
-  always @(posedge \ref or negedge en) begin
+  always @(posedge fref or negedge en) begin
     realtime now;
     realtime period;
     realtime run_period;

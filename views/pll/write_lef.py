@@ -4,7 +4,7 @@ import os
 import sys
 
 W, H = 250.0, 200.0
-sig = [("ref","INPUT"),("en","INPUT"),("trim[0]","INPUT"),("trim[1]","INPUT"),("trim[2]","INPUT"),
+sig = [("fref","INPUT"),("en","INPUT"),("trim[0]","INPUT"),("trim[1]","INPUT"),("trim[2]","INPUT"),
        ("lock","OUTPUT"),("ph0","OUTPUT"),("ph1","OUTPUT"),("ph2","OUTPUT"),("ph3","OUTPUT")]
 sup = [("vssa","GROUND",20.0,30.0),("vdda","POWER",40.0,50.0)]
 pin_len, sup_len = 2.0, 3.0
