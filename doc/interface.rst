@@ -180,23 +180,44 @@ Row requests
 
 A rising edge on ``line_start`` requests one row. It is synchronized to
 ``clk_ph0``, so ``line_start`` must stay high for at least three ``clk_ph0``
-cycles (25 ns) and low for at least three between edges.
+cycles (25 ns) and low for at least three between edges. Shorter pulses are
+not filtered out. A high or low time of one cycle or more is always seen, a
+shorter one may be missed, and no pulse gives more than one edge. A missed
+edge is not counted.
 
-============================================  ===================================================
-Situation at the rising edge                  Outcome
-============================================  ===================================================
-Sequencer idle, settings valid and enabled    The row starts at most 6 cycles later.
-A row running, no request waiting             The request waits and its row starts right after
+============================================  ================================================  ==================
+Situation at the rising edge                  Outcome                                           ``LINE_DROPS``
+============================================  ================================================  ==================
+Sequencer idle, settings valid and enabled    The row starts at most 6 cycles later.            Not counted
+A row running, no request waiting             The request waits and its row starts right after  Not counted
                                               the running row's last cycle.
-A row running and a request waiting           The new request is dropped and ``LINE_DROPS``
-                                              counts it.
-Settings valid and ``ENABLE`` = 0             The request is ignored and not counted. A
-                                              request already waiting is discarded.
-Settings not yet valid after a core reset     The request waits (a second one is dropped) and
-                                              its row starts once the settings have arrived.
-Core in reset                                 Ignored. A ``line_start`` that is still high
+A row running and a request waiting           The new request is dropped.                       Counted
+Settings valid and ``ENABLE`` = 0             The request is ignored.                           Not counted
+Settings not yet valid after a core reset     The request waits and its row starts once the     Second one counted
+                                              settings have arrived. A second one is dropped.
+Core in reset                                 Ignored. A ``line_start`` that is still high      Not counted
                                               when the reset ends is not a rising edge.
-============================================  ===================================================
+============================================  ================================================  ==================
+
+A row counts as running from the cycle in which its request is taken, which
+ends two cycles before its cycle 0 reaches the pins. Of two edges at the
+minimum spacing, the second one therefore finds the first row running and
+waits.
+
+A waiting request is taken in the cycle that ends two cycles before the next
+row's cycle 0 reaches the pins. Its place is free from that cycle on, so an
+edge that the sequencer sees in that cycle waits for the row after. Counted
+at the ``line_start`` pin, an edge that comes 6 or more cycles before the
+next row's cycle 0 is dropped, one that comes less than 5 cycles before it
+waits, and one in between may do either.
+
+A waiting request is checked against ``ENABLE`` when it is taken, not when
+``ENABLE`` changes. If the holding register has ``ENABLE`` = 0 at that point,
+the request is discarded without a count, and if ``ENABLE`` is back at 1 by
+then, its row starts as usual. A request that waits for the settings after a
+core reset is discarded in the same way when they arrive with ``ENABLE`` = 0.
+A core reset discards a waiting request, so the host sends a new line start
+after it.
 
 With a request always waiting, rows run back to back with no idle cycle, so a
 row's last beat leaves every ``192 + 1152M`` cycles on average.
@@ -205,22 +226,52 @@ Settings and row start
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The row takes ``M``, the black level and ``ENABLE`` from the core's holding
-register in its cycle 0, in one step. A register write moves the new settings
-into the holding register as one set some ``clk_ref`` cycles later. A row that
-starts while a set is on its way takes the previous complete set; a set that
-arrives in the same cycle as a row start applies from the next row. So the
-result of a row is always computed with one consistent set.
+register in its cycle 0, in one step. A write to ``CTRL`` or ``BLACK`` is
+performed on the ``clk_ref`` edge on which ``reg_ack`` rises. One ``clk_ref``
+cycle later the register port copies both registers and sends the copy to the
+holding register as one set. The core takes it within 2 ``clk_ref`` cycles of
+the write, or within 11 if the write has to wait for a transfer that is
+already on its way. ``SET_BUSY`` falls at most 3 ``clk_ref`` cycles after the
+core has taken the set. A core in reset takes no set (see Resets).
+
+A row that starts while a set is on its way takes the previous set, and a set
+that arrives in the same cycle as a row start applies from the next row. So
+each row runs with the one set that the holding register had in its cycle 0.
+A set is a copy of both registers at one moment, though, and not a record of
+one write. A change of ``M`` and black level takes two writes and reaches
+the core as two sets, and a row that starts between them runs with the new
+value of one register and the old value of the other. To change both for the
+same row, the host writes both while no request is waiting and sends no line
+start until ``SET_BUSY`` reads 0 after the second write.
+
+For example, with rows back to back at ``M`` = 1 and ``BLACK`` = 64, a write
+of ``BLACK`` = 80 followed by a write of ``CTRL`` for ``M`` = 2 can give one
+row with ``M`` = 1 and ``BLACK`` = 80 before the rows with ``M`` = 2 and
+``BLACK`` = 80.
+
+Line start edges are judged against the holding register in the same way. An
+edge that the sequencer sees in the cycle in which a set arrives is judged by
+the previous ``ENABLE``. After a write of ``ENABLE`` = 1 the host therefore
+waits for ``SET_BUSY`` = 0 before its first line start.
 
 Row buffer
 ----------
 
-Finished rows are copied into eight row slots. The copy of a row starts at
-most 8 ``clk_buf`` cycles after its ``XFER`` and takes 64 ``clk_buf`` cycles.
-A row that finishes while all eight slots hold rows that are not yet fully
-sent is dropped and counted in ``ROW_DROPS``; the slots keep their rows. Rows
-leave the buffer in the order in which they finished. Each slot keeps the
-``M`` and black level of its own row, so a later register write never
-changes a stored row.
+Finished rows are copied into eight row slots. The copy of a row starts 1 to
+2 ``clk_buf`` cycles after its ``XFER`` and takes 64 ``clk_buf`` cycles. If
+all eight slots still hold rows on the edge on which the copy would start,
+the row is dropped and counted in ``ROW_DROPS``, and the slots keep their
+rows. A slot is free again from the ``clk_buf`` edge on which the SRAM reads
+its last word for the stream. Up to 9 beats of that row may then still wait
+in the formatter, so a new row can take the slot before the old one's
+``st_last`` has been transferred. A slot freed on the very edge on which a
+copy would start still counts as full. Rows leave the buffer in the order in
+which they finished. Each slot keeps the ``M`` and black level of its own
+row, so a later register write never changes a stored row.
+
+A full buffer does not refuse a line start. Its row is converted and counted
+in ``ROWS_DONE``, and it is dropped only if no slot has been freed by the time
+it finishes.
 
 The buffer's two SRAM ports never access one word in the same cycle: a slot
 is read only after its last word is written and written again only after its
@@ -248,6 +299,27 @@ and fall at any time, also in mid-row, and the stream then waits. A full
 buffer and a stalled stream drop rows, never beats of a row that has
 started.
 
+With an empty buffer and ``st_ready`` high, ``st_valid`` rises for the first
+beat of a row 157 or 158 ``clk_ph0`` cycles (1.3 us) after the end of the
+row's last cycle, and the 256 beats then take 256 ``clk_buf`` cycles. Rows
+waiting in the buffer ahead of it add their own time.
+
+A core reset is the one case in which ``st_valid`` falls without a transfer.
+It clears ``st_valid``, ``st_data``, ``st_first`` and ``st_last`` as soon as
+it asserts, at any point of the ``st_clk`` period, so this change is outside
+the output window given under Ports. Whether the receiver takes a beat on an
+``st_clk`` edge close to the reset is undefined. The row that is cut off ends
+without ``st_last``, so the receiver drops a partly received row when the
+next ``st_first`` comes.
+
+``st_clk`` is ``clk_ph0`` divided by two in a register that only ``rst_n``
+clears. It runs whenever the PLL drives its phases, also before lock and
+after a lock loss, at whatever frequency the PLL gives then, which the PLL
+does not specify without lock. With ``PLL_EN`` = 0 the PLL stops and
+``st_clk`` stays at its last level. A block reset pulls ``st_clk`` low at
+once and can cut a high phase short. ``st_valid`` is 0 in all these cases,
+since the core is then in reset. In test mode ``st_clk`` is ``scan_clk``.
+
 Register port
 -------------
 
@@ -265,6 +337,11 @@ is off or the core is in reset. An access is a four-phase handshake:
 The block takes a new request only after ``reg_ack`` has fallen. An access
 completes in about 4 ``clk_ref`` cycles from ``reg_req`` to ``reg_ack`` and
 the same again for the fall.
+
+A block reset clears ``reg_ack`` and ``reg_rdata`` at once, also in the
+middle of an access. ``reg_ack`` falling while ``reg_req`` is high therefore
+means a block reset, not phase 3. After the reset ``reg_rdata`` reads 0 until
+the next read is performed.
 
 Register map
 ~~~~~~~~~~~~
@@ -293,10 +370,29 @@ through a Gray code, so a read returns a value the counter really had at most
 core reset, which clears every bit at once: a read during that change can
 return any value, so a host reads the counters again after a reset.
 
+``PLL_LOCK`` passes a two-register synchronizer on ``clk_ref``, so a read
+returns the lock as it was 2 to 3 ``clk_ref`` cycles before the access. The
+core reset follows the PLL's lock directly, without that delay.
+
 A write to ``CTRL`` or ``BLACK`` starts a settings transfer. Writes that
 arrive while a transfer is on its way are collected, and one more transfer
 then carries the latest values. ``SET_BUSY`` is 1 from the write until the
-core has taken the set.
+core has taken the set, and it stays 1 across a transfer that a core reset
+drops, until the resend after the reset has been taken. A core reset with no
+write waiting leaves ``SET_BUSY`` at 0, although the holding register is
+then empty, and the automatic resend raises it only once it starts, up to 4
+``clk_ref`` cycles after the core leaves reset. To know when the core holds
+its settings again after a reset, the host writes ``CTRL`` once more and
+waits for ``SET_BUSY`` = 0.
+
+A write of ``PLL_EN`` = 0 stops the PLL and drops its lock, so the core reset
+asserts on the ``clk_ref`` edge on which the write is performed, and a row in
+progress is lost. ``PLL_TRIM`` goes straight to the PLL, and the block takes
+no other action on a change. If the PLL lowers its lock after a trim change,
+that is a lock loss (see Resets). The PLL's data sheet does not say whether
+the loop keeps lock through a trim change, so the host changes ``PLL_TRIM``
+only in a write that also sets ``PLL_EN`` = 0 and then enables the PLL again
+with the same trim.
 
 Resets
 ------
@@ -331,16 +427,41 @@ read before a row has been converted. Minimum lengths:
 - A lock loss lasts as long as the PLL keeps ``lock`` low. The PLL model keeps
   it low for at least 8 reference periods, far longer than any clear pulse.
 
-During a core reset ``st_valid`` is 0, line starts are ignored, the stream
-abandons the row in progress and all slots are emptied. After it, the next
-row sent begins with ``st_first`` and has 256 beats. Each core reset also
-empties the holding register. While ``SOFT_RST`` or a lock loss holds the
-core in reset, no settings transfer starts, and one under way is dropped.
-When the core leaves reset it asks for the settings again, and the register
-port sends the values that ``CTRL`` and ``BLACK`` hold then, through the same
-handshake and without a host write. No row starts before that transfer is
-complete, so a row never uses a set written during the reset unless it is
-the last one.
+The moment a core reset asserts, ``ramp_code``, ``cmp_az`` and ``cmp_en`` go
+to their idle values (all 0), without waiting for a clock edge, and they stay
+there until the next row starts. The stream outputs are cleared in the same
+way (see Output stream). The row being converted is lost, with no ``XFER`` and no
+count in ``ROWS_DONE``. A waiting line start request is discarded, new line
+starts are ignored, the stream abandons the row in progress and all slots are
+emptied. After the reset, the next row sent begins with ``st_first`` and has
+256 beats.
+
+Each core reset also empties the holding register. While ``SOFT_RST`` or a
+lock loss holds the core in reset, no settings transfer starts, and one under
+way is dropped. When the core leaves reset it asks for the settings again,
+and the register port sends the values that ``CTRL`` and ``BLACK`` hold then,
+through the same handshake and without a host write. No row starts before
+that transfer is complete, so a row never uses a set written during the reset
+unless it is the last one. A write performed while the resend is on its way
+goes out in one more transfer, so a line start that waits for the settings
+gets the values held when the reset ended, not that write.
+
+The core leaves reset in each domain on the second edge of that domain's
+clock after the reset request ends (the ``SOFT_RST`` = 0 write or the rise of
+the PLL's lock). The top's ``clk_ph0`` registers are released first, the
+partitions two ``clk_ph0`` edges later behind their own synchronizer, and
+the ``clk_buf`` domain on the second ``clk_buf`` edge. All are out of reset
+within 6 ``clk_ph0`` cycles, long before the settings resend lets a row
+start.
+
+The core reset follows the PLL's lock output with no filter, so it asserts as
+soon as the PLL lowers lock. The PLL's data sheet gives no time from a
+disturbance of the loop to the fall of lock (its model keeps the last locked
+period until then), so rows sent before a lock loss carry no mark. Rows still
+in the buffer are lost with the reset. No register keeps a record of a past
+core reset. The counters restart from 0 and ``STATUS`` shows only the present
+lock, so a lock loss that ends between two reads of ``STATUS`` shows only as
+rows missing from the stream.
 
 During a block reset ``reg_ack`` is 0. A request that is still high when
 ``rst_n`` rises is taken as a new request: it is performed once more and
@@ -356,4 +477,39 @@ so a path between two phase trees is a half-period path. Every reset then
 comes from ``rst_n`` alone through no synchronizer, ``SOFT_RST`` and the lock
 have no effect, and the PLL is held disabled. ``scan_en`` = 1 shifts the four
 chains from ``scan_in`` to ``scan_out`` on the rising edge of ``scan_clk``.
-``test_mode`` must be static while the block runs.
+
+===============  ==================================================================
+Signal           Rule
+===============  ==================================================================
+``test_mode``    Changes only while ``rst_n`` is low, and ``rst_n`` stays low for
+                 at least 2 ``clk_ref`` cycles after the change.
+``rst_n``        With ``test_mode`` = 1, changes only while ``scan_clk`` stands
+                 still, and ``scan_clk`` stays still for at least 16 ns after it.
+``scan_en``      0 whenever ``test_mode`` is 0. In test mode it changes only
+                 while ``scan_clk`` is low.
+``scan_in``      May change from 0 to 12 ns after a rising edge of ``scan_clk``.
+``scan_out``     Settles at least 12 ns before each rising edge of ``scan_clk``
+                 and holds until that edge.
+===============  ==================================================================
+
+A change of ``test_mode`` switches every clock mux and can glitch every
+clock, and only the block reset keeps the registers in a known state through
+it. On the return to ``test_mode`` = 0 the block is as after any block reset.
+``PLL_EN`` is 0, ``CTRL`` and ``BLACK`` hold their reset values and the core
+stays in reset until the host enables the PLL and it locks, so the host
+programs the PLL and the settings again. Leaving test mode without a block
+reset starts the block from whatever the last shift or capture left in its
+registers.
+
+In test mode ``rst_n`` clears and releases every register of both levels
+directly, so it is timed as a path of 16 ns (40% of the 40 ns scan period)
+with the scan clock held, and its release is not checked against a
+``scan_clk`` edge.
+
+``scan_en`` is not gated by ``test_mode``. It opens the clock gates of the
+column accumulators and shadow registers, and in the netlist it switches
+every scan flop to its scan input, so a 1 in functional mode corrupts results
+and register contents. The constraints hold it constant in shift and in
+capture, so it has no timing budget of its own. The ``scan_in`` and
+``scan_out`` budgets are 30% of the 40 ns scan period and count from the scan
+clock at the registers, not at the pin.
