@@ -34,12 +34,16 @@ proc register_latencies {scene} {
   return $found
 }
 
-# Highest slew at the clock pins of registers, gates and macros of the clock
-# network, at one corner
+# Highest slew at the clock pins of registers and gates, in one scene. A
+# partition's clock pin is a macro pin, whose slew the partition's own
+# report covers.
 proc clock_pin_slew {scene} {
   set worst 0.0
   set worst_pin ""
   foreach pin [all_registers -clock_pins] {
+    if {[get_property [$pin instance] is_macro]} {
+      continue
+    }
     with_output_to_variable text {report_slews -scene $scene $pin}
     foreach value [regexp -all -inline {[0-9]+\.[0-9]+} $text] {
       if {$value > $worst} {
@@ -68,8 +72,11 @@ proc report_clock_trees {stage} {
   if {[info procs report_level_clock] ne ""} {
     report_level_clock $channel
   }
-  lassign [clock_pin_slew tt] slew pin
-  puts $channel [format "Highest clock pin slew at tt: %.3f ns at %s" $slew $pin]
+  puts $channel "Highest clock pin slew (ns)"
+  foreach scene [lmap scene [sta::scenes] {$scene name}] {
+    lassign [clock_pin_slew $scene] slew pin
+    puts $channel [format "%-16s %8.3f  %s" $scene $slew $pin]
+  }
   close $channel
   puts [read [open $report_dir/${stage}_clock.txt]]
 }
@@ -181,11 +188,22 @@ proc mend_hold {estimate} {
 
 # Extracted parasitics of every corner, written beside a prefix and read
 # back. The slow corner takes the kit's max rules, the fast one its min rules.
+# The router's own extractor gave nets 0.67 to 1.35 times the capacitance
+# that sign-off's OpenROAD extracts from the same DEF, so the ECO round missed
+# slew faults that sign-off found. OpenROAD therefore extracts the DEF here,
+# one corner to a process.
 proc extract_corners {prefix} {
-  global corners rcx_dir extraction_rules
+  global corners rcx_dir extraction_rules tech_lef cell_lef macro_lefs
+  write_def $prefix.def
+  set commands {}
   foreach {corner name} $corners {
-    extract_parasitics -ext_model_file $rcx_dir/rules.openrcx.sky130A.[dict get $extraction_rules $corner].calibre
-    write_spef $prefix.$name.spef
+    set rules $rcx_dir/rules.openrcx.sky130A.[dict get $extraction_rules $corner].calibre
+    lappend commands [format {EXTRACT_DEF=%s EXTRACT_RULES=%s EXTRACT_SPEF=%s EXTRACT_LEFS='%s' openroad -exit -no_splash -threads 1 flow/scripts/extract.tcl > %s 2>&1 || echo "extraction of %s failed"} \
+      $prefix.def $rules $prefix.$name.spef [concat $tech_lef $cell_lef $macro_lefs] $prefix.$name.extract.log $name]
+  }
+  set failed [exec sh -c "[join [lmap command $commands {format {(%s) &} $command}] { }] wait"]
+  if {$failed ne ""} {
+    error "$failed, see $prefix.*.extract.log"
   }
   foreach {corner name} $corners {
     read_spef -corner $corner $prefix.$name.spef

@@ -61,6 +61,7 @@ set static_ports {test_mode scan_en}
 set clock_tree_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_tree_root  sky130_fd_sc_hd__clkbuf_16
 set clock_tree_skew  0.1
+set clock_tree_args  {}
 set hold_margin      0.05
 set setup_margin     0.0
 set hold_delay_cell  sky130_fd_sc_hd__clkdlybuf4s50_1
@@ -72,6 +73,7 @@ set physical_cells [concat $fill_cells sky130_fd_sc_hd__tapvpwrvgnd_1]
 set extraction_rules {ss max tt nom ff min}
 set abstract_gate_area 0.06
 set eco_rounds 2
+set eco_slew_margin 0
 set test_modes {shift capture}
 set detailed_route_args {}
 

@@ -44,7 +44,7 @@ set_dont_touch [lmap inst $clock_trunk {get_cells [$inst getName]}]
 
 clock_tree_synthesis -clk_nets $clock_leaf_nets \
   -buf_list $clock_tree_cells -root_buf $clock_tree_root -apply_ndr none \
-  -max_skew $clock_tree_skew
+  -max_skew $clock_tree_skew {*}$clock_tree_args
 if {[info procs clock_after_tree] ne ""} {
   clock_after_tree
 }

@@ -48,7 +48,7 @@ while {($rounds == 0 || $setup + $hold + $electrical > 0) && $rounds < $eco_roun
 
   global_route -start_incremental
   repair_static_nets
-  repair_design
+  repair_design -slew_margin $eco_slew_margin
   repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
