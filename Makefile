@@ -261,13 +261,10 @@ handoff: $(BUILD)/cadc_part/final.gds $(PART_DIR)/cadc_part.lef $(PART_LIBS) $(B
 	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
 
 # Equivalence of each level's final netlist with its RTL
-# The partitions' scan input at the top comes from the top's own flops in
-# the layout and from the scan_in port in the RTL, so the checked copy of
-# the netlist takes the port again.
 cadc_part_CLOCKS  := clk_ph0 clk_ph1 clk_ph2 clk_ph3
 cadc_part_REWIRES :=
 cadc_top_CLOCKS   := ref_clk scan_clk
-cadc_top_REWIRES  := u_part0/scan_in scan_in
+cadc_top_REWIRES  :=
 EQUIV_WALL_S      := 1800
 
 equiv: equiv-cadc_part equiv-cadc_top

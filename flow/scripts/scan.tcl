@@ -254,7 +254,7 @@ proc scan_stitch {} {
   for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set previous_net [dict get $chain_start $chain]
     set previous_inst ""
-    lassign [scan_port_center $block scan_in\[$chain\]] x y
+    lassign [scan_chain_origin $block $chain] x y
     set length 0
 
     foreach domain $ordered {
@@ -342,27 +342,49 @@ proc scan_output_net {block inst} {
 }
 
 # Chain ends
-# A chain starts on its scan_in port. In a partition it ends on the scan_out
-# port, whose tie from the RTL is cut off. Where the scan_in port feeds the
-# scan input of a hardened block, the level's own flops go in between and the
-# chain ends on that block pin with no lockup latch, because a partition's
-# chains begin on a flop of the inverted scan clock.
-proc scan_chain_input {block chain} {
-  scan_port_net $block scan_in\[$chain\]
-}
-
-proc scan_chain_output {block chain} {
-  set in_net [scan_port_net $block scan_in\[$chain\]]
-  foreach iterm [$in_net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      $iterm disconnect
-      return [list pin $iterm]
-    }
-  }
-
+# A chain starts on its scan_in port and ends on its scan_out port, whose tie
+# from the RTL is cut off in a partition. Where a hardened block drives the
+# scan_out port, the level's own flops go after it: the chain starts on that
+# block pin, so the blocks' scan inputs keep the nets that the RTL gives them.
+proc scan_block_driver {block chain} {
   set bterm [$block findBTerm scan_out\[$chain\]]
   if {$bterm eq "NULL"} {
     error "scan: port scan_out\[$chain\] is missing"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc scan_chain_input {block chain} {
+  set driver [scan_block_driver $block $chain]
+  if {$driver ne ""} {
+    return [$driver getNet]
+  }
+  scan_port_net $block scan_in\[$chain\]
+}
+
+proc scan_chain_origin {block chain} {
+  set driver [scan_block_driver $block $chain]
+  if {$driver ne ""} {
+    set box [$driver getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  scan_port_center $block scan_in\[$chain\]
+}
+
+proc scan_chain_output {block chain} {
+  set bterm [$block findBTerm scan_out\[$chain\]]
+  if {[scan_block_driver $block $chain] ne ""} {
+    $bterm disconnect
+    return [list port $bterm]
   }
   set net [$bterm getNet]
   if {$net ne "NULL"} {
