@@ -247,18 +247,172 @@ $(PART_DIR)/cadc_part_%.lib: $(PART_DIR)/abstract.stamp
 	$(call PNR_RUN,flow/scripts/abstract.tcl,$(PART_DIR)/logs/abstract_$*.log)
 
 # Hand-off views of both levels
-HANDOFF := $(BUILD)/handoff
-handoff: $(BUILD)/cadc_part/final.gds $(PART_DIR)/cadc_part.lef $(PART_LIBS) $(BUILD)/cadc_top/final.gds
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/cadc_part $(HANDOFF)/cadc_top
-	cp $(PART_DIR)/cadc_part.lef $(PART_LIBS) $(HANDOFF)/cadc_part/
-	for level in cadc_part cadc_top; do \
-	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
-	  cp $(BUILD)/$$level/final.sdc $(HANDOFF)/$$level/$$level.sdc; \
-	  for corner in $(CORNERS); do cp $(BUILD)/$$level/final.$$corner.spef $(HANDOFF)/$$level/$$level.$$corner.spef; done; \
-	done
-	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
+# Each level hands over its merged GDS, LEF abstract, a timing view and SPEF
+# for each corner, final netlist and an SDC for each mode with the mode
+# written out. The top's abstract comes from its routed layout as the
+# partition's does, and flat timing of the handed-over netlists and SPEF
+# goes beside them.
+HANDOFF        := $(BUILD)/handoff
+HANDOFF_LEVELS := cadc_part cadc_top
+HANDOFF_MODES  := func shift capture
+HANDOFF_TIMING := $(HANDOFF)/timing
+TOP_DIR        := $(BUILD)/cadc_top
+
+handoff_views = $(foreach kind,gds lef v,$(HANDOFF)/$(1)/$(1).$(kind)) \
+  $(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1).$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1).$(mode).sdc)
+HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)))
+HANDOFF_RUNS  := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(mode).$(corner)))
+HANDOFF_REPORTS := $(foreach run,$(HANDOFF_RUNS),$(foreach kind,txt setup.rpt hold.rpt,$(HANDOFF_TIMING)/$(run).$(kind))) \
+  $(HANDOFF_TIMING)/summary.txt
+
+.PHONY: port-budgets pll-measured handoff-excerpt
+
+handoff: $(HANDOFF)/SHA256SUMS
+
+$(HANDOFF)/SHA256SUMS: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS) flow/scripts/handoff_check.py
+	$(PYTHON_EXE) flow/scripts/handoff_check.py $(HANDOFF) --prune --levels $(HANDOFF_LEVELS) \
+	  --corners $(CORNERS) --modes $(HANDOFF_MODES) --extra $(patsubst $(HANDOFF)/%,%,$(HANDOFF_REPORTS))
+
+# Layout files that the final stage writes beside its database
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(CORNERS),$(BUILD)/$(level)/final.$(corner).spef)): $$(@D)/final.odb
+	@test -s $@
+
+# Top abstract, as the partition's
+$(TOP_DIR)/abstract.stamp: $(TOP_DIR)/final.odb constraints/cadc_top.sdc \
+    flow/scripts/common.tcl flow/cadc_top/settings.tcl flow/scripts/abstract.tcl $(cadc_top_VIEWS) FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+
+$(TOP_DIR)/cadc_top.lef: $(TOP_DIR)/abstract.stamp
+	LEVEL=cadc_top BUILD_DIR=$(TOP_DIR) VIEWS_DIR=$(VIEWS) PART_DIR=$(PART_DIR) \
+	SDC_FILE=constraints/cadc_top.sdc DB_IN=$(TOP_DIR)/final.odb ABSTRACT=lef RESULT=$(basename $@) \
+	$(call PNR_RUN,flow/scripts/abstract.tcl,$(TOP_DIR)/logs/abstract_lef.log)
+
+$(TOP_DIR)/cadc_top_%.lib: $(TOP_DIR)/abstract.stamp $(TOP_DIR)/final.%.spef
+	LEVEL=cadc_top BUILD_DIR=$(TOP_DIR) VIEWS_DIR=$(VIEWS) PART_DIR=$(PART_DIR) \
+	SDC_FILE=constraints/cadc_top.sdc DB_IN=$(TOP_DIR)/final.odb ABSTRACT=lib ONLY_CORNER=$* SDC_NO_DRIVING_CELL=1 \
+	PARASITICS=$(TOP_DIR)/final RESULT=$(basename $@) \
+	$(call PNR_RUN,flow/scripts/abstract.tcl,$(TOP_DIR)/logs/abstract_$*.log)
+
+# SDC of each mode
+# The SDC is read once the tree and every corner's parasitics are loaded,
+# so its port budgets name the register nearest the extracted mean arrival.
+$(BUILD)/%/handoff/sdc.stamp: $(BUILD)/%/final.odb $$(foreach corner,$$(CORNERS),$(BUILD)/$$*/final.$$(corner).spef) \
+    constraints/%.sdc flow/scripts/common.tcl flow/%/settings.tcl flow/scripts/handoff_sdc.tcl $$($$*_VIEWS) FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+
+$(HANDOFF)/%.sdc: $(BUILD)/$$(*D)/handoff/sdc.stamp
+	@mkdir -p $(@D) $(BUILD)/$(*D)/handoff/logs
+	LEVEL=$(*D) BUILD_DIR=$(BUILD)/$(*D) VIEWS_DIR=$(VIEWS) PART_DIR=$(PART_DIR) SDC_FILE=constraints/$(*D).sdc \
+	DB_IN=$(BUILD)/$(*D)/final.odb PARASITICS=$(BUILD)/$(*D)/final HANDOFF_MODE=$(subst .,,$(suffix $*)) RESULT=$@ \
+	$(call PNR_RUN,flow/scripts/handoff_sdc.tcl,$(BUILD)/$(*D)/handoff/logs/sdc$(suffix $*).log)
+
+# Copies of the flow's views
+$(HANDOFF)/%.gds: $(BUILD)/$$(*D)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/%.v: $(BUILD)/$$(*D)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/%.spef: $(BUILD)/$$(*D)/final$$(suffix $$*).spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/%.lef: $(BUILD)/%.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/%.lib: $(BUILD)/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Flat timing of the handed-over netlists and SPEF in every mode and corner,
+# one session each. A run that misses timing keeps its reports, and the
+# summary fails it.
+HANDOFF_WORK := $(TOP_DIR)/handoff
+PORT_MODE    := func
+PORT_CORNER  := ss_100C_1v60
+
+flat_inputs = $(HANDOFF)/cadc_part/cadc_part.v $(HANDOFF)/cadc_top/cadc_top.v \
+  $(HANDOFF)/cadc_part/cadc_part.$(1).spef $(HANDOFF)/cadc_top/cadc_top.$(1).spef \
+  $(KIT_DIR)/lib/sky130_fd_sc_hd__$(1).lib views/pll/$(PLL)_$(1).lib $(SRAM_LIB) \
+  constraints/cadc_top.sdc checks/flat_load.tcl
+flat_env = PART_NETLIST=$(HANDOFF)/cadc_part/cadc_part.v TOP_NETLIST=$(HANDOFF)/cadc_top/cadc_top.v \
+  PART_SPEF=$(HANDOFF)/cadc_part/cadc_part.$(2).spef TOP_SPEF=$(HANDOFF)/cadc_top/cadc_top.$(2).spef \
+  CLOCK_TREE_BUILT=1 CHECK_MODE=$(1) CHECK_CORNER=$(2)
+run_mode   = $(word 1,$(subst ., ,$(1)))
+run_corner = $(word 2,$(subst ., ,$(1)))
+
+$(HANDOFF_WORK)/%.timing.stamp: $$(call flat_inputs,$$(call run_corner,$$*)) flow/scripts/handoff_timing.tcl FORCE
+	$(call stamp,$(TOOL_VERSIONS) $*)
+
+$(HANDOFF_TIMING)/%.txt: $(HANDOFF_WORK)/%.timing.stamp
+	@mkdir -p $(@D) $(HANDOFF_WORK)/logs
+	rm -f $(HANDOFF_TIMING)/$*.txt $(HANDOFF_TIMING)/$*.setup.rpt $(HANDOFF_TIMING)/$*.hold.rpt
+	$(call flat_env,$(call run_mode,$*),$(call run_corner,$*)) CHECK_RESULT=$(HANDOFF_TIMING)/$*.txt \
+	HANDOFF_RESULT=$(HANDOFF_TIMING)/$* $(call TIMING_RUN,flow/scripts/handoff_timing.tcl,$(HANDOFF_WORK)/logs/timing_$*.log) \
+	  || { tail -5 $(HANDOFF_WORK)/logs/timing_$*.log; exit 1; }
+	@grep -v '^PASS' $(HANDOFF_TIMING)/$*.txt | tail -n +2
+
+# The reports come with the result lines. A grouped rule for all three
+# would run again on every call, whatever the stamp says.
+$(HANDOFF_TIMING)/%.setup.rpt: | $(HANDOFF_TIMING)/%.txt
+	@test -s $@
+
+$(HANDOFF_TIMING)/%.hold.rpt: | $(HANDOFF_TIMING)/%.txt
+	@test -s $@
+
+$(HANDOFF_TIMING)/summary.txt: $(filter-out %/summary.txt,$(HANDOFF_REPORTS)) flow/scripts/handoff_timing.py
+	$(PYTHON_EXE) flow/scripts/handoff_timing.py $(HANDOFF_TIMING) --modes $(HANDOFF_MODES) --corners $(CORNERS) \
+	  > $@ || { cat $@; exit 1; }
+	@cat $@
+
+# Worst setup and hold path of each mode and corner, for a run record
+handoff-excerpt: $(filter-out %/summary.txt,$(HANDOFF_REPORTS))
+	@$(PYTHON_EXE) flow/scripts/handoff_timing.py $(HANDOFF_TIMING) --modes $(HANDOFF_MODES) --corners $(CORNERS) --excerpt
+
+# Partition port budgets beside the slack on both sides of each pin, from
+# the flat run's paths through every partition pin
+$(HANDOFF_WORK)/ports.stamp: $(call flat_inputs,$(PORT_CORNER)) flow/scripts/handoff_ports.tcl FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(PORT_MODE) $(PORT_CORNER))
+
+$(HANDOFF_WORK)/ports.json: $(HANDOFF_WORK)/ports.stamp
+	@mkdir -p $(HANDOFF_WORK)/logs
+	$(call flat_env,$(PORT_MODE),$(PORT_CORNER)) HANDOFF_RESULT=$@ \
+	$(call TIMING_RUN,flow/scripts/handoff_ports.tcl,$(HANDOFF_WORK)/logs/ports.log) \
+	  || { tail -5 $(HANDOFF_WORK)/logs/ports.log; exit 1; }
+
+port-budgets: doc/port_budgets.inc.rst
+
+doc/port_budgets.inc.rst: $(HANDOFF_WORK)/ports.json $(HANDOFF_TIMING)/summary.txt $(HANDOFF)/cadc_part/cadc_part.lef \
+    constraints/cadc_part.sdc constraints/cadc_top.sdc flow/scripts/port_budgets.py flow/scripts/handoff_lef.py
+	$(PYTHON_EXE) flow/scripts/port_budgets.py --part-sdc constraints/cadc_part.sdc --top-sdc constraints/cadc_top.sdc \
+	  --lef $(HANDOFF)/cadc_part/cadc_part.lef --ports $< --mode $(PORT_MODE) --corner $(PORT_CORNER) \
+	  --target "make port-budgets" --out $@
+
+# PLL figures from the routed top: output loads and slews at each corner,
+# its nearest neighbours and its analog supply straps
+$(HANDOFF_WORK)/pll.stamp: $(TOP_DIR)/final.odb $(foreach corner,$(CORNERS),$(TOP_DIR)/final.$(corner).spef) \
+    constraints/cadc_top.sdc flow/scripts/common.tcl flow/cadc_top/settings.tcl flow/scripts/handoff_pll.tcl \
+    $(cadc_top_VIEWS) FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+
+$(HANDOFF_WORK)/pll_%.json: $(HANDOFF_WORK)/pll.stamp
+	@mkdir -p $(HANDOFF_WORK)/logs
+	LEVEL=cadc_top BUILD_DIR=$(TOP_DIR) VIEWS_DIR=$(VIEWS) PART_DIR=$(PART_DIR) SDC_FILE=constraints/cadc_top.sdc \
+	DB_IN=$(TOP_DIR)/final.odb ONLY_CORNER=$* PARASITICS=$(TOP_DIR)/final RESULT=$@ \
+	$(call PNR_RUN,flow/scripts/handoff_pll.tcl,$(HANDOFF_WORK)/logs/pll_$*.log)
+
+pll-measured: doc/pll_measured.inc.rst
+
+doc/pll_measured.inc.rst: $(foreach corner,$(CORNERS),$(HANDOFF_WORK)/pll_$(corner).json) $(TOP_DIR)/final.def \
+    views/pll/$(PLL).lef views/pll/$(PLL)_ss_100C_1v60.lib flow/cadc_top/settings.tcl \
+    flow/scripts/pll_measured.py flow/scripts/handoff_lef.py
+	$(PYTHON_EXE) flow/scripts/pll_measured.py --def $(TOP_DIR)/final.def --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) \
+	  --pll-lef views/pll/$(PLL).lef --pll-lib views/pll/$(PLL)_ss_100C_1v60.lib --settings flow/cadc_top/settings.tcl \
+	  --timing $(foreach corner,$(CORNERS),$(HANDOFF_WORK)/pll_$(corner).json) --target "make pll-measured" --out $@
 
 # Equivalence of each level's final netlist with its RTL
 cadc_part_CLOCKS  := clk_ph0 clk_ph1 clk_ph2 clk_ph3
