@@ -14,9 +14,16 @@ if {[info exists clock_matched_nets]} {
       }
     }
   }
+  # Triple spacing keeps each trunk's neighbours, and with them its
+  # coupling, the same in every phase. Double width as well added 0.15 ns
+  # of insertion.
+  create_ndr -name clock_trunk -spacing *3
   set trunk_nets {}
   dict for {key nets} $groups {
     set_net_routing -layers $clock_trunk_layers -match_length $clock_match_tolerance $nets
+    foreach net $nets {
+      assign_ndr -ndr clock_trunk -net $net
+    }
     lappend trunk_nets {*}$nets
   }
 
