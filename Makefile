@@ -55,7 +55,7 @@ FLOW_COMMON := flow/scripts/common.tcl flow/$$*/settings.tcl $(TOOL_HOOKS) \
 
 .PHONY: all part-synth part-floorplan part-pdn part-place part-cts part-route part-eco part-final \
   part-gds part-abstract top-synth top-floorplan top-pdn top-place top-cts top-route top-eco \
-  top-final top-gds views handoff equiv ci ci-flow signoff clean FORCE
+  top-final top-gds views handoff equiv ci ci-flow signoff check-power-sources clean FORCE
 FORCE:
 
 all: part-gds part-abstract top-gds
@@ -341,7 +341,7 @@ flat_inputs = $(HANDOFF)/cadc_part/cadc_part.v $(HANDOFF)/cadc_top/cadc_top.v \
   constraints/cadc_top.sdc checks/flat_load.tcl
 flat_env = PART_NETLIST=$(HANDOFF)/cadc_part/cadc_part.v TOP_NETLIST=$(HANDOFF)/cadc_top/cadc_top.v \
   PART_SPEF=$(HANDOFF)/cadc_part/cadc_part.$(2).spef TOP_SPEF=$(HANDOFF)/cadc_top/cadc_top.$(2).spef \
-  CLOCK_TREE_BUILT=1 CHECK_MODE=$(1) CHECK_CORNER=$(2)
+  CLOCK_TREE_BUILT=1 CHECK_MODE=$(1) CHECK_CORNER=$(2) VIEWS_DIR=$(VIEWS)
 run_mode   = $(word 1,$(subst ., ,$(1)))
 run_corner = $(word 2,$(subst ., ,$(1)))
 
@@ -448,6 +448,7 @@ ci:
 	signoff run signoff/cadc_top.toml --early $(BUILD)/cadc_top/place.def --out $(CI_OUT)/cadc_top_early
 	$(PYTHON_EXE) flow/check_floorplan.py cadc_part $(BUILD)/cadc_part/place.def
 	$(PYTHON_EXE) flow/check_floorplan.py cadc_top $(BUILD)/cadc_top/place.def
+	$(PYTHON_EXE) flow/power_sources.py
 	$(PYTHON_EXE) flow/check_route.py cadc_part $(BUILD)/cadc_part/reports
 	$(PYTHON_EXE) flow/check_route.py cadc_top $(BUILD)/cadc_top/reports
 	$(MAKE) equiv
@@ -459,10 +460,16 @@ ci-flow:
 	$(MAKE) part-place part-final part-abstract
 	$(MAKE) top-place top-final
 
+# The sign-off configuration lists the top's feed points, which the top's
+# power grid stage writes
+check-power-sources: $(BUILD)/cadc_top/3_pdn.odb
+	$(PYTHON_EXE) flow/power_sources.py
+
 # Full sign-off of both levels
 # Every check runs even after one fails, and the target fails if any did.
 signoff: all
 	status=0; \
+	$(MAKE) check-power-sources || status=1; \
 	signoff run signoff/cadc_part.toml || status=1; \
 	signoff run signoff/cadc_top.toml || status=1; \
 	$(MAKE) checks || status=1; \

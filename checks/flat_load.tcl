@@ -74,7 +74,7 @@ set tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE
 # derates it.
 set kit_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
 set libraries [list $kit_lib \
-  build/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
+  [check_env VIEWS_DIR]/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
   views/pll/pll_4ph_$corner.lib]
 foreach library $libraries {
   if {![file readable $library]} {

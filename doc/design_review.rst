@@ -5,6 +5,9 @@ The plan was reviewed against the statement of work by readers who had no
 part in writing it. They worked concrete cases through it and recomputed its
 budgets, and each row below is a fault that they could show with a failing
 case. R1 to R11 come from the first reading and R12 to R15 from a second one.
+R16 to R25 come from a reading of the redesigned top floorplan (PLL in the
+SRAM row, 100 um bottom strip, die 1,150.56 um tall) by a reader who had only
+the plan and the two LEF files.
 The fixes are in the plan (*Column ADC back end: plan*) and the interface
 specification. A test or run marked planned does not exist yet.
 
@@ -168,3 +171,84 @@ specification. A test or run marked planned does not exist yet.
      - ``+test=registers``: a block reset swept across a write, with
        ``reg_req`` held and dropped, and an access in the first cycle after
        the reset.
+   * - R16
+     - The 2.2 ns insertion was kept for a new clock route of about 3.5 mm
+       from PLL pin to the farthest sampler. At the plan's own rates that is
+       about 3.1 ns, and the phase sum then fails unless the trees differ by
+       0.01 ns.
+     - high
+     - The insertion is taken from the built tree and each budget is
+       restated with it (section Phase matching): 2.5 ns at ss on the
+       first build of the new floorplan.
+     - ``checks/phase_match.tcl`` on flat timing of each build (top floorplan
+       record, run 07).
+   * - R17
+     - The turned SRAMs bring their supply up as met4 bars parallel to met5,
+       so a met5 grid at a free pitch misses them and leaves the SRAMs
+       unpowered.
+     - high
+     - The met5 pitch is chosen so that straps lie right over the lowest
+       ``VSS`` and the highest ``VDD`` bar of each SRAM (already so in the
+       grid script, now stated in the plan).
+     - The grid check of the top's sign-off run, which fails on any
+       unconnected macro supply pin.
+   * - R18
+     - The row fit rule of R9 (N of 113 or more) has no room for the 350 um
+       central gap. At N = 120 the rule says the row fits, yet it needs
+       4,390 um of 4,320.
+     - medium
+     - The rule counts the central gap (330 um at least), the outer gaps and
+       the ends: 4,450 um, N of 124 or more.
+     - Arithmetic in the plan; at N = 128 the floorplan check passes.
+   * - R19
+     - The plan put the whole port-0 address on the bottom edge and the read
+       address on the top edge. ``addr0[0]`` and ``addr1[7:4]`` sit on the
+       write edge and ``addr1[0]`` on the read edge.
+     - medium
+     - The pin sides are restated, and the gap track counts include the read
+       address.
+     - Global and detailed routing of the top with no overflow in the
+       inner gaps (run 07).
+   * - R20
+     - The IR formula assumed met5 straps fed at both ends. Below the notch's
+       top edge they start at the notch, and below 240 um the PLL keep-out
+       cuts them in two.
+     - medium
+     - Feed pins on the notch's edge, and each piece below 240 um counted as
+       fed at one end (``I R / 2``); only the bottom strip's own cells load
+       those pieces.
+     - The IR check of the top's sign-off run with the feed points of the
+       grid stage as sources.
+   * - R21
+     - The channel was given as 162 um while the strips above it summed to
+       164.6 um, because the partitions stand on whole rows.
+     - low
+     - The plan gives the partitions' row (742.56 um) and the 32.64 um strip
+       above them.
+     - The floorplan stage's report (run 07).
+   * - R22
+     - The ``VDDA`` limit of 14 ohm counted one net, but the PLL sees the drop
+       on ``VDDA`` and the rise on ``VSSA`` together.
+     - low
+     - 7.2 ohm a net; the straps have about 2.8.
+     - The IR check of the top's sign-off run on ``VDDA`` and ``VSSA``.
+   * - R23
+     - Core met4 straps at a regular pitch could land on the ``VDDA`` and
+       ``VSSA`` straps in the keep-out's side bands.
+     - low
+     - The core grid keeps out of the whole keep-out on met1, met4 and met5
+       (already so in the grid script, now stated in the plan).
+     - The grid and LVS checks of the top's sign-off run.
+   * - R24
+     - Each partition's ``rd_data`` pins stand at one place, but the inner
+       SRAM gaps lie at a different offset under each partition, so the write
+       path reaches about 770 um, not 560.
+     - low
+     - None needed: about 1.4 ns of the 4.17 ns outside budget.
+     - Setup at ss of the top's sign-off run.
+   * - R25
+     - The outer-gap track estimate named met3, which runs across the gap, and
+       left out the read address.
+     - low
+     - 76 signals, 35 um of met2, in an outer gap now 54 um wide.
+     - Global routing of the top with no overflow (run 07).

@@ -401,10 +401,12 @@ From bottom to top the die is stacked as follows.
 =========================  ==========  ===============================================
 Strip                      Height      Contents
 =========================  ==========  ===============================================
-Bottom strip               280 um      PLL, test clock muxes, formatter, register port,
-                                       row buffer control, bottom-edge ports
-SRAM row                   480 um      Eight SRAMs turned by 90 degrees
-Channel                    ``c``       Broadcast registers, clock trunk and H-trees
+Bottom strip               100 um      Formatter, register port, row buffer control,
+                                       bottom-edge ports, the foot of the PLL keep-out
+SRAM row                   479.78 um   Eight SRAMs turned by 90 degrees, the PLL with
+                                       its muxes in the central gap
+Channel                    ``c``       Broadcast registers, clock trunk and H-trees,
+                                       SRAM write buses
 Partitions                 ``H_part``  ``u_part0`` to ``u_part3``, left to right
 Port buffer strip          30 um       Buffers of the ``col_cmp`` ports
 =========================  ==========  ===============================================
@@ -420,57 +422,98 @@ gives
 
    H = ((A_top + 1,575,700 um²) / 0.52 + 4,528 um x H_part) / 4,308 um
 
-The channel takes up the difference, ``c = H - 790 um - H_part``. We keep at
-least 40 um there for the broadcast registers beside each partition and the
-turn of the clock trunk. If the formula gives less, the channel stays at
-40 um and the top runs below 52%, which the run record states. For example,
-at the first estimates (``H_part`` = 390 um and 255,000 um² of top cells,
-which gave about 50% at a height of 1,260 um), 52% gives H = 1,227 um and a
-47 um channel. ``A_top`` comes from the first synthesis run in runs/ that
-includes the top.
+At N = 128 the top's cells take A_top = 118,700 um² once placed, with taps,
+scan flops and port buffers (run 07 in runs/), and ``H_part`` is 375.36 um.
+The formula then gives H = 1,150.9 um, which we round down to 423 rows of
+2.72 um, H = 1,150.56 um. The die is 4,608 x 1,150.56 um, or 5,301,780 um².
+The formula counts the die, and the core is one row smaller at the top and
+bottom, so the placed figure comes out a little higher (52.8%).
+
+The channel takes up what the strips leave. The partitions stand on whole
+rows, at y = 742.56 um, the highest row that leaves the 30 um strip above
+them (which is then 32.64 um). The SRAM row starts at 100.79 um, the first
+track position above the bottom strip's 100 um whose top edge also suits the
+global routing grid, so the channel is 742.56 - 100.79 - 479.78 = 162 um. It must stay at least
+40 um for the broadcast registers beside each partition and the turn of the
+clock trunk. The bottom strip is kept at 100 um and the channel is the one
+that grows, because each micron of bottom strip lengthens the phase trunk
+and a micron of channel lengthens it only by half.
 
 SRAM row
 ~~~~~~~~
 
 Unrotated, eight SRAMs of 479.78 um do not fit in one row beside the notch
 with routing gaps. Turned by 90 degrees they are 397.5 um wide. The row then
-needs the eight SRAMs, four 60 um gaps inside the pairs, the 600 um notch and
-20 um beside it, which is 3,180 + 240 + 620 = 4,040 um. That fits in 36 N only
-for N of 113 or more (R9). If synthesis forces N below that, the SRAMs go
-into two rows and the floorplan is redone.
+needs the eight SRAMs, four 60 um gaps inside the pairs, the 600 um notch,
+the central gap of 330 um at least (the PLL, its keep-out and two 20 um
+lanes), two outer gaps of 30 um for the read data and 20 um at each end,
+which is 3,180 + 240 + 600 + 330 + 60 + 40 = 4,450 um. That fits in 36 N only
+for N of 124 or more (R9, R18). If synthesis forces N below that, the SRAMs
+go into two rows and the floorplan is redone.
 
-At N = 128 the 588 um left over go to the gaps that carry the read data and
-the clock (R10).
+Turned by 90 degrees (R90), an SRAM has its write port (``din0``,
+``wmask0``, ``clk0``, ``addr0[0]`` and ``addr1[7:4]``) on its right edge,
+the rest of the port-0 address, ``csb0`` and ``web0`` on its bottom edge,
+its read data (``dout1``), ``clk1`` and ``addr1[0]`` on its left edge, and
+``addr1[3:1]`` and ``csb1`` on its top edge. The second SRAM of
+each pair is mirrored, so the two write ports face each other across the
+inner gap and the read data of both face outwards. At N = 128 the 588 um
+left over go to the gaps between pairs and at the ends.
 
 =================================  ===========  ============================================
 Gap                                Width        Use
 =================================  ===========  ============================================
 Inside a pair (4)                  60 um        Write data from the partition above, facing
                                                 both port-0 edges
-Between pairs (3)                  146 um       Read data down to the formatter, the clock
-                                                trunk in the central one
-Ends (2)                           75 um        Read ports of the end SRAMs, with rows and taps
+Between pairs, outer (2)           54 um        Read data of two SRAMs down to the bottom
+                                                strip
+Central, between pairs 1 and 2     390 um       The PLL with its 20 um keep-out, a 50 um
+                                                lane on each side, and above the keep-out
+                                                the clock muxes and the trunk
+Ends (2)                           45 um        Read ports of the end SRAMs, with rows and taps
 =================================  ===========  ============================================
 
-Pair ``p`` starts at x = 675 + 1,001 p um, so the pairs occupy 675 to
-1,530, 1,676 to 2,531, 2,677 to 3,532 and 3,678 to 4,533 um. The central gap
-is at x = 2,531 to 2,677 um, which is 300 um right of the die's centre line
-between ``u_part1`` and ``u_part2``. SRAM metal blocks met1 to met4, so only
-met5 crosses the macros.
+The pairs occupy 645 to 1,500, 1,554 to 2,409, 2,799 to 3,654 and 3,708 to
+4,563 um. The central gap is at x = 2,409 to 2,799 um, centred at 2,604 um,
+which is 300 um right of the die's centre line between ``u_part1`` and
+``u_part2``. SRAM metal blocks met1 to met4, so only met5 crosses the macros.
+An outer gap carries 64 read bits, two clocks and the read addresses, about
+76 signals or 35 um of vertical met2 tracks, and an end gap half of that.
+The lanes beside the PLL carry the read data of the two SRAMs next to it and
+all traffic between the two halves of the bottom strip. With 30 um lanes the
+ECO round's reroutes there detoured by a millimetre and left slews of 2.8 ns
+(run 07), so the lanes are 50 um wide and the ends and outer gaps gave up
+10 um each.
+
+PLL
+~~~
+
+The PLL (250 x 200 um) stands in the central gap with its pins facing up,
+centred at x = 2,604 um. Its keep-out reaches the die's bottom edge (the PLL
+sits 20 um above it) and rises to y = 240 um, 20 um above the pins, so it
+cuts the bottom strip in two and takes the lowest 140 um of the gap. ``VDDA``
+and ``VSSA`` rise from their bottom-edge pins along the PLL's sides inside
+the keep-out, on straps of their own that the core grid does not touch. The
+test clock muxes and the divider stand in the rows right above the keep-out,
+20 um above the PLL pins, so each phase output drives about 20 um of wire
+and one mux input (about 4 fF of wire and 2 fF of pin) against the PLL's
+50 fF limit (R11).
+
+Read data of the two SRAMs beside the PLL leave their left and right edges
+at 140 to 335 um above the row's foot, above the keep-out, and turn down in
+the 50 um lanes beside it or up to the channel. Traffic between the two
+halves of the bottom strip passes above the keep-out in the central gap, or
+on met5.
 
 Bottom strip
 ~~~~~~~~~~~~
 
-The PLL (250 x 200 um) sits below the central SRAM gap with its pins facing
-up, centred at x = 2,604 um. The strip height is the sum of the 20 um
-keep-out below the PLL, the PLL itself, the 20 um keep-out above its pins and
-40 um for the test clock muxes and the divider, which gives 280 um (R11).
-The muxes sit 20 um above the PLL pins, under the gap, so each phase output
-drives about 20 um of wire and one mux input (about 4 fF of wire and 2 fF of
-pin) against the PLL's 50 fF limit. ``VDDA`` and ``VSSA`` rise from their
-bottom-edge pins along the PLL's sides inside the keep-out. The rest of the
-strip right of the notch holds the formatter, the register port, the row
-buffer control and the bottom-edge ports.
+The strip holds the formatter, the register port and the row buffer
+control beside the bottom-edge ports, in about 3,700 x 97 um of rows on both
+sides of the keep-out. That is three times the area of all the top's own
+cells. The clock inputs and
+the test controls flank the keep-out, next to the clock muxes above it, and
+the register port and the stream lie further out.
 
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
@@ -620,9 +663,21 @@ share (24 mV at 1.8 V) for met5 and the rest for met4 and vias,
 For example, 100 mW in the core (56 mA) needs about 38 um of met5 per net.
 The figure used for the straps is the workload power of the first power run.
 
+Below the notch's top edge the met5 straps start at the notch and get feed
+pins there, and below 240 um the PLL's keep-out cuts them in two, so each
+piece is fed at one end only and drops four times as much, ``I R / 2``. Only
+the bottom strip's own cells load those pieces, a few milliwatts. The
+turned SRAMs bring their supply up as met4 bars that run parallel to met5,
+so the met5 pitch is chosen to put a strap right over the lowest ``VSS`` bar
+and the highest ``VDD`` bar of each SRAM, and the grid check of sign-off
+finds any SRAM pin left unconnected.
+
 ``VDDA`` and ``VSSA`` have their own straps, kept apart from the core grid.
-At the top's 2% (36 mV) they may have up to 14 ohm. A 5 um met4 strap of
-300 um has about 2.8 ohm, so it drops about 7 mV.
+The PLL sees the drop on ``VDDA`` and the rise on ``VSSA`` together, so at
+the top's 2% (36 mV) each may have up to 7.2 ohm. A 5 um met4 strap of
+300 um has about 2.8 ohm, so it drops about 7 mV. The core grid keeps out of
+the whole keep-out on met1, met4 and met5, so no core strap can land on
+them.
 
 Port timing budgets
 ~~~~~~~~~~~~~~~~~~~

@@ -100,46 +100,39 @@ reason = "the kit's 0.04 ns slew limit on address and mask pins is met by no cel
 [power]
 mode = "func"
 sources.VDD = [
-  ["met5", 0.800, 631.335], ["met5", 0.800, 672.370], ["met5", 0.800, 713.405], ["met5", 0.800, 754.440],
-  ["met5", 0.800, 795.475], ["met5", 0.800, 836.510], ["met5", 0.800, 877.545], ["met5", 0.800, 918.580],
-  ["met5", 0.800, 959.615], ["met5", 0.800, 1000.650], ["met5", 0.800, 1041.685], ["met5", 0.800, 1082.720],
-  ["met5", 0.800, 1123.755], ["met5", 0.800, 1164.790], ["met5", 0.800, 1205.825], ["met5", 602.400, 56.845],
-  ["met5", 602.400, 97.880], ["met5", 602.400, 138.915], ["met5", 602.400, 179.950],
-  ["met5", 602.400, 220.985], ["met5", 602.400, 262.020], ["met5", 602.400, 303.055],
-  ["met5", 602.400, 344.090], ["met5", 602.400, 385.125], ["met5", 602.400, 426.160],
-  ["met5", 602.400, 467.195], ["met5", 602.400, 508.230], ["met5", 602.400, 549.265],
-  ["met5", 602.400, 590.300], ["met5", 4607.200, 56.845], ["met5", 4607.200, 97.880],
-  ["met5", 4607.200, 138.915], ["met5", 4607.200, 179.950], ["met5", 4607.200, 220.985],
-  ["met5", 4607.200, 262.020], ["met5", 4607.200, 303.055], ["met5", 4607.200, 344.090],
-  ["met5", 4607.200, 385.125], ["met5", 4607.200, 426.160], ["met5", 4607.200, 467.195],
-  ["met5", 4607.200, 508.230], ["met5", 4607.200, 549.265], ["met5", 4607.200, 590.300],
-  ["met5", 4607.200, 631.335], ["met5", 4607.200, 672.370], ["met5", 4607.200, 713.405],
-  ["met5", 4607.200, 754.440], ["met5", 4607.200, 795.475], ["met5", 4607.200, 836.510],
-  ["met5", 4607.200, 877.545], ["met5", 4607.200, 918.580], ["met5", 4607.200, 959.615],
-  ["met5", 4607.200, 1000.650], ["met5", 4607.200, 1041.685], ["met5", 4607.200, 1082.720],
-  ["met5", 4607.200, 1123.755], ["met5", 4607.200, 1164.790], ["met5", 4607.200, 1205.825]
+  ["met5", 0.800, 615.955], ["met5", 0.800, 656.990], ["met5", 0.800, 698.025], ["met5", 0.800, 739.060],
+  ["met5", 0.800, 780.095], ["met5", 0.800, 821.130], ["met5", 0.800, 862.165], ["met5", 0.800, 903.200],
+  ["met5", 0.800, 944.235], ["met5", 0.800, 985.270], ["met5", 0.800, 1026.305], ["met5", 0.800, 1067.340],
+  ["met5", 0.800, 1108.375], ["met5", 602.400, 41.465], ["met5", 602.400, 82.500], ["met5", 602.400, 123.535],
+  ["met5", 602.400, 164.570], ["met5", 602.400, 205.605], ["met5", 602.400, 246.640], ["met5", 602.400, 287.675],
+  ["met5", 602.400, 328.710], ["met5", 602.400, 369.745], ["met5", 602.400, 410.780], ["met5", 602.400, 451.815],
+  ["met5", 602.400, 492.850], ["met5", 602.400, 533.885], ["met5", 4607.200, 41.465], ["met5", 4607.200, 82.500],
+  ["met5", 4607.200, 123.535], ["met5", 4607.200, 164.570], ["met5", 4607.200, 205.605], ["met5", 4607.200, 246.640],
+  ["met5", 4607.200, 287.675], ["met5", 4607.200, 328.710], ["met5", 4607.200, 369.745], ["met5", 4607.200, 410.780],
+  ["met5", 4607.200, 451.815], ["met5", 4607.200, 492.850], ["met5", 4607.200, 533.885], ["met5", 4607.200, 574.920],
+  ["met5", 4607.200, 615.955], ["met5", 4607.200, 656.990], ["met5", 4607.200, 698.025], ["met5", 4607.200, 739.060],
+  ["met5", 4607.200, 780.095], ["met5", 4607.200, 821.130], ["met5", 4607.200, 862.165], ["met5", 4607.200, 903.200],
+  ["met5", 4607.200, 944.235], ["met5", 4607.200, 985.270], ["met5", 4607.200, 1026.305], ["met5", 4607.200, 1067.340],
+  ["met5", 4607.200, 1108.375]
 ]
+
 sources.VSS = [
-  ["met5", 0.800, 651.855], ["met5", 0.800, 692.890], ["met5", 0.800, 733.925], ["met5", 0.800, 774.960],
-  ["met5", 0.800, 815.995], ["met5", 0.800, 857.030], ["met5", 0.800, 898.065], ["met5", 0.800, 939.100],
-  ["met5", 0.800, 980.135], ["met5", 0.800, 1021.170], ["met5", 0.800, 1062.205], ["met5", 0.800, 1103.240],
-  ["met5", 0.800, 1144.275], ["met5", 0.800, 1185.310], ["met5", 0.800, 1226.345], ["met5", 602.400, 36.330],
-  ["met5", 602.400, 77.365], ["met5", 602.400, 118.400], ["met5", 602.400, 159.435],
-  ["met5", 602.400, 200.470], ["met5", 602.400, 241.505], ["met5", 602.400, 282.540],
-  ["met5", 602.400, 323.575], ["met5", 602.400, 364.610], ["met5", 602.400, 405.645],
-  ["met5", 602.400, 446.680], ["met5", 602.400, 487.715], ["met5", 602.400, 528.750],
-  ["met5", 602.400, 569.785], ["met5", 602.400, 610.820], ["met5", 4607.200, 36.330],
-  ["met5", 4607.200, 77.365], ["met5", 4607.200, 118.400], ["met5", 4607.200, 159.435],
-  ["met5", 4607.200, 200.470], ["met5", 4607.200, 241.505], ["met5", 4607.200, 282.540],
-  ["met5", 4607.200, 323.575], ["met5", 4607.200, 364.610], ["met5", 4607.200, 405.645],
-  ["met5", 4607.200, 446.680], ["met5", 4607.200, 487.715], ["met5", 4607.200, 528.750],
-  ["met5", 4607.200, 569.785], ["met5", 4607.200, 610.820], ["met5", 4607.200, 651.855],
-  ["met5", 4607.200, 692.890], ["met5", 4607.200, 733.925], ["met5", 4607.200, 774.960],
-  ["met5", 4607.200, 815.995], ["met5", 4607.200, 857.030], ["met5", 4607.200, 898.065],
-  ["met5", 4607.200, 939.100], ["met5", 4607.200, 980.135], ["met5", 4607.200, 1021.170],
-  ["met5", 4607.200, 1062.205], ["met5", 4607.200, 1103.240], ["met5", 4607.200, 1144.275],
-  ["met5", 4607.200, 1185.310], ["met5", 4607.200, 1226.345]
+  ["met5", 0.800, 595.440], ["met5", 0.800, 636.475], ["met5", 0.800, 677.510], ["met5", 0.800, 718.545],
+  ["met5", 0.800, 759.580], ["met5", 0.800, 800.615], ["met5", 0.800, 841.650], ["met5", 0.800, 882.685],
+  ["met5", 0.800, 923.720], ["met5", 0.800, 964.755], ["met5", 0.800, 1005.790], ["met5", 0.800, 1046.825],
+  ["met5", 0.800, 1087.860], ["met5", 0.800, 1128.895], ["met5", 602.400, 20.950], ["met5", 602.400, 61.985],
+  ["met5", 602.400, 103.020], ["met5", 602.400, 144.055], ["met5", 602.400, 185.090], ["met5", 602.400, 226.125],
+  ["met5", 602.400, 267.160], ["met5", 602.400, 308.195], ["met5", 602.400, 349.230], ["met5", 602.400, 390.265],
+  ["met5", 602.400, 431.300], ["met5", 602.400, 472.335], ["met5", 602.400, 513.370], ["met5", 602.400, 554.405],
+  ["met5", 4607.200, 20.950], ["met5", 4607.200, 61.985], ["met5", 4607.200, 103.020], ["met5", 4607.200, 144.055],
+  ["met5", 4607.200, 185.090], ["met5", 4607.200, 226.125], ["met5", 4607.200, 267.160], ["met5", 4607.200, 308.195],
+  ["met5", 4607.200, 349.230], ["met5", 4607.200, 390.265], ["met5", 4607.200, 431.300], ["met5", 4607.200, 472.335],
+  ["met5", 4607.200, 513.370], ["met5", 4607.200, 554.405], ["met5", 4607.200, 595.440], ["met5", 4607.200, 636.475],
+  ["met5", 4607.200, 677.510], ["met5", 4607.200, 718.545], ["met5", 4607.200, 759.580], ["met5", 4607.200, 800.615],
+  ["met5", 4607.200, 841.650], ["met5", 4607.200, 882.685], ["met5", 4607.200, 923.720], ["met5", 4607.200, 964.755],
+  ["met5", 4607.200, 1005.790], ["met5", 4607.200, 1046.825], ["met5", 4607.200, 1087.860], ["met5", 4607.200, 1128.895]
 ]
+
 sources.VDDA = [["met4", 2465.900, 2.500]]
 sources.VSSA = [["met4", 2473.900, 2.500]]
 

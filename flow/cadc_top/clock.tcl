@@ -246,8 +246,8 @@ foreach inst $path {
 }
 
 # The divider, the cells behind it and the buffer clock mux stand beside the
-# phase 0 rising buffer, and the divider and the register tap hang on the
-# rising wire. The phase 0 mux then carries its trunk alone, as the other
+# phase 0 rising buffer, and the divider's buffer and the register tap hang on
+# the rising wire. The phase 0 mux then carries its trunk alone, as the other
 # three do, and the phase trees stay within a few picoseconds of each other.
 lassign [box_of $phase0_rise] x0 y0 x1 y1
 set offset 12.0
@@ -259,6 +259,12 @@ foreach inst [concat [lreverse $path] [list $buffer_mux]] {
 set divider_clock [$divider findITerm CLK]
 $divider_clock disconnect
 $divider_clock connect [[$phase0_rise findITerm X] getNet]
+
+# On the rising wire itself the divider's clock pin saw 162 ps of slew at tt,
+# over the 150 ps limit, so it takes the wire through a buffer of its own.
+lassign [box_of $divider] x0 y0 x1 y1
+lappend clock_trunk [odb_inst [insert_buffer -buffer_cell $clock_tap_cell -load_pins [list [sta_pin $divider_clock]] \
+  -location [list $x0 [expr {$y0 - $row_height}]] -buffer_name clk_ph0_divider -net_name clk_ph0_divider]]
 
 # The divider output also feeds its own next state and the scan chain, some
 # of it far away. A buffer beside the divider takes those loads, so the
@@ -356,6 +362,16 @@ set reference_pin [$pll findITerm fref]
 lassign [box_of $reference_pin] x0 y0 x1 y1
 lappend clock_trunk [odb_inst [insert_buffer -buffer_cell $clock_reference_cell -load_pins [list [sta_pin $reference_pin]] \
   -location [list $x0 [expr {$pll_y1 + $pll_keepout + $row_height}]] -buffer_name pll_ref -net_name pll_ref]]
+
+# Scan clock
+# The port drives the test muxes above the PLL keep-out over some 300 um of
+# wire, which left 0.54 ns of slew at ss behind the port's clkbuf_4 driver. A
+# buffer beside the port takes the wire.
+set scan_port [$block findBTerm scan_clk]
+lassign [box_of [lindex [$scan_port getBPins] 0]] x0 y0 x1 y1
+lappend clock_trunk [odb_inst [insert_buffer -buffer_cell $clock_reference_cell \
+  -load_pins [lmap iterm [input_loads [$scan_port getNet]] {sta_pin $iterm}] \
+  -location [list $x0 [expr {$y1 + $row_height}]] -buffer_name scan_clk_port -net_name scan_clk_port]]
 
 set buffer_net [$buffer_net getName]
 set reference_net [$reference_net getName]

@@ -88,8 +88,12 @@ if {$sram_y eq {}} {
 set sram_top [expr {$sram_y + $sram_height}]
 
 # Die height and notch
-set part_y [snap_up [expr {$sram_top + $sram_channel}] $row_height]
-set die_height [snap [expr {$part_y + $part_height + $top_strip}] $row_height]
+set die_height [format %.3f [expr {floor($die_height / $row_height + 1e-6) * $row_height}]]
+set part_y [format %.3f [expr {floor(($die_height - $top_strip - $part_height) / $row_height + 1e-6) * $row_height}]]
+set channel [expr {$part_y - $sram_top}]
+if {$channel < $minimum_channel} {
+  error [format "channel only %.1f um between the SRAM row and the partitions" $channel]
+}
 set notch_height [snap [expr {$die_height / 2.0}] $row_height]
 
 # The die is rectilinear, with the notch cut out of the outline. The floorplan
@@ -113,23 +117,22 @@ make_tracks
 set_routing_layers -signal met1-met5
 
 # PLL
-# It sits under the central gap of the SRAM row with its pins facing up. Its
-# keep-out reaches the bottom edge, where its analog supply enters. The rows
+# It stands in the central gap of the SRAM row with its pins facing up and its
+# keep-out reaching the bottom edge, where its analog supply enters. The rows
 # are cut around it now, before the other macros are placed, because the later
 # cut keeps only a small halo around every macro. They stop one halo short of
 # the keep-out's routing blockages, or a cell's met1 at a row end would sit
 # closer to them than the wide-metal spacing.
 set sram_count 8
 set pair_count [expr {$sram_count / 2}]
-set pair_gap 60.0
-set end_gap 75.0
-set free [expr {$die_width - $notch_width - 2 * $end_gap - $sram_count * $sram_width - $pair_count * $pair_gap}]
-set pairs_apart [expr {$free / ($pair_count - 1)}]
-if {$pairs_apart < $pair_gap} {
-  error "SRAM pairs only [format %.1f $pairs_apart] um apart"
+set central_gap [expr {$die_width - $notch_width - 2 * $end_gap - $sram_count * $sram_width \
+                         - $pair_count * $pair_gap - 2 * $side_gap}]
+set central_needed [expr {$pll_width + 2 * ($pll_keepout + $pll_lane)}]
+if {$central_gap < $central_needed} {
+  error [format "central SRAM gap %.1f um, the PLL needs %.1f um" $central_gap $central_needed]
 }
 set pair_width [expr {2 * $sram_width + $pair_gap}]
-set central_gap_x [expr {$notch_width + $end_gap + ($pair_count / 2) * $pair_width + ($pair_count / 2 - 0.5) * $pairs_apart}]
+set central_gap_x [expr {$notch_width + $end_gap + 2 * $pair_width + $side_gap + $central_gap / 2.0}]
 
 set met4_pitch [expr {[lindex [[$block findTrackGrid [$tech findLayer met4]] getGridPatternX 0] 2] / double($dbu)}]
 set pll [lindex [instances_of $block pll_4ph] 0]
@@ -164,11 +167,10 @@ if {[llength $srams] != $sram_count} {
 }
 set x [expr {$notch_width + $end_gap}]
 set index 0
-foreach sram $srams {
+foreach sram $srams gap [list $pair_gap $side_gap $pair_gap $central_gap $pair_gap $side_gap $pair_gap 0.0] {
   set orient [expr {$index % 2 == 0 ? "R90" : "MXR90"}]
   place_macro -macro_name [$sram getName] -location [list [snap $x $site_width] $sram_y] \
     -orientation $orient -exact
-  set gap [expr {$index % 2 == 0 ? $pair_gap : $pairs_apart}]
   set x [expr {$x + $sram_width + $gap}]
   incr index
 }
@@ -202,11 +204,6 @@ foreach {x1 x2} $edges {
 set keepout [list [expr {$pll_x - $pll_keepout}] 0.0 \
                [expr {$pll_x + $pll_width + $pll_keepout}] [expr {$pll_y + $pll_height + $pll_keepout}]]
 create_blockage -region $keepout
-
-# The strip between the keep-out and the SRAM row is the only way across the
-# bottom strip below met5, so global placement leaves it to the clock muxes
-# and to the buffers that come later.
-create_blockage -region [list [lindex $keepout 0] [lindex $keepout 3] [lindex $keepout 2] $sram_y] -soft
 
 proc subtract_rects {outer holes} {
   lassign $outer ox1 oy1 ox2 oy2
@@ -407,8 +404,8 @@ if {$unplaced ne {}} {
 }
 
 # Report
-puts [format "die %.2f x %.2f um, notch %.2f x %.2f um, SRAM row at y %.3f, partitions at y %.3f" \
-        $die_width $die_height $notch_width $notch_height $sram_y $part_y]
+puts [format "die %.2f x %.2f um, notch %.2f x %.2f um, SRAM row at y %.3f, channel %.2f um, partitions at y %.3f" \
+        $die_width $die_height $notch_width $notch_height $sram_y $channel $part_y]
 foreach inst [concat [instances_of $block cadc_part] $srams [list $pll]] {
   set box [$inst getBBox]
   puts [format "  %-40s %-6s %9.3f %9.3f %9.3f %9.3f" [$inst getName] [$inst getOrient] \

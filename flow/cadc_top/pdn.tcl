@@ -310,11 +310,7 @@ foreach net_name {VDD VSS} {
   lappend source_lines "sources.$net_name = \[[join $points {, }]\]"
   puts "$net_name fed at [llength $points] strap ends"
 }
-if {![info exists power_sources_file]} {
-  set power_sources_file [file normalize [file join [file dirname [info script]] ../../build/cadc_top/power_sources.txt]]
-}
-file mkdir [file dirname $power_sources_file]
-set channel [open $power_sources_file w]
+set channel [open $build_dir/power_sources.txt w]
 puts $channel [join $source_lines "\n"]
 close $channel
 

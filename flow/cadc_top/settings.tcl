@@ -5,10 +5,26 @@ set cols_per_part 128
 set part_count 4
 set column_pitch 9.0
 
+# Die height from the 52% utilization formula of the specification, with
+# the top's placed cell area, rounded down to whole rows. The channel between
+# the SRAM row and the partitions takes what the strips leave.
+set die_height 1150.56
+set minimum_channel 40.0
+
 # Horizontal strips, bottom to top
-set bottom_strip 280.0
-set sram_channel 80.0
+set bottom_strip 100.0
 set top_strip 30.0
+
+# SRAM row gaps from left to right: an end gap, the pairs' inner gaps, the
+# gaps between pairs and the central gap, which takes the rest and holds the
+# PLL with its keep-out and a lane on either side. The lanes carry the read
+# data of the two SRAMs beside the PLL and all traffic between the two halves
+# of the bottom strip. At 30 um the ECO round's reroutes there detoured by a
+# millimetre.
+set end_gap 45.0
+set pair_gap 60.0
+set side_gap 54.0
+set pll_lane 45.0
 
 # Ramp DAC notch at the bottom left
 set notch_width 600.0
@@ -91,6 +107,17 @@ proc pll_supply_route {pll keepout width gap} {
 }
 
 # Clock trees
+# The buffer clock reaches registers across the whole die, and its upper
+# levels drove wires long enough for 0.57 ns of slew at ss.
+set clock_tree_args {-distance_between_buffers 300}
+
+# ECO
+# Nets between the bottom strip and the SRAMs' write edges detour around the
+# macros once rerouted, by up to a millimetre, so a repair that aims at the
+# limit itself left 0.52 ns after three rounds. The repair keeps 10% of the
+# slew limit in hand.
+set eco_rounds 3
+set eco_slew_margin 10
 set clock_trunk_cell  sky130_fd_sc_hd__clkbuf_16
 set clock_tap_cell    sky130_fd_sc_hd__clkbuf_4
 set clock_delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkbuf_4}
