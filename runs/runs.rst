@@ -109,3 +109,13 @@ repaired, so the hold column is given only from the clock tree on.
      - 0
      - 0
      - part PASS, top FAIL
+   * - `Top floorplan at 52% <07-top-floorplan.rst>`_
+     - a26d432
+     - cadc_top
+     - GDS, sign-off groups
+     - -0.116
+     - -0.116
+     - +0.13
+     - 0
+     - 0
+     - 52.8% placed, 53.4% routed
