@@ -383,7 +383,13 @@ proc scan_chain_origin {block chain} {
 proc scan_chain_output {block chain} {
   set bterm [$block findBTerm scan_out\[$chain\]]
   if {[scan_block_driver $block $chain] ne ""} {
+    # The net keeps the port's name, which a netlist reader would then join
+    # to the port again, so it is renamed.
+    set net [$bterm getNet]
     $bterm disconnect
+    if {[$net getName] eq [$bterm getName]} {
+      $net rename "scan_link_$chain"
+    }
     return [list port $bterm]
   }
   set net [$bterm getNet]
