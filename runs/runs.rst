@@ -119,3 +119,13 @@ repaired, so the hold column is given only from the clock tree on.
      - 0
      - 0
      - 52.8% placed, 53.4% routed
+   * - `Partition phase 0 logic tree <08-partition-phase0-tree.rst>`_
+     - (this record)
+     - cadc_part
+     - GDS, sign-off groups
+     - +0.257
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - clk_ph0 skew 1.20 ns

@@ -1,4 +1,4 @@
-# Partition clock trunks: sampler spines, retiming spine and logic branches
+# Partition clock trunks: sampler spines, retiming spine and the phase 0 logic tree
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -22,6 +22,20 @@ proc pin_location {name} {
   global units
   set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {[$box yMax] / double($units)}]
+}
+
+proc input_loads {net} {
+  lmap iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {set iterm} else continue
+  }
+}
+
+proc place_at {inst x y} {
+  global units
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($x * $units - [$master getWidth] / 2)}] \
+    [expr {round($y * $units - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
 }
 
 # Sinks of the spines
@@ -49,12 +63,11 @@ foreach inst [$block getInsts] {
 # 16 registers directly, since a further level would add to the insertion
 # that the phase matching budget counts. The two half spines start at the
 # partition's centre line. A sampler spine has no root of its own: the
-# level above drives the rising wire from the pin, which saves a stage. The
-# retiming spine has a root of its own beside the pin. Leaves of one group
-# sit side by side in phase order, and the retiming leaves after them, so the
-# legalizer moves each phase alike.
-proc build_spine {spine slot groups root_cell} {
-  global sinks units centre band_bottom row_height core_bottom clock_trunk clock_leaf_nets
+# level above drives the rising wire from the pin, which saves a stage. Leaves
+# of one group sit side by side in phase order, and the retiming leaves after
+# them, so the legalizer moves each phase alike.
+proc build_spine {spine slot groups} {
+  global sinks units centre band_bottom row_height clock_trunk
   global clock_leaf_cell clock_spine_cell
 
   set leaves {}
@@ -87,108 +100,135 @@ proc build_spine {spine slot groups root_cell} {
 
   lappend clock_trunk {*}$leaves {*}$halves
   set ::spine_leaves($spine) $leaves
-  if {$root_cell ne ""} {
-    lassign [pin_location clk_ph0] pin_x
-    set root [insert_buffer -buffer_cell $root_cell -load_pins [lmap half $halves {buffer_input $half}] \
-      -location [list [expr {$pin_x + 5.0}] [expr {$core_bottom + $row_height}]] \
-      -buffer_name ${spine}_root -net_name ${spine}_rise_]
-    lappend clock_trunk [odb_inst $root]
-  }
+  set ::spine_halves($spine) $halves
 }
 
-set clock_leaf_cell  sky130_fd_sc_hd__clkbuf_16
-set clock_branch_cell sky130_fd_sc_hd__clkbuf_4
-set clock_retime_root_cell sky130_fd_sc_hd__clkbuf_8
-set clock_gate_cell  sky130_fd_sc_hd__sdlclkp_4
-set clock_spine_cell sky130_fd_sc_hd__clkbuf_16
+set clock_leaf_cell   sky130_fd_sc_hd__clkbuf_16
+set clock_spine_cell  sky130_fd_sc_hd__clkbuf_16
+set clock_gate_cell   sky130_fd_sc_hd__sdlclkp_4
+set clock_branch_cell sky130_fd_sc_hd__clkbuf_16
 set clock_trunk {}
 set clock_leaf_nets {}
 
 foreach spine {clk_ph0 clk_ph1 clk_ph2 clk_ph3} slot {0 1 2 3} {
-  build_spine $spine $slot [dict get $spine_sinks $spine] ""
+  build_spine $spine $slot [dict get $spine_sinks $spine]
 }
 
-# The retiming spine has a root of its own, behind the branch buffer below.
-# Its leaves then run later than the sampler leaves, which the
-# quarter-period crossing gains from.
-build_spine clk_ph0_retime 4 [dict get $spine_sinks clk_ph0_retime] $clock_retime_root_cell
-set retime_root [lindex $clock_trunk end]
+# Phase 0 logic tree
+# Whatever phase 0 clocks besides its samplers hangs on one branch buffer
+# at the pin. Load on that pin moves the phase 0 samplers against the other
+# phases by about 2.7 ps per fF at ss (two more spine buffers there made it
+# 68 ps), so the branch is its only extra load. As a clkbuf_8 it left the
+# routed phase 0 samplers 10 ps ahead of the other phases, and as a
+# clkbuf_16 it puts them in their middle. The branch drives a cluster of
+# cells right beside it over a short net: a root for each half of the column
+# groups, the retiming root, the shadow gates and the leaf of the port
+# registers.
+lassign [pin_location clk_ph0] pin_x
+set cluster_y [expr {$core_bottom + 3 * $row_height}]
+
+# Retiming spine, behind its own root in the cluster
+build_spine clk_ph0_retime 4 [dict get $spine_sinks clk_ph0_retime]
+set retime_root [odb_inst [insert_buffer -buffer_cell $clock_spine_cell \
+  -load_pins [lmap half $spine_halves(clk_ph0_retime) {buffer_input $half}] \
+  -location [list [expr {$pin_x + 36.0}] $cluster_y] \
+  -buffer_name clk_ph0_retime_root -net_name clk_ph0_retime_rise_]]
+lappend clock_trunk $retime_root
 
 # Clock gates
-# The gated registers come about two cell delays after their gate's clock
-# pin, so the gates take clk_ph0 from a faster tree of their own. Two roots
-# at the pin, one for each half, drive the shadow gates and one leaf for each
-# group's column gates. Each shadow gate drives a leaf buffer for each of
-# its columns.
-set gate_sinks {}
+# Each column gate stands at the centre of the registers that it clocks, and
+# the tree builder gives its gated net one buffer. The shadow gate of a group
+# clocks 256 registers through a tree of two levels, so it takes the clock
+# straight from the branch and stands in the cluster, and its gated net runs
+# from there to its group.
+set column_gates {}
 set shadow_gates {}
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   if {[regexp {^g_col\[(\d+)\]\.u_col\.u_acc_icg\.} $name -> column]} {
-    set group [expr {$column / $columns_per_group}]
-    lappend clock_leaf_nets [[[$inst findITerm GCLK] getNet] getName]
+    dict lappend column_gates [expr {$column / $columns_per_group}] $inst
+    place_at $inst {*}[centroid [input_loads [[$inst findITerm GCLK] getNet]]]
   } elseif {[regexp {^g_group\[(\d+)\]\.u_shadow_icg\.} $name -> group]} {
-    lappend shadow_gates $inst
-    set group root
+    dict set shadow_gates $group $inst
+    place_at $inst [expr {$pin_x + ($group % 4 - 1.5) * 12.0}] \
+      [expr {$cluster_y + (2 + 2 * ($group / 4)) * $row_height}]
   } else {
     continue
   }
   $inst swapMaster [[ord::get_db] findMaster $clock_gate_cell]
-  dict lappend gate_sinks $group [$inst findITerm CLK]
+  lappend clock_trunk $inst
+  lappend clock_leaf_nets [[[$inst findITerm GCLK] getNet] getName]
 }
 
-set gate_leaves {}
-foreach group [lsort -integer [dict keys [dict remove $gate_sinks root]]] {
-  set iterms [dict get $gate_sinks $group]
-  set leaf [odb_inst [insert_buffer -buffer_cell $clock_spine_cell -load_pins [lmap iterm $iterms {sta_pin $iterm}] \
-    -location [centroid $iterms] -buffer_name clk_ph0_gate_leaf$group -net_name clk_ph0_gate_leaf$group]]
-  lappend gate_leaves $leaf
+# Group nodes, one over the 16 column gates of each group
+set group_nodes {}
+foreach group [lsort -integer [dict keys $column_gates]] {
+  set iterms [lmap gate [dict get $column_gates $group] {$gate findITerm CLK}]
+  set node [odb_inst [insert_buffer -buffer_cell $clock_spine_cell -load_pins [lmap iterm $iterms {sta_pin $iterm}] \
+    -location [centroid $iterms] -buffer_name clk_ph0_group$group -net_name clk_ph0_group${group}_]]
+  dict set group_nodes $group $node
+  lappend clock_trunk $node
 }
-lassign [pin_location clk_ph0] pin_x
-set count [llength $gate_leaves]
-foreach side {left right} leaves [list [lrange $gate_leaves 0 [expr {$count / 2 - 1}]] [lrange $gate_leaves [expr {$count / 2}] end]] {
-  set pins [lmap leaf $leaves {buffer_input $leaf}]
-  foreach gate $shadow_gates {
-    set x [lindex [centroid [list [$gate findITerm CLK]]] 0]
-    if {($x < $centre) == ($side eq "left")} {
-      lappend pins [sta_pin [$gate findITerm CLK]]
+
+# Register leaves
+# The command and read word registers of each group get a leaf net of their
+# own, and the pin, readout and reset registers near the pins share one. The
+# tree builder buffers each.
+set trunk_names [lmap inst $clock_trunk {$inst getName}]
+set group_registers {}
+set port_registers {}
+foreach iterm [input_loads [[$block findBTerm clk_ph0] getNet]] {
+  set inst [$iterm getInst]
+  if {[$inst getName] in $trunk_names} {
+    continue
+  }
+  if {[regexp {^g_group\[(\d+)\]\.} [string map {\\ {}} [$inst getName]] -> group]} {
+    dict lappend group_registers $group $iterm
+  } else {
+    lappend port_registers $iterm
+  }
+}
+set register_leaves {}
+dict for {group iterms} $group_registers {
+  set leaf [odb_inst [insert_buffer -buffer_cell $clock_spine_cell -load_pins [lmap iterm $iterms {sta_pin $iterm}] \
+    -location [centroid $iterms] -buffer_name clk_ph0_registers$group -net_name clk_ph0_registers$group]]
+  dict set register_leaves $group $leaf
+  lappend clock_trunk $leaf
+  lappend clock_leaf_nets [[[$leaf findITerm X] getNet] getName]
+}
+set port_leaf [odb_inst [insert_buffer -buffer_cell $clock_spine_cell \
+  -load_pins [lmap iterm $port_registers {sta_pin $iterm}] \
+  -location [list [expr {$pin_x - 36.0}] $cluster_y] -buffer_name clk_ph0_ports -net_name clk_ph0_ports]]
+lappend clock_trunk $port_leaf
+lappend clock_leaf_nets [[[$port_leaf findITerm X] getNet] getName]
+
+# Logic roots
+# Each drives the group nodes of its half and the register leaves of those
+# groups.
+set logic_roots {}
+set groups [lsort -integer [dict keys $group_nodes]]
+set count [llength $groups]
+foreach side {left right} offset {-12.0 12.0} members [list [lrange $groups 0 [expr {$count / 2 - 1}]] [lrange $groups [expr {$count / 2}] end]] {
+  set pins {}
+  foreach group $members {
+    lappend pins [buffer_input [dict get $group_nodes $group]]
+    if {[dict exists $register_leaves $group]} {
+      lappend pins [buffer_input [dict get $register_leaves $group]]
     }
   }
-  set offset [expr {$side eq "left" ? -5.0 : 12.0}]
-  set gate_root($side) [odb_inst [insert_buffer -buffer_cell $clock_spine_cell -load_pins $pins \
-    -location [list [expr {$pin_x + $offset}] [expr {$core_bottom + $row_height}]] \
-    -buffer_name clk_ph0_gate_$side -net_name clk_ph0_gate_$side]]
-  lappend clock_trunk $gate_root($side)
+  set root [odb_inst [insert_buffer -buffer_cell $clock_spine_cell -load_pins $pins \
+    -location [list [expr {$pin_x + $offset}] $cluster_y] \
+    -buffer_name clk_ph0_logic_$side -net_name clk_ph0_logic_${side}_]]
+  lappend logic_roots $root
+  lappend clock_trunk $root
 }
 
-# Every phase must load its pin alike, or the sampler trees part at the
-# pin. The gate roots and the retiming root of clk_ph0 therefore hang on one
-# small buffer beside the pin, which costs them about 0.2 ns.
-set branch_pins [list [buffer_input $gate_root(left)] [buffer_input $gate_root(right)] [buffer_input $retime_root]]
-lappend clock_trunk [odb_inst [insert_buffer -buffer_cell $clock_branch_cell -load_pins $branch_pins \
+# Branch
+set pins [lmap inst [concat $logic_roots $retime_root $port_leaf] {buffer_input $inst}]
+lappend pins {*}[lmap gate [dict values $shadow_gates] {sta_pin [$gate findITerm CLK]}]
+lappend clock_trunk [odb_inst [insert_buffer -buffer_cell $clock_branch_cell -load_pins $pins \
   -location [list [expr {$pin_x + 2.0}] [expr {$core_bottom + 2 * $row_height}]] \
   -buffer_name clk_ph0_branch -net_name clk_ph0_branch]]
-lappend clock_trunk {*}$gate_leaves
-
-foreach gate $shadow_gates {
-  set columns {}
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} {
-      continue
-    }
-    set name [string map {\\ {}} [[$iterm getInst] getName]]
-    if {![regexp {^g_col\[(\d+)\]\.} $name -> column]} {
-      error "clock: shadow gate [$gate getName] drives [$iterm getInst] outside the columns"
-    }
-    dict lappend columns $column $iterm
-  }
-  dict for {column iterms} $columns {
-    lappend clock_trunk [odb_inst [insert_buffer -buffer_cell $clock_spine_cell \
-      -load_pins [lmap iterm $iterms {sta_pin $iterm}] -location [centroid $iterms] \
-      -buffer_name clk_ph0_shadow_leaf$column -net_name clk_ph0_shadow_leaf$column]]
-  }
-}
-lappend clock_trunk {*}$shadow_gates
 
 # Scan lockup latches
 # A lockup stands beside the sampler that it follows and takes that phase's
@@ -214,35 +254,78 @@ foreach phase {clk_ph1 clk_ph2 clk_ph3} {
   }
 }
 
-# Logic branches
-# Whatever else a phase clocks (the command, readout and reset registers)
-# hangs on a small buffer beside the pin, and the tree builder balances the
-# branch. The clk_ph0 branch starts behind the
-# gates' root, so that the port registers are clocked near the mean of the
-# gated registers, which are most of the partition's registers.
+# Registers behind each part of the logic tree, for the balance below
+set column_registers {}
+foreach gate [concat {*}[dict values $column_gates]] {
+  lappend column_registers {*}[lmap iterm [input_loads [[$gate findITerm GCLK] getNet]] {[$iterm getInst] getName}]
+}
+set balanced {}
+dict for {group gate} $shadow_gates {
+  dict set balanced [$gate getName] [list CLK [lmap iterm [input_loads [[$gate findITerm GCLK] getNet]] {[$iterm getInst] getName}]]
+}
+dict for {group leaf} $register_leaves {
+  dict set balanced [$leaf getName] [list A [lmap iterm [dict get $group_registers $group] {[$iterm getInst] getName}]]
+}
+dict set balanced [$port_leaf getName] [list A [lmap iterm $port_registers {[$iterm getInst] getName}]]
+
+# Balance at the slow corner
+# The column registers come last, behind the group node, the gate and the
+# buffer that the tree builder gives each gated net. The shadow, group and
+# port registers are brought up to them with delay cells ahead of their gate
+# or leaf. The scan chains link these registers in every order, and a shadow
+# register takes its column's accumulator directly, so a late capture on
+# either side cost hold buffers (1,393 on the shadow data inputs when the
+# shadow registers came 0.45 ns after the column registers).
+set clock_delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_4}
+set clock_delay_steps {0.9 0.4 0.25}
+
+proc mean_latency {registers} {
+  set sum 0.0
+  foreach name $registers {
+    set sum [expr {$sum + [lindex [clock_latency [get_pins $name/CLK] ss] 1]}]
+  }
+  expr {$sum / [llength $registers]}
+}
+
+proc clock_balance {} {
+  global balanced column_registers clock_delay_cells clock_delay_steps clock_trunk
+  set target [mean_latency $column_registers]
+  puts [format "clock: column registers at %.3f ns" $target]
+  dict for {name item} $balanced {
+    lassign $item pin registers
+    set inserted 0
+    while {1} {
+      set missing [expr {$target - [mean_latency $registers]}]
+      set cell ""
+      foreach candidate $clock_delay_cells step $clock_delay_steps {
+        if {$missing > $step - 0.05} {
+          set cell $candidate
+          break
+        }
+      }
+      if {$cell eq "" || $inserted >= 4} {
+        break
+      }
+      set held [get_cells $name]
+      unset_dont_touch $held
+      set inst [odb_inst [insert_buffer -buffer_cell $cell -load_pins [get_pins $name/$pin] \
+        -buffer_name clk_delay -net_name clk_delay]]
+      set_dont_touch [list $held [get_cells [$inst getName]]]
+      lappend clock_trunk $inst
+      incr inserted
+      estimate_parasitics -placement
+    }
+    puts [format "clock: %s %d delay cells, %.3f ns short" $name $inserted $missing]
+  }
+}
+
+# Every pin now drives its own trunk alone.
+set roots [lmap inst $clock_trunk {$inst getName}]
 foreach phase {clk_ph0 clk_ph1 clk_ph2 clk_ph3} {
-  set net [[$block findBTerm $phase] getNet]
-  set roots [lmap inst $clock_trunk {$inst getName}]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT" && [[$iterm getInst] getName] ni $roots} {
-      lappend loads $iterm
+  foreach iterm [input_loads [[$block findBTerm $phase] getNet]] {
+    if {[[$iterm getInst] getName] ni $roots} {
+      error "clock: $phase still drives [[$iterm getInst] getName] at its pin"
     }
   }
-  if {![llength $loads]} {
-    continue
-  }
-  lassign [pin_location $phase] pin_x
-  set branch [odb_inst [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins [lmap iterm $loads {sta_pin $iterm}] \
-    -location [list [expr {$pin_x - 10.0}] [expr {$core_bottom + $row_height}]] \
-    -buffer_name ${phase}_logic -net_name ${phase}_logic]]
-  if {$phase eq "clk_ph0"} {
-    [$branch findITerm A] disconnect
-    [$branch findITerm A] connect [[$gate_root(left) findITerm X] getNet]
-  }
-  lappend clock_trunk $branch
-  lappend clock_leaf_nets [[[$branch findITerm X] getNet] getName]
-  puts "clock: $phase logic branch has [llength $loads] sinks"
 }
 puts "clock: [llength $clock_trunk] trunk cells, [llength $clock_leaf_nets] leaf nets"
-
