@@ -15,7 +15,7 @@ The ports, the register map and every rule that the host or a testbench can
 observe are in the interface specification (*Column ADC back end: interface*).
 This document explains how the design meets them, and it sets the floorplan,
 the clocking and the budgets. The review of this plan is in *Column ADC back
-end: design review*, whose findings are called R1 to R15 below.
+end: design review*, whose findings are called R1 to R25 below.
 
 How a row flows
 ---------------
@@ -354,13 +354,26 @@ so a scanned 1 in the soft-reset or PLL-enable flop cannot reset the core in
 the middle of a shift (R3).
 
 The block has four scan chains. Chain ``k`` runs from ``scan_in[k]`` through
-the top's own flops and then through ``u_part0`` to ``u_part3`` to
-``scan_out[k]``. The links between the partitions are in the RTL, and the
+``u_part0`` to ``u_part3`` and then through the top's own flops to
+``scan_out[k]``, so every partition's scan input keeps the net that the RTL
+gives it. The links between the partitions are in the RTL, and the
 flops inside each level are stitched by the flow after a first placement. The clock gates
 (``cadc_icg``) are opened by ``scan_en`` during shift.
 
 Physical design
 ---------------
+
+Size
+~~~~
+
+The statement of work estimated about 22,000 cells for each partition and
+20,000 at the top, 108,000 in all. At N = 128, the top of its range,
+synthesis gives 18,272 cells for a partition (run 01) and 3,381 for the top
+(sign-off's synthesis count in run 06), about 76,500 for the block. The top
+is small because its units are mostly registers and wiring: the broadcast
+registers, the row buffer control, the formatter and the register port.
+Nothing was added or cut to reach the estimate, and the floorplan is sized
+from the measured areas.
 
 Partition size
 ~~~~~~~~~~~~~~
@@ -736,6 +749,12 @@ set written during a soft reset, against the Resets section of the interface
 specification (``BENCH FAIL stream row 2 does not match converted row 13``),
 and the register port now starts no transfer while the core is held. The
 whole sign-off runs of both levels that followed asked for no RTL change.
+
+One change came after the freeze. The PLL's reference pin was called
+``ref``, a SystemVerilog keyword, and the sign-off RTL check of the top
+could not read the PLL stub (``expected identifier``). The pin is now
+``fref`` in every PLL view and in the instance in ``cadc_clkrst``, which
+changes no logic.
 
 From the freeze on, coverage and mutants run on every change, and an RTL
 change needs a reason from a report, a review or a failing test. A later

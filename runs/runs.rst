@@ -120,7 +120,7 @@ repaired, so the hold column is given only from the clock tree on.
      - 0
      - 52.8% placed, 53.4% routed
    * - `Partition phase 0 logic tree <08-partition-phase0-tree.rst>`_
-     - (this record)
+     - 1229545
      - cadc_part
      - GDS, sign-off groups
      - +0.257
