@@ -96,11 +96,61 @@ route of the block passes over the analog circuit.
 reach the macro on dedicated straps that are kept apart from the core grid.
 Since the supply pins sit at the left end of the top edge, the straps run up
 through the keep-out ring on the left of the macro and turn onto the pins
-from above. The supply current is 4.5 mW / 1.8 V = 2.5 mA. The met4 limit of
-6.8 mA/um (average, technology LEF) needs 0.37 um of width, so a strap as
-wide as the pins (10 um) carries it easily. Its drop is small too. Met4
-has 0.047 ohm per square, so 100 um of a 10 um strap is 0.47 ohm and drops
-1.2 mV at 2.5 mA, which is 0.07% of 1.8 V per 100 um of strap on each rail.
+from above. Each is a 5 um met4 strap from the die edge, a 5 um met5 jog
+above the macro and a met4 stub as wide as the pin (10 um). ``VSSA``, whose
+pin is nearer the left side, takes the inner strap (3 um from the macro) and
+the lower jog, so no two wires of one layer cross. The supply current is
+4.5 mW / 1.8 V = 2.5 mA. The met4 limit of 6.8 mA/um (average, technology
+LEF) needs 0.37 um of width, so a 5 um strap carries it easily. Its drop is
+small too. Met4 has 0.047 ohm per square, so 100 um of a 5 um strap is
+0.94 ohm and drops 2.4 mV at 2.5 mA, which is 0.13% of 1.8 V per 100 um of
+strap on each rail.
+
+Data-sheet figures on the top layout
+------------------------------------
+
+Each figure of the data sheet is carried by one view or script of the
+block, and most of them can be measured on the routed top. The measured
+column refers to the tables that follow, which ``make pll-measured``
+writes from the final top layout and its extracted parasitics.
+
+=================================  ==============================================  ==========================================
+Data-sheet figure                  View and entry                                  On the top layout
+=================================  ==============================================  ==========================================
+250 x 200 um                       LEF ``SIZE 250 BY 200``, Liberty                Placed in R0 at (2,479.40, 20.00) um
+                                   ``area : 50000``
+Pins on one edge                   LEF pin shapes at y = 198 to 200 um (supplies   Pins face up to the clock muxes, and
+                                   197 to 200), met4 open above them in the OBS    each output drives one load (outputs
+                                                                                   table)
+30 MHz reference                   SDC ``create_clock`` of ``clk_ref`` at          ``fref`` is driven by a clkbuf_8 of its
+                                   33.3333 ns, Liberty ``clock : true`` on         own one row above the keep-out. Its
+                                   ``fref``                                        slew is not measured here.
+Four 120 MHz phases within         SDC ``create_clock`` on ``ph0`` to ``ph3`` at   The quadrature error cannot be measured
++-80 ps of quadrature              8.3333 ns, 2.0833 ns apart, and                 on the layout. The phase-matching sum
+                                   ``set_clock_uncertainty`` of 0.33 ns setup      that counts it is an open item
+                                   and 0.13 ns hold between two different phases   (*Column ADC back end: integration
+                                   (0.08 ns above the rest), in the top's and the  notes*, section Open items).
+                                   partition's SDC
+300 ps transition into at most     Liberty ``rise_transition`` and                 Loads and slews at each corner (outputs
+50 fF                              ``fall_transition`` 0.300 and                   table)
+                                   ``max_capacitance : 0.050`` on ``ph0`` to
+                                   ``ph3`` and ``lock``
+4.5 mW from ``VDDA``/``VSSA`` at   Liberty ``leakage_power`` 4500000 nW on         Strap resistance and drop (straps
+1.8 V                              ``vdda`` with ``voltage_map (vdda, 1.80)``,     table)
+                                   and ``pll_4ph = 4.5`` under
+                                   ``[power.macro_mw]`` in the sign-off limits
+20 um keep-out                     Top floorplan script: ``pll_keepout`` of 20 um  Nearest cell and wires (distances
+                                   in the settings, a placement blockage and       table)
+                                   routing obstructions on met1 to met5 over the
+                                   macro grown by 20 um, rows cut 22 um away
+``VDDA`` straps from the bottom    Top floorplan script: the ``VDDA`` and          Straps, their lengths and resistance
+edge, apart from the core grid     ``VSSA`` pins and ``pll_supply_route``. The     (straps table)
+                                   grid script draws the straps before the core
+                                   grid, which keeps out of the keep-out on met1,
+                                   met4 and met5.
+=================================  ==============================================  ==========================================
+
+.. include:: pll_measured.inc.rst
 
 Timing view
 -----------
@@ -140,8 +190,9 @@ On a routed net the input slew grows with the wire, and the 50 fF limit on
 the pins is checked by the usual capacitance report.
 
 The 4.5 mW appear in ``report_power`` as leakage of the PLL instance. The
-sign-off limits list the same figure for each instance, so keep that in
-mind when the two totals are compared.
+sign-off limits list the same figure, and sign-off adds a macro's figure
+from its limits to what its Liberty gives, so the sign-off power and IR
+checks count the PLL at 9.0 mW (5 mA on each rail).
 
 Behavioural model
 -----------------
