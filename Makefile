@@ -55,7 +55,7 @@ FLOW_COMMON := flow/scripts/common.tcl flow/$$*/settings.tcl $(TOOL_HOOKS) \
 
 .PHONY: all part-synth part-floorplan part-pdn part-place part-cts part-route part-eco part-final \
   part-gds part-abstract top-synth top-floorplan top-pdn top-place top-cts top-route top-eco \
-  top-final top-gds views handoff equiv ci ci-flow signoff check-power-sources clean FORCE
+  top-final top-gds views handoff equiv ci ci-flow signoff check-power-sources check-tool-names clean FORCE
 FORCE:
 
 all: part-gds part-abstract top-gds
@@ -440,7 +440,7 @@ CI_OUT     := $(BUILD)/ci
 CI_GROUPS  := lock,design,bench,coverage,mutants
 CI_THREADS ?= 4
 
-ci:
+ci: check-tool-names
 	signoff run signoff/cadc_part.toml --only $(CI_GROUPS) -j $(CI_THREADS) --out $(CI_OUT)/cadc_part
 	signoff run signoff/cadc_top.toml --only $(CI_GROUPS) -j $(CI_THREADS) --out $(CI_OUT)/cadc_top
 	$(MAKE) ci-flow
@@ -459,6 +459,12 @@ ci:
 ci-flow:
 	$(MAKE) part-place part-final part-abstract
 	$(MAKE) top-place top-final
+
+# Only tools/ names the four tools
+check-tool-names:
+	@if git grep -n -I -i -w --untracked -e '$(SYNTH)' -e '$(PNR)' -e '$(SIM)' -e '$(EQUIV)' -- . ':!tools' ':!build'; then \
+	  echo "tool names outside tools/"; exit 1; fi
+	@echo "tool names: only in tools/"
 
 # The sign-off configuration lists the top's feed points, which the top's
 # power grid stage writes
