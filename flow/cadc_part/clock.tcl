@@ -106,7 +106,7 @@ proc build_spine {spine slot groups} {
 set clock_leaf_cell   sky130_fd_sc_hd__clkbuf_16
 set clock_spine_cell  sky130_fd_sc_hd__clkbuf_16
 set clock_gate_cell   sky130_fd_sc_hd__sdlclkp_4
-set clock_branch_cell sky130_fd_sc_hd__clkbuf_16
+set clock_branch_cell sky130_fd_sc_hd__clkbuf_8
 set clock_trunk {}
 set clock_leaf_nets {}
 
@@ -118,9 +118,11 @@ foreach spine {clk_ph0 clk_ph1 clk_ph2 clk_ph3} slot {0 1 2 3} {
 # Whatever phase 0 clocks besides its samplers hangs on one branch buffer
 # at the pin. Load on that pin moves the phase 0 samplers against the other
 # phases by about 2.7 ps per fF at ss (two more spine buffers there made it
-# 68 ps), so the branch is its only extra load. As a clkbuf_8 it left the
-# routed phase 0 samplers 10 ps ahead of the other phases, and as a
-# clkbuf_16 it puts them in their middle. The branch drives a cluster of
+# 68 ps), so the branch is its only extra load. The top's node buffer sees
+# the same load, so a clkbuf_16 here, which put the partition's own phase 0
+# samplers in the middle of the other phases, left them 30 to 76 ps late in
+# the top. A clkbuf_8 leaves them about 10 ps early in the partition alone.
+# The branch drives a cluster of
 # cells right beside it over a short net: a root for each half of the column
 # groups, the retiming root, the shadow gates and the leaf of the port
 # registers.

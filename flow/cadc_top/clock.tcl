@@ -283,6 +283,7 @@ if {[llength $other_loads]} {
 }
 
 set broadcast {}
+set broadcast_taps {}
 set registers {}
 foreach iterm [input_loads $phase0_net] {
   set inst [$iterm getInst]
@@ -305,6 +306,7 @@ dict for {index iterms} $broadcast {
   [$tap findITerm A] connect $part_net(u_part$index,0)
   lappend clock_trunk $tap
   lappend clock_leaf_nets [[$tap findITerm X] getNet]
+  dict set broadcast_taps $index $tap
 }
 lassign [box_of $phase0_rise] x0 y0 x1 y1
 set register_tap [odb_inst [insert_buffer -buffer_cell $clock_tap_cell -load_pins [lmap iterm $registers {sta_pin $iterm}] \
@@ -381,8 +383,38 @@ puts "clock: [llength $clock_trunk] trunk cells, leaf nets $clock_leaf_nets"
 # st_clk leaves from the leaf that clocks the stream output registers, through
 # its port buffer placed beside theirs
 proc clock_after_tree {} {
-  global stream_clock_buffer
+  global stream_clock_buffer units
   set block [ord::get_db_block]
+
+  # The tree builder sized some upper cells of the buffer clock for their
+  # pins, not for the way around an SRAM: a clkbuf_4 that drove 588 um down an
+  # SRAM gap left 0.51 ns of slew at ss. A tree cell whose loads span more
+  # than 250 um becomes a clkbuf_16.
+  set strong [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+  set resized 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] eq "sky130_fd_sc_hd__clkbuf_16"} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($units)}]
+    if {$span > 250.0} {
+      $inst swapMaster $strong
+      incr resized
+    }
+  }
+  puts "clock: $resized tree cells with loads over 250 um resized to clkbuf_16"
+
   set port_net [[$block findBTerm st_data\[0\]] getNet]
   set port_buffer [[driver_of $port_net] getInst]
   set register [source_register $port_net]
@@ -428,11 +460,11 @@ proc model_insertion {lib pin slew} {
   expr {([lindex $paths 0] + [lindex $paths 1]) / 2}
 }
 
-proc mean_latency {clock scene {skip {}}} {
+proc mean_latency {clock scene {skip {}} {only {}}} {
   set values {}
   foreach item [dict get [register_latencies $scene] $clock] {
     lassign $item pin value
-    if {$skip eq "" || ![regexp $skip $pin]} {
+    if {($skip eq "" || ![regexp $skip $pin]) && ($only eq "" || [regexp $only $pin])} {
       lappend values $value
     }
   }
@@ -460,7 +492,7 @@ proc add_delay {pins missing} {
 # it is the scan clock like clk_ph0, and a late clk_ph0 would otherwise call
 # for nanoseconds of hold delay on every crossing.
 proc clock_balance {} {
-  global parts part_dir part_cell register_tap buffer_net reference_net
+  global parts part_dir part_cell register_tap buffer_net reference_net broadcast_taps
   set lib $part_dir/${part_cell}_ss_100C_1v60.lib
   set targets {}
   foreach part $parts {
@@ -471,6 +503,25 @@ proc clock_balance {} {
     lappend targets [expr {$arrival + [model_insertion $lib clk_ph0 $slew]}]
   }
   set target [expr {[tcl::mathop::+ {*}$targets] / [llength $targets]}]
+
+  # Each broadcast unit taps the wire to its own partition's pin, and its
+  # registers come that partition's insertion after the pin, like the
+  # partition's own logic registers.
+  foreach part $parts target_part $targets {
+    regexp {u_part(\d+)} [$part getName] -> index
+    if {![dict exists $broadcast_taps $index]} {
+      continue
+    }
+    set tap [dict get $broadcast_taps $index]
+    for {set step 0} {$step < 12} {incr step} {
+      set missing [expr {$target_part - [mean_latency clk_ph0 ss {} "^u_bcast$index\\."]}]
+      puts [format "clock: broadcast unit %d %.3f ns ahead of its partition" $index $missing]
+      if {$missing < 0.1} {
+        break
+      }
+      add_delay [buffer_input $tap] $missing
+    }
+  }
 
   for {set step 0} {$step < 12} {incr step} {
     set missing [expr {$target - [mean_latency clk_ph0 ss {^u_bcast}]}]

@@ -108,8 +108,11 @@ proc pll_supply_route {pll keepout width gap} {
 
 # Clock trees
 # The buffer clock reaches registers across the whole die, and its upper
-# levels drove wires long enough for 0.57 ns of slew at ss.
-set clock_tree_args {-distance_between_buffers 300}
+# levels drove wires long enough for 0.57 ns of slew at ss. A clkbuf_16
+# reaches 0.5 ns of output slew at ss near 0.45 pF, so tree cells may drive
+# 35% of their 1.02 pF limit. A buffer every 300 um instead took the trees to
+# 13 and 15 levels and 4 ns of latency.
+set clock_tree_args {-sink_buffer_max_cap_derate 0.35}
 
 # ECO
 # Nets between the bottom strip and the SRAMs' write edges detour around the
