@@ -62,7 +62,8 @@
       "+test=sweep +seed=8 +period_ns=33.3333",
       "+test=handover +seed=10 +period_ns=33.3333",
       "+test=chatter +seed=11 +period_ns=33.3333",
-      "+test=registers +seed=9 +verilator+rand+reset+2 +verilator+seed+9 +period_ns=33.3333"
+      "+test=registers +seed=9 +verilator+rand+reset+2 +verilator+seed+9 +period_ns=33.3333",
+      "+test=testmode +seed=12 +period_ns=33.3333"
     ],
     "timescale": "1ns/1ps"
   },

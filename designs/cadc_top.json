@@ -24,7 +24,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -51,7 +51,8 @@
       "+test=sweep +seed=8",
       "+test=handover +seed=10",
       "+test=chatter +seed=11",
-      "+test=registers +seed=9 +verilator+rand+reset+2 +verilator+seed+9"
+      "+test=registers +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=testmode +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,10 +1,39 @@
 `timescale 1ns / 1ps
 
 // Self-checking top-level testbench of cadc_top
+//
+// Run        Covers                                                 Rules and review findings
+// ---------  -----------------------------------------------------  ------------------------------
+// workload   Rows back to back at M = 4 and then M = 1 with the      Row program, Column measurement,
+//            stream always ready. Prints row_cycles_m4 and           Output stream, R1, R2
+//            row_cycles_m1 from the spacing of the last beats.
+// ramps      One M = 2 row with a different flip in every ramp, the  Column measurement, Output
+//            window edge samples and results saturating high         stream, R1, R2
+// chatter    One M = 2 row whose comparators fall back after the     Column measurement
+//            flip, in pulses of one to three samples and later
+// stream     ENABLE = 0, a waiting and a dropped line start, 260     Row requests, Row buffer,
+//            drops at the minimum length read through a carry, a     Output stream, R7
+//            full buffer that drops the ninth row, random ready
+// settings   Settings written at random around row starts, and one   Settings and row start, R7
+//            transfer that starts two cycles before a row start
+// registers  Every register with random handshakes, a block reset    Register port, Register map,
+//            swept across a write, settings kept in soft reset.      Resets, R12, R15
+//            Seed 9 starts the design from random register values.
+// midrow     Soft reset and lock loss in mid-row with st_ready low,  Resets, Output stream, R8, R12
+//            each followed by whole rows
+// resets     Each reset alone in mid-traffic with an access right    Resets, Row requests, R12
+//            after it, then all three together
+// sweep      Lock loss, soft reset and block reset in each cycle of  Settings and row start, Resets,
+//            a settings transfer, with SET_BUSY read in the hold     Register map
+// handover   Writes at the fastest pace behind the end of a soft     Resets, Settings and row start
+//            reset and around a relock, settings written in reset
+// testmode   test_mode = 1 and scan_en = 0. Registers on scan_clk,   Test mode, Resets
+//            block resets without synchronizer, an idle core,
+//            st_clk from scan_clk and the PLL held off.
 module cadc_tb;
   import cadc_model_pkg::*;
 
-  localparam int MAX_ROWS = 96;
+  localparam int MAX_ROWS = 32;
   localparam int ROW_SLOTS = 8;
   localparam realtime FOREVER = 1.0e12;
 
@@ -130,22 +159,63 @@ module cadc_tb;
       #(when - $realtime);
   endtask
 
+  // Deadlines count the edges of the bench's own clock, the reference or in
+  // test mode the scan clock, since a wait on a time alone never wakes.
+  longint  timer_edges;
+  realtime timer_period;
+  logic    timer_clk;
+
+  assign timer_clk = test_mode ? scan_clk : ref_clk;
+
+  // Scan clock, 25 MHz, in test mode only
+  localparam realtime SCAN_PERIOD = 40.0;
+
+  initial begin
+    scan_clk = 1'b0;
+    wait (configured && test_mode);
+    forever begin
+      #(SCAN_PERIOD / 2);
+      scan_clk = 1'b1;
+      timer_edges++;
+      #(SCAN_PERIOD / 2);
+      scan_clk = 1'b0;
+    end
+  end
+
+  function automatic longint deadline_edge(realtime limit);
+    return timer_edges + longint'(limit / timer_period) + 2;
+  endfunction
+
   // Reference clock
+  // Each rising edge also counts the st_clk edges of the period before it.
+  // With the PLL running there are four, one for each ph0 rising edge.
   bit      stretch_request;
   bit      stretch_active;
   realtime lock_loss_time;
   int      lock_losses;
   event    lock_loss_event;
+  longint  ticks;
+  longint  ticks_at_ref_edge;
+  realtime last_ref_edge;
+
+  bit ref_in_test_mode = 1'b0;
 
   initial begin
     ref_clk = 1'b0;
-    wait (configured);
+    wait (configured && (!test_mode || ref_in_test_mode));
     forever begin
       real stretch;
       stretch = stretch_request ? 1.1 : 1.0;
+      if (checking && core_checking && $realtime > lock_sure_from + ref_period && ticks - ticks_at_ref_edge != 4)
+        fail($sformatf("%0d st_clk edges in a reference period", ticks - ticks_at_ref_edge));
+      ticks_at_ref_edge = ticks;
       ref_clk = 1'b1;
+      last_ref_edge = $realtime;
+      if (!test_mode)
+        timer_edges++;
       if (stretch_active) begin
         stretch_active = 1'b0;
+        note_hold($realtime - ref_period - 0.01);
         lock_loss_time = $realtime;
         lock_losses++;
         note_lock_loss();
@@ -162,21 +232,12 @@ module cadc_tb;
   end
 
   // Counter clock time base
-  // The PLL starts ph0 at every ref_clk rising edge and at each quarter of
-  // the period after it, so these ticks fall on the ph0 rising edges.
-  longint  ticks;
+  // st_clk is ph0 divided by two, so each of its edges marks a ph0 rising
+  // edge. The sequencer monitor and the stream receiver run on these edges,
+  // where the core's clocks already take a step: a wait off those steps
+  // costs a whole evaluation of the 512 columns. At an edge the ph0
+  // registers show the new cycle and the stream registers the old one.
   realtime tick_time;
-  event    tick_event;
-
-  always @(posedge ref_clk) begin
-    for (int k = 0; k < 4; k++) begin
-      if (k > 0)
-        #(cycle);
-      ticks++;
-      tick_time = $realtime;
-      ->tick_event;
-    end
-  end
 
   // Core reset bookkeeping
   int      epoch;
@@ -184,6 +245,12 @@ module cadc_tb;
   realtime lock_reset_until;
   realtime core_running_since;
   realtime core_reset_time;
+
+  // While the core is surely held, the register port keeps every settings
+  // write pending, and a lock loss also drops the transfer of a write one
+  // reference cycle before it. held_since is the start of such a stretch.
+  realtime held_since;
+  realtime pll_off_time;
 
   // Settings history, one entry per complete register state
   int      set_ctrl [$];
@@ -210,6 +277,7 @@ module cadc_tb;
   int          row_total;
   row_status_t row_status [MAX_ROWS];
   realtime     row_t0 [MAX_ROWS];
+  realtime     row_ref_edge [MAX_ROWS];
   realtime     row_end_time [MAX_ROWS];
   realtime     row_last_beat [MAX_ROWS];
   longint      row_last_tick [MAX_ROWS];
@@ -278,6 +346,17 @@ module cadc_tb;
     set_floor = set_ctrl.size() - 1;
   endfunction
 
+  // In test mode neither SOFT_RST nor the lock holds the core.
+  function automatic bit held_sure(realtime at);
+    return !test_mode && (shadow_reset[0] || (!shadow_pll[0] && at > pll_off_time + 2.5 * ref_period)
+                          || (at > lock_loss_time + 2.5 * ref_period && at < lock_loss_time + 9 * ref_period));
+  endfunction
+
+  function automatic void note_hold(realtime from);
+    if (!held_sure($realtime))
+      held_since = from;
+  endfunction
+
   function automatic void note_lock_loss();
     note_core_reset("lock loss");
     lock_reset_until = $realtime + 6 * ref_period;
@@ -337,7 +416,7 @@ module cadc_tb;
         fail($sformatf("no reg_ack %0d for %s", level, what));
         return;
       end
-      @(reg_ack or posedge ref_clk);
+      @(reg_ack or posedge timer_clk);
     end
   endtask
 
@@ -401,7 +480,7 @@ module cadc_tb;
   task automatic port_call(bit write, logic [7:0] address, logic [15:0] wdata, output logic [15:0] rdata,
                            input realtime request_time = -1.0);
     while (port_busy)
-      @(posedge ref_clk);
+      @(posedge timer_clk);
     port_busy = 1'b1;
     port_request_time = request_time;
     port_write = write;
@@ -428,22 +507,26 @@ module cadc_tb;
         last_set_write = $realtime;
       end
       ADDR_PLL: begin
-        if (value[0] && !shadow_pll[0])
+        if (value[0] && !shadow_pll[0] && !test_mode)
           lock_sure_from = $realtime + 12 * ref_period;
         if (!value[0]) begin
-          if (shadow_pll[0])
+          if (shadow_pll[0]) begin
+            note_hold($realtime);
+            pll_off_time = $realtime;
             note_core_reset("PLL off");
+          end
           lock_sure_from = FOREVER;
           unlock_sure_from = $realtime;
           unlock_sure_until = FOREVER;
           core_reset_sure = 1'b1;
-        end else if (!shadow_pll[0]) begin
+        end else if (!shadow_pll[0] && !test_mode) begin
           unlock_sure_until = $realtime + ref_period;
         end
         shadow_pll = {12'd0, value[3:0]};
       end
       ADDR_RESET: begin
         if (value[0] && !shadow_reset[0]) begin
+          note_hold($realtime);
           note_core_reset("soft reset");
           core_reset_sure = 1'b1;
         end
@@ -471,9 +554,9 @@ module cadc_tb;
     port_call(1'b0, address, 16'd0, value);
   endtask
 
-  task automatic reg_check(logic [7:0] address);
+  task automatic reg_check(logic [7:0] address, realtime request_time = -1.0);
     logic [15:0] value;
-    port_call(1'b0, address, 16'd0, value);
+    port_call(1'b0, address, 16'd0, value, request_time);
   endtask
 
   function automatic int count_before(realtime times [$], realtime limit);
@@ -524,6 +607,8 @@ module cadc_tb;
         if (early >= core_running_since + settle_time && early >= last_set_write + settle_time
             && value[1] !== 1'b0)
           fail("SET_BUSY is still 1 long after the last settings write");
+        if (held_sure(ack_time) && last_set_write > held_since && value[1] !== 1'b1)
+          fail("SET_BUSY is 0 while a settings write waits for the core to leave reset");
       end
       ADDR_LINE_DROPS:
         if (!reset_inside)
@@ -581,6 +666,8 @@ module cadc_tb;
 
   function automatic void note_block_reset();
     note_core_reset("block reset");
+    held_since = $realtime;
+    pll_off_time = $realtime;
     core_reset_sure = 1'b1;
     shadow_ctrl = 16'h0000;
     shadow_black = 16'h0000;
@@ -675,7 +762,7 @@ module cadc_tb;
 
   task automatic line_request(request_t kind, realtime high_time = 0.0);
     while (line_busy)
-      #(cycle);
+      wait (!line_busy);
     line_busy = 1'b1;
     line_kind = kind;
     line_high = high_time;
@@ -971,12 +1058,15 @@ module cadc_tb;
     return index;
   endfunction
 
-  // The ramps show M long before the row is sent
+  // The ramps show M long before the row is sent. A second reset ramp
+  // already rules out M = 1.
   function automatic void check_row_samples(int n, int samples);
     for (int s = row_set_low[n]; s <= row_set_high[n]; s++)
-      if ((set_ctrl[s] & 1) == 1 && ctrl_samples(set_ctrl[s]) == samples)
+      if ((set_ctrl[s] & 1) == 1 && (samples == TWO_OR_FOUR ? ctrl_samples(set_ctrl[s]) > 1
+                                     : ctrl_samples(set_ctrl[s]) == samples))
         return;
-    fail($sformatf("row %0d runs %0d ramps of each kind, which no recent settings set asks for", n, samples));
+    fail($sformatf("row %0d runs %s ramps of each kind, which no recent settings set asks for", n,
+                   samples == TWO_OR_FOUR ? "2 or 4" : $sformatf("%0d", samples)));
   endfunction
 
   function automatic void start_row(bit back_to_back);
@@ -989,11 +1079,16 @@ module cadc_tb;
     rows_started++;
     row_status[n] = ROW_RUNNING;
     row_t0[n] = tick_time;
+    row_ref_edge[n] = last_ref_edge;
     row_epoch[n] = epoch;
     row_back_to_back[n] = back_to_back;
     row_samples[n] = 0;
     row_driven_samples[n] = 0;
-    row_set_high[n] = last_set_before(tick_time + 2 * ref_period);
+    // A set written at a reference edge starts over at the next edge and
+    // crosses two synchronizer stages, and the pins show cycle 0 two cycles
+    // after the row takes its set, so the row cannot have a set written less
+    // than a reference period and 9 cycles earlier.
+    row_set_high[n] = last_set_before(tick_time - ref_period - 5 * cycle + 0.01);
     row_set_low[n] = last_set_before(tick_time - settle_time);
     if (row_set_low[n] < set_floor)
       row_set_low[n] = set_floor;
@@ -1055,9 +1150,11 @@ module cadc_tb;
         seq_row = -1;
         row_ended = 1'b1;
       end else begin
-        if (seq_cycle == 64 + RESET_CODES + 1 && seq_samples == 0)
+        if (seq_cycle == 64 + RESET_CODES + 1 && seq_samples == 0) begin
           seq_samples = code == 10'd1 ? TWO_OR_FOUR : 1;
-        else if (seq_cycle == 64 + 2 * RESET_CODES + 1 && seq_samples == TWO_OR_FOUR)
+          if (seq_samples == TWO_OR_FOUR)
+            check_row_samples(seq_row, TWO_OR_FOUR);
+        end else if (seq_cycle == 64 + 2 * RESET_CODES + 1 && seq_samples == TWO_OR_FOUR)
           seq_samples = code == 10'd1 ? 4 : 2;
         if (seq_samples != 0 && seq_samples != TWO_OR_FOUR && seq_length != 192 + 1152 * seq_samples) begin
           seq_length = 192 + 1152 * seq_samples;
@@ -1091,16 +1188,6 @@ module cadc_tb;
         fail("a line start request did not start a row in time");
     end
   endfunction
-
-  initial begin
-    wait (configured);
-    forever begin
-      @(tick_event);
-      #(cycle / 2);
-      if (checking && core_checking)
-        sequencer_sample(ramp_code, cmp_az, cmp_en);
-    end
-  end
 
   // ---------------------------------------------------------------------
   // Stream receiver and checker
@@ -1228,73 +1315,58 @@ module cadc_tb;
     endcase
   endfunction
 
-  initial begin
-    bit          held;
-    int          held_epoch;
-    logic [33:0] held_beat;
-    longint      last_ticks;
-    realtime     last_sample;
-    held = 1'b0;
-    held_epoch = 0;
-    held_beat = '0;
-    last_ticks = 0;
-    last_sample = -FOREVER;
-    wait (configured);
-    forever begin
-      logic        valid;
-      logic [33:0] beat;
-      bit          ready;
-      int          sample_epoch;
+  // At a rising edge the stream outputs still hold what the edge takes. The
+  // next st_ready is driven at the falling edge, half a period ahead. An edge
+  // in the same step as a core reset is left out, since the reset may clear
+  // the outputs before or after the bench looks.
+  bit          held;
+  int          held_epoch;
+  logic [33:0] held_beat;
 
-      @(negedge st_clk);
-      #(1.0);
-      // st_clk is clk_ph0 divided by two, except where a block reset cuts a pulse
-      if (checking && core_checking && $realtime - last_sample < 3.5 * cycle && core_reset_time < last_sample
-          && ticks - last_ticks != 2)
-        fail($sformatf("st_clk period of %0d ph0 cycles", ticks - last_ticks));
-      last_ticks = ticks;
-      last_sample = $realtime;
-      valid = st_valid;
-      beat = {st_data, st_first, st_last};
-      sample_epoch = epoch;
-      beat_tick = ticks + 1;
-      if (checking && core_checking) begin
-        if ((core_reset_sure || $realtime < lock_reset_until) && valid !== 1'b0)
-          fail("st_valid is high during a core reset");
-        if (held && held_epoch == epoch && !reset_may_come) begin
-          if (valid !== 1'b1)
-            fail("st_valid fell before its beat was taken");
-          else if (beat !== held_beat)
-            fail("st_data, st_first or st_last changed before the beat was taken");
-        end
-      end
-      ready = next_ready();
-      st_ready = ready;
-
-      @(posedge st_clk);
-      held = 1'b0;
-      if (checking && core_checking && sample_epoch == epoch && valid === 1'b1) begin
-        if (ready)
-          take_beat(beat[33:2], beat[1], beat[0]);
-        else begin
-          held = 1'b1;
-          held_epoch = epoch;
-          held_beat = beat;
-        end
-      end
+  always @(st_clk) begin
+    ticks++;
+    tick_time = $realtime;
+    if (checking && core_checking) begin
+      sequencer_sample(ramp_code, cmp_az, cmp_en);
+      if (st_clk === 1'b1 && $realtime == core_reset_time)
+        held = 1'b0;
+      else if (st_clk === 1'b1)
+        stream_edge();
     end
+    if (st_clk === 1'b0)
+      st_ready = next_ready();
   end
 
-  task automatic wait_drain(realtime limit);
-    realtime deadline;
-    deadline = $realtime + limit;
-    while (expect_queue.size() > 0 || rx_count > 0) begin
-      if ($realtime > deadline) begin
-        fail($sformatf("%0d converted rows were not sent", expect_queue.size()));
-        return;
-      end
-      #(100 * cycle);
+  function automatic void stream_edge();
+    logic [33:0] beat;
+    beat = {st_data, st_first, st_last};
+    if ((core_reset_sure || $realtime < lock_reset_until) && st_valid !== 1'b0)
+      fail("st_valid is high during a core reset");
+    if (held && held_epoch == epoch && !reset_may_come) begin
+      if (st_valid !== 1'b1)
+        fail("st_valid fell before its beat was taken");
+      else if (beat !== held_beat)
+        fail("st_data, st_first or st_last changed before the beat was taken");
     end
+    held = 1'b0;
+    if (st_valid === 1'b1) begin
+      if (st_ready) begin
+        beat_tick = ticks;
+        take_beat(st_data, st_first, st_last);
+      end else begin
+        held = 1'b1;
+        held_epoch = epoch;
+        held_beat = beat;
+      end
+    end
+  endfunction
+
+  task automatic wait_drain(realtime limit);
+    longint deadline;
+    deadline = deadline_edge(limit);
+    wait ((expect_queue.size() == 0 && rx_count == 0) || timer_edges >= deadline);
+    if (expect_queue.size() > 0 || rx_count > 0)
+      fail($sformatf("%0d converted rows were not sent", expect_queue.size()));
   endtask
 
   // ---------------------------------------------------------------------
@@ -1302,40 +1374,39 @@ module cadc_tb;
   // ---------------------------------------------------------------------
 
   task automatic wait_row_start(int count, realtime limit);
-    realtime deadline;
-    deadline = $realtime + limit;
-    while (rows_started < count) begin
-      if ($realtime > deadline) begin
-        fail($sformatf("row %0d did not start", count));
-        return;
-      end
-      #(cycle);
-    end
+    longint deadline;
+    deadline = deadline_edge(limit);
+    wait (rows_started >= count || timer_edges >= deadline);
+    if (rows_started < count)
+      fail($sformatf("row %0d did not start", count));
   endtask
 
   task automatic wait_idle(realtime limit);
-    realtime deadline;
-    deadline = $realtime + limit;
-    while (seq_row >= 0 || pending_low > 0) begin
-      if ($realtime > deadline) begin
-        fail("the sequencer did not return to idle");
-        return;
-      end
-      #(cycle);
-    end
+    longint deadline;
+    deadline = deadline_edge(limit);
+    wait ((seq_row < 0 && pending_low == 0) || timer_edges >= deadline);
+    if (seq_row >= 0 || pending_low > 0)
+      fail("the sequencer did not return to idle");
   endtask
 
   task automatic wait_row_cycle(int c);
-    while (seq_row < 0 || seq_cycle < c)
-      @(tick_event);
+    wait (seq_row >= 0 && seq_cycle >= c);
+  endtask
+
+  // Until the ramps of a new row have shown whether M is 1, in its cycle 193
+  task automatic wait_ramp_count();
+    longint deadline;
+    deadline = deadline_edge(settle_time + 200 * cycle);
+    wait ((seq_row >= 0 && seq_samples != 0) || timer_edges >= deadline);
+    if (seq_row < 0 || seq_samples == 0)
+      fail("no row showed its ramps after a line start");
   endtask
 
   // Rows back to back: each request is made early in the running row, so it
   // waits and its row follows with no idle cycle.
   task automatic run_rows(int count);
     int first;
-    while (seq_row >= 0 && seq_cycle > 1000)
-      @(tick_event);
+    wait (seq_row < 0 || seq_cycle <= 1000);
     first = rows_started;
     for (int i = 0; i < count; i++) begin
       if (pending_high == 0) begin
@@ -1376,8 +1447,8 @@ module cadc_tb;
 
   // First ph0 cycle after the PLL relocks, eight good periods after the loss
   task automatic wait_relock();
-    wait_until(lock_loss_time + 8 * ref_period);
-    @(tick_event);
+    wait_until(lock_loss_time + 7.5 * ref_period);
+    @(posedge ref_clk);
     #(cycle / 4);
     raise_floor();
   endtask
@@ -1403,7 +1474,7 @@ module cadc_tb;
   // is performed again; without it the request falls during the reset.
   task automatic write_across_block_reset(logic [7:0] address, logic [15:0] value, realtime offset, bit hold);
     while (port_busy)
-      @(posedge ref_clk);
+      @(posedge timer_clk);
     port_busy = 1'b1;
     reg_we = 1'b1;
     reg_addr = address;
@@ -1540,8 +1611,7 @@ module cadc_tb;
     // fill the buffer
     run_rows(ROW_SLOTS - 2);
     line_request(REQ_WAIT);
-    while (row_status[first + ROW_SLOTS] == ROW_RUNNING)
-      @(tick_event);
+    wait (row_status[first + ROW_SLOTS] != ROW_RUNNING);
     #(40 * buf_cycle);
     reg_check(ADDR_ROW_DROPS);
     ready_mode = READY_RANDOM;
@@ -1636,8 +1706,7 @@ module cadc_tb;
   task automatic write_near_row_starts(int writes);
     for (int i = 0; i < writes; i++) begin
       realtime target;
-      while (seq_row < 0 || (seq_samples != 1 && seq_samples != 2 && seq_samples != 4))
-        @(tick_event);
+      wait (seq_row >= 0 && (seq_samples == 1 || seq_samples == 2 || seq_samples == 4));
       target = row_t0[seq_row] + seq_length * cycle + random_real(-20.0, 20.0) * ref_period;
       wait_until(target - 3 * ref_period);
       case (random_range(0, 5))
@@ -1656,13 +1725,39 @@ module cadc_tb;
     end
   endtask
 
+  // A BLACK write whose transfer starts two ph0 cycles before the next row
+  // starts, so that row must still take the previous set. The write is
+  // performed three reference edges after reg_req rises, the transfer starts
+  // one edge later, and the core takes it no earlier than two ph0 edges after
+  // that. The row must start on a reference edge for the two cycles to fit.
+  task automatic write_behind_row_start();
+    int      n;
+    realtime performed;
+    wait (seq_row >= 0 && seq_samples == 1);
+    n = seq_row;
+    if (row_t0[n] - row_ref_edge[n] > 0.01)
+      fail($sformatf("row %0d starts %0.3f ns after a reference edge, so no write can end 2 cycles before the next",
+                     n, row_t0[n] - row_ref_edge[n]));
+    performed = row_ref_edge[n] + (seq_length / 4 - 2) * ref_period;
+    reg_write(ADDR_BLACK, shadow_black ^ 16'h0F0F, performed - 3 * ref_period + 1.0);
+    if (port_ack_time - performed > 0.01 || performed - port_ack_time > 0.01)
+      fail($sformatf("the write behind row %0d was performed at %0.3f ns, not at %0.3f ns", n, port_ack_time,
+                     performed));
+  endtask
+
   task automatic test_settings();
     plan_edges = 20;
     plan_uniform = 30;
     bring_up(0, 16'h00FF);
     fork
-      write_near_row_starts(5);
+      begin
+        write_behind_row_start();
+        write_near_row_starts(4);
+      end
     join_none
+    // a line start half a cycle before a reference edge starts the row on one
+    @(posedge ref_clk);
+    #(3.5 * cycle);
     run_rows(4);
     finish_traffic();
     check_counters(4, 0, 0);
@@ -1670,8 +1765,7 @@ module cadc_tb;
 
   // R8: soft reset and lock loss in mid-row with st_ready low
   task automatic stall_mid_row();
-    while (rx_count < 100)
-      @(tick_event);
+    wait (rx_count >= 100);
     ready_mode = READY_NEVER;
     wait_row_cycle(300);
   endtask
@@ -1691,8 +1785,7 @@ module cadc_tb;
     settle_requests();
     received = rows_received;
     run_rows(seq_row >= 0 ? 2 : 3);
-    while (rows_received == received)
-      @(tick_event);
+    wait (rows_received != received);
 
     stall_mid_row();
     lose_lock();
@@ -1707,17 +1800,18 @@ module cadc_tb;
     check_counters(-1, 0, 0);
   endtask
 
-  // Each reset alone in mid-traffic with an access right after it, then together
+  // Each reset alone in mid-traffic with an access right after it, then
+  // together. The row before is on the stream until about cycle 800 of the
+  // row in which the reset comes.
   task automatic traffic_until_mid_row();
     int received;
     received = rows_received;
     if (seq_row < 0 && pending_high == 0)
       line_request(REQ_START_LATE);
-    while (rows_received == received && seq_row >= 0)
-      @(tick_event);
+    wait (rows_received != received || seq_row < 0);
     if (seq_row < 0 && pending_high == 0)
       line_request(REQ_START_LATE);
-    wait_row_cycle(random_range(200, 1200));
+    wait_row_cycle(random_range(200, 800));
   endtask
 
   task automatic test_resets();
@@ -1776,29 +1870,29 @@ module cadc_tb;
     block_reset(2 * ref_period);
     line_request(REQ_IGNORE);
     reg_read(ADDR_RESET, value);
-    bring_up(1, 16'hFFF0);
+    bring_up(0, 16'hFFF0);
     run_rows(1);
     finish_traffic();
     check_counters(1, 0, 0);
   endtask
 
-  // A reset in each cycle of a settings transfer. Each point writes a new M,
-  // and the next row shows on its ramps which set the core took.
+  // A reset in each cycle of a settings transfer. Each point writes the
+  // other M of 1 and 2, and the next row shows in its cycle 193 which set the
+  // core took.
   function automatic logic [15:0] next_ctrl(int k);
-    return 16'(1 | ((k % 3) << 1));
+    return 16'(1 | ((k % 2) << 1));
   endfunction
 
   task automatic check_next_row();
     line_request(REQ_START_LATE);
-    while (seq_row < 0 || seq_cycle < 2 * RESET_CODES + 80)
-      @(tick_event);
+    wait_ramp_count();
   endtask
 
   task automatic test_sweep();
     int losses;
     plan_edges = 20;
     plan_uniform = 40;
-    bring_up(0, 16'h0010);
+    bring_up(1, 16'h0010);
 
     // lock loss, from before the write is performed to after the transfer
     for (int k = 0; k < 5; k++) begin
@@ -1812,6 +1906,7 @@ module cadc_tb;
         end
       join_none
       reg_write(ADDR_CTRL, next_ctrl(k));
+      reg_check(ADDR_STATUS, $realtime);
       wait (lock_losses > losses);
       wait_relock();
       #(2 * ref_period);
@@ -1851,11 +1946,12 @@ module cadc_tb;
 
   // Settings writes that arrive while the core's own request for the
   // settings is on its way. Each must still reach the core, and the next
-  // row, requested once the write has settled, shows its M.
+  // row, requested once SET_BUSY has fallen, shows its M.
   task automatic check_row_after_write();
-    #(settle_time);
+    wait_settings();
+    raise_floor();
     line_request(REQ_START_LATE);
-    wait_row_cycle(64 + RESET_CODES + 8);
+    wait_ramp_count();
   endtask
 
   task automatic test_handover();
@@ -1888,12 +1984,15 @@ module cadc_tb;
     // Settings written while the core is held in soft reset. The row that a
     // line start asks for right after the release must use the values that
     // the registers hold at the release, never a set from inside the reset.
+    // The first row is sent, which shows its black level. The second, asked
+    // for 24 cycles later, changes M inside the reset, so its ramps show a
+    // set from before the release and it need not run to its end.
     for (int k = 0; k < 2; k++) begin
       int started;
       started = rows_started;
       reg_write(ADDR_RESET, 16'h0001);
       reg_write(ADDR_BLACK, 16'(1000 + 2 * k));
-      reg_write(ADDR_CTRL, 16'h0001);
+      reg_write(ADDR_CTRL, k == 0 ? 16'h0001 : 16'h0003);
       reg_write(ADDR_BLACK, 16'(1001 + 2 * k));
       fork
         begin
@@ -1904,11 +2003,83 @@ module cadc_tb;
       join_none
       reg_write(ADDR_RESET, 16'h0000);
       wait (rows_started > started);
-      finish_traffic();
+      if (k == 0)
+        finish_traffic();
+      else
+        wait_ramp_count();
     end
 
-    finish_traffic();
-    check_counters(1, 0, 0);
+    soft_reset_pulse(1'b0);
+    check_counters(0, 0, 0);
+  endtask
+
+  // Test mode with scan_en = 0. The scan clock drives every domain, rst_n
+  // resets them without a synchronizer and the PLL stays off, so the register
+  // port works on scan_clk and the core stays idle. The reference clock is
+  // held until the end, so only scan_clk can serve the register port, and then
+  // runs to show that the PLL never locks.
+  task automatic check_idle_core();
+    forever begin
+      @(scan_clk);
+      #(SCAN_PERIOD / 4);
+      if (st_clk !== scan_clk)
+        fail($sformatf("st_clk is %b a quarter period after scan_clk went to %b", st_clk, scan_clk));
+      if (rst_n && (ramp_code !== 10'd0 || cmp_az !== 2'b00 || cmp_en !== 1'b0 || st_valid !== 1'b0))
+        fail($sformatf("idle core in test mode drives ramp_code %0d cmp_az %b cmp_en %b st_valid %b", ramp_code,
+                       cmp_az, cmp_en, st_valid));
+      if (!rst_n && reg_ack !== 1'b0)
+        fail("reg_ack is high during a block reset");
+    end
+  endtask
+
+  task automatic test_testmode();
+    logic [15:0] value;
+    fork
+      check_idle_core();
+    join_none
+
+    // reset values and every register on the scan clock
+    for (int a = 0; a <= 9; a++)
+      reg_check(8'(a));
+    reg_check(8'hFF);
+    reg_write(ADDR_BLACK, 16'hA5C3);
+    reg_write(ADDR_PLL, 16'h000B);
+    reg_write(ADDR_CTRL, 16'h0004);
+    for (int a = 1; a <= 5; a++)
+      reg_check(8'(a));
+
+    // line starts with ENABLE = 0 start no row
+    repeat (3)
+      line_request(REQ_IGNORE, 2 * SCAN_PERIOD);
+    #(10 * SCAN_PERIOD);
+
+    // SOFT_RST holds nothing, and a block reset clears the registers at once
+    reg_write(ADDR_RESET, 16'h0001);
+    reg_check(ADDR_RESET);
+    for (int k = 0; k < 4; k++) begin
+      write_across_block_reset(ADDR_BLACK, 16'(random32() | 1), k * SCAN_PERIOD / 2 + random_real(0.0, 2.0),
+                               k % 2 == 0);
+      reg_check(ADDR_BLACK);
+      reg_check(ADDR_RESET);
+    end
+
+    // an access in the first scan clock cycle after a block reset
+    @(posedge scan_clk);
+    #(random_real(1.0, 10.0));
+    block_reset(2 * SCAN_PERIOD);
+    #(random_real(0.1, SCAN_PERIOD - 1.0));
+    reg_write(ADDR_BLACK, 16'h0F0F);
+    reg_check(ADDR_BLACK);
+
+    // the PLL stays off with its reference running and PLL_EN set
+    reg_write(ADDR_PLL, 16'h0009);
+    ref_in_test_mode = 1'b1;
+    #(20 * ref_period);
+    reg_read(ADDR_STATUS, value);
+    if (value[0] !== 1'b0)
+      fail("PLL_LOCK is 1 in test mode");
+    reg_check(ADDR_PLL);
+    #(2 * SCAN_PERIOD);
   endtask
 
   // ---------------------------------------------------------------------
@@ -1917,7 +2088,7 @@ module cadc_tb;
 
   initial begin
     wait (configured);
-    #(4.0e6);
+    #(4.0e5);
     fail("watchdog: the run did not finish");
     $finish;
   end
@@ -1938,12 +2109,15 @@ module cadc_tb;
     cycle = ref_period / 4.0;
     buf_cycle = 2 * cycle;
     settle_time = 30 * ref_period;
+    timer_period = ref_period;
 
     stretch_request = 1'b0;
     stretch_active = 1'b0;
     lock_loss_time = 0.0;
     lock_losses = 0;
     ticks = 0;
+    ticks_at_ref_edge = 0;
+    timer_edges = 0;
     tick_time = 0.0;
     epoch = 0;
     core_reset_sure = 1'b1;
@@ -1953,6 +2127,8 @@ module cadc_tb;
     set_floor = 0;
     last_chosen_set = 0;
     last_set_write = 0.0;
+    held_since = 0.0;
+    pll_off_time = 0.0;
     lock_sure_from = FOREVER;
     unlock_sure_from = 0.0;
     unlock_sure_until = FOREVER;
@@ -1967,6 +2143,9 @@ module cadc_tb;
     ready_percent = 100;
     rx_count = 0;
     beat_tick = 0;
+    held = 1'b0;
+    held_epoch = 0;
+    held_beat = '0;
     rows_received = 0;
     plan_edges = 20;
     plan_uniform = 20;
@@ -1991,8 +2170,7 @@ module cadc_tb;
     reg_addr = '0;
     reg_wdata = '0;
     line_start = 1'b0;
-    scan_clk = 1'b0;
-    test_mode = 1'b0;
+    test_mode = test_name == "testmode";
     scan_en = 1'b0;
     scan_in = '0;
     rst_n = 1'b1;
@@ -2019,6 +2197,7 @@ module cadc_tb;
       "sweep": test_sweep();
       "chatter": test_chatter();
       "handover": test_handover();
+      "testmode": test_testmode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (pending_low > 0)
