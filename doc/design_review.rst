@@ -1,15 +1,15 @@
 Column ADC back end: design review
 ==================================
 
-The plan was reviewed against the statement of work by readers who had no
-part in writing it. They worked concrete cases through it and recomputed its
-budgets, and each row below is a fault that they could show with a failing
+The plan was checked against the statement of work in readings separate
+from its writing. Each reading worked concrete cases through it and
+recomputed its budgets, and each row below is a fault shown with a failing
 case. R1 to R11 come from the first reading and R12 to R15 from a second one.
 R16 to R25 come from a reading of the redesigned top floorplan (PLL in the
-SRAM row, 100 um bottom strip, die 1,150.56 um tall) by a reader who had only
-the plan and the two LEF files.
-The fixes are in the plan (*Column ADC back end: plan*) and the interface
-specification. A test or run marked planned does not exist yet.
+SRAM row, 100 um bottom strip, die 1,150.56 um tall) with only the plan and
+the two LEF files at hand.
+The fixes are in *Column ADC back end: plan* and *Column ADC back end:
+interface*. A test or run marked planned does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -250,5 +250,31 @@ specification. A test or run marked planned does not exist yet.
      - The outer-gap track estimate named met3, which runs across the gap, and
        left out the read address.
      - low
-     - 76 signals, 35 um of met2, in an outer gap now 54 um wide.
+     - 76 signals, 35 um of met2, in an outer gap now 44 um wide, with met4 as well.
      - Global routing of the top with no overflow (run 07).
+
+Interface specification read alone
+----------------------------------
+
+The interface specification was also read on its own, as a new user would,
+listing every place where two requests meet on one address or resource: a
+register write against a settings transfer, a soft reset or lock loss
+against a line start or a row in flight, a full row buffer against a new
+row, a read and a write of one SRAM slot, ``st_ready`` low across a core
+reset, register accesses against a block reset, line starts against each
+other, and test mode. Of 68 such places the specification stated the
+outcome of 40 and left the order free at 3. The other 25 now have their
+outcome, traced in the RTL and confirmed in simulation where it turns on
+cycle timing, in the sections Row requests, Settings and row start, Row
+buffer, Output stream, Register port, Register map, Resets and Test mode.
+
+Some of the stated outcomes are ones a user may not want, and they stay
+because the RTL is frozen: ``M`` and the black level cannot change together
+for one row while rows run back to back, ``SET_BUSY`` reads 0 during a core
+reset while the core holds no settings, no register keeps a record of a
+past lock loss, a core reset clears the stream outputs at any point of the
+``st_clk`` period, and ``scan_en`` is not gated by ``test_mode``. In test
+mode the register port holds settings transfers while ``PLL_LOCK`` is 0, so
+no row can start there. The testbench checks the settings busy flag around
+a held core and a transfer that starts two cycles before a row; the other
+cycle rules are not yet checked by the testbench.

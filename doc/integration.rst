@@ -7,7 +7,7 @@ on its top edge, drives the ramp DAC and the comparator controls from the
 notch, and talks to the host and the serializer on its bottom edge. It needs
 the 1.8 V core supply (``VDD``, ``VSS``) on met5 at its side edges and at the
 notch, and the PLL's own 1.8 V supply (``VDDA``, ``VSSA``) on met4 at the
-bottom edge. These notes give what the chip around it has to provide. The
+bottom edge. The
 ports, registers and rules that a host or a testbench sees are in the
 interface specification (*Column ADC back end: interface*), and the reasons
 behind the floorplan are in *Column ADC back end: plan*.
@@ -391,7 +391,7 @@ it. Setup at ss failed by 0.116 ns at one scan link of the top, from
 Open items
 ----------
 
-These stand in the project's pending list today, with their figures:
+The following items stand in the project's pending list, with their figures:
 
 ============  ==================================================================================
 Item          As listed

@@ -4,8 +4,7 @@ Column ADC back end: interface
 ``cadc_top`` converts the comparator outputs of 512 columns into 16-bit
 digital CDS results and sends one row of results per line start on a 32-bit
 valid/ready stream. A host programs it through a four-phase register port that
-also controls the PLL. This page gives every port, register and rule that a
-user or a testbench needs. Sizes are for ``COLS`` = 128 columns per partition,
+also controls the PLL. Sizes are for ``COLS`` = 128 columns per partition,
 so the block has 4 x ``COLS`` = 512 columns.
 
 Ports
@@ -45,7 +44,7 @@ Port                      Dir   Width      Timing and use
 ========================  ====  =========  =====================================================
 
 Stream outputs, ``ramp_code`` and the comparator controls are driven by
-registers. All stream ports are timed against ``st_clk`` at the pins: outputs
+registers. All stream ports are timed against ``st_clk`` at the pins. Outputs
 change after the rising edge of ``st_clk`` and are valid for 50% of its period
 before the next one, and ``st_ready`` is sampled on the rising edge of
 ``st_clk`` with a 50% input budget.
@@ -72,7 +71,7 @@ Port                              Dir     Width   Timing and use
 ================================  ======  ======  ============================================
 
 Partition ``p`` (instance ``u_part<p>``, left to right) serves top columns
-``128p`` to ``128p + 127``; its ``col_cmp[j]`` is top ``col_cmp[128p + j]``.
+``128p`` to ``128p + 127``, and its ``col_cmp[j]`` is top ``col_cmp[128p + j]``.
 
 Column measurement
 ------------------
@@ -130,7 +129,7 @@ Signal ramp ``k``     192 + 128M + 1024k,         0 to 1,023     0             1
                       1,024 cycles
 ====================  ==========================  =============  ============  ==========
 
-``k`` runs from 0 to ``M - 1``. The row lasts ``192 + 1152M`` cycles: 1,344,
+``k`` runs from 0 to ``M - 1``. The row lasts ``192 + 1152M`` cycles, which is 1,344,
 2,496 and 4,800 for ``M`` = 1, 2 and 4. ``cmp_az[0]`` is high in cycles 0 to
 55 and ``cmp_az[1]`` in cycles 0 to 59, so the second comparator stage is
 released after the first and stores its offset. Both are low for the four
@@ -273,9 +272,9 @@ A full buffer does not refuse a line start. Its row is converted and counted
 in ``ROWS_DONE``, and it is dropped only if no slot has been freed by the time
 it finishes.
 
-The buffer's two SRAM ports never access one word in the same cycle: a slot
-is read only after its last word is written and written again only after its
-last word is read.
+A slot is read only after its last word is written and written again only
+after its last word is read, so the buffer's two SRAM ports never access one
+word in the same cycle.
 
 Output stream
 -------------
@@ -367,7 +366,7 @@ and is acknowledged. A read of an unused address returns 0. The three
 counters live in the core, are cleared by a core reset and reach the port
 through a Gray code, so a read returns a value the counter really had at most
 4 ``clk_ref`` cycles earlier, never a mix of two values. The exception is a
-core reset, which clears every bit at once: a read during that change can
+core reset, which clears every bit at once. A read during that change can
 return any value, so a host reads the counters again after a reset.
 
 ``PLL_LOCK`` passes a two-register synchronizer on ``clk_ref``, so a read
@@ -415,7 +414,7 @@ Both resets assert asynchronously and are released through synchronizers in
 each clock domain. The data registers of the columns (samplers, retiming
 registers, accumulators, shadow registers) and the readout data path have no
 reset. A row clears its accumulators before its first ramp, and no result is
-read before a row has been converted. Minimum lengths:
+read before a row has been converted. The minimum lengths are as follows:
 
 - ``rst_n`` low for at least 2 ``clk_ref`` cycles (66.7 ns). Every register it
   clears is cleared asynchronously, so the length only has to exceed the
@@ -464,16 +463,16 @@ lock, so a lock loss that ends between two reads of ``STATUS`` shows only as
 rows missing from the stream.
 
 During a block reset ``reg_ack`` is 0. A request that is still high when
-``rst_n`` rises is taken as a new request: it is performed once more and
+``rst_n`` rises is taken as a new request, so it is performed once more and
 acknowledged. This is why the host must hold address, write flag and data
 until ``reg_req`` falls.
 
 Test mode
 ---------
 
-With ``test_mode`` = 1 every internal clock comes from ``scan_clk``: phase 0,
-the buffer clock and the register clock directly, and phases 1 to 3 inverted,
-so a path between two phase trees is a half-period path. Every reset then
+With ``test_mode`` = 1 every internal clock comes from ``scan_clk``. Phase 0,
+the buffer clock and the register clock take it directly and phases 1 to 3
+take it inverted, so a path between two phase trees is a half-period path. Every reset then
 comes from ``rst_n`` alone through no synchronizer, ``SOFT_RST`` and the lock
 have no effect, and the PLL is held disabled. ``scan_en`` = 1 shifts the four
 chains from ``scan_in`` to ``scan_out`` on the rising edge of ``scan_clk``.

@@ -13,9 +13,8 @@ four-phase PLL ``pll_4ph``.
 
 The ports, the register map and every rule that the host or a testbench can
 observe are in the interface specification (*Column ADC back end: interface*).
-This document explains how the design meets them, and it sets the floorplan,
-the clocking and the budgets. The review of this plan is in *Column ADC back
-end: design review*, whose findings are called R1 to R25 below.
+The review of this plan is in *Column ADC back end: design review*, whose
+findings are called R1 to R25 below.
 
 How a row flows
 ---------------
@@ -54,8 +53,8 @@ of the window is taken at edge 1. The samplers take the comparator on
 ``clk_ph0`` to ``clk_ph3``, and the retiming registers bring all four samples
 onto ``clk_ph0`` at edge 2. The column logic works on them during the cycle
 that starts at edge 2 and updates the accumulator at edge 3. This is the
-delay D = 3 (a parameter of ``cadc_seq``): one cycle for the DAC and the
-comparator and two for the sampler and its retiming register.
+delay D = 3, a parameter of ``cadc_seq``. It counts one cycle for the DAC and
+the comparator and two for the sampler and its retiming register.
 
 The command for window cycle ``j`` must therefore sit in the column's group
 register during the cycle that starts at edge D - 1 + j. A command passes
@@ -403,8 +402,9 @@ t = 0.46 / 28 = 1.6% of the core. So
    H_part = H_core + 5.44 um, rounded up to whole 2.72 um rows
 
 where ``A_syn`` is the synthesized cell area and ``n_ff`` the number of flops
-(42 in each column). Both figures come from the first synthesis run in
-runs/, which also records the resulting height.
+(42 in each column). Both figures come from the first synthesis run
+(run 01, First synthesis and the column count), which also records the
+resulting height.
 
 Top size
 ~~~~~~~~
@@ -436,7 +436,7 @@ gives
    H = ((A_top + 1,575,700 um²) / 0.52 + 4,528 um x H_part) / 4,308 um
 
 At N = 128 the top's cells take A_top = 118,700 um² once placed, with taps,
-scan flops and port buffers (run 07 in runs/), and ``H_part`` is 375.36 um.
+scan flops and port buffers (run 07, Top floorplan at 52%), and ``H_part`` is 375.36 um.
 The formula then gives H = 1,150.9 um, which we round down to 423 rows of
 2.72 um, H = 1,150.56 um. The die is 4,608 x 1,150.56 um, or 5,301,780 um².
 The formula counts the die, and the core is one row smaller at the top and
@@ -478,16 +478,16 @@ Gap                                Width        Use
 =================================  ===========  ============================================
 Inside a pair (4)                  60 um        Write data from the partition above, facing
                                                 both port-0 edges
-Between pairs, outer (2)           54 um        Read data of two SRAMs down to the bottom
+Between pairs, outer (2)           44 um        Read data of two SRAMs down to the bottom
                                                 strip
-Central, between pairs 1 and 2     390 um       The PLL with its 20 um keep-out, a 50 um
+Central, between pairs 1 and 2     430 um       The PLL with its 20 um keep-out, a 70 um
                                                 lane on each side, and above the keep-out
                                                 the clock muxes and the trunk
-Ends (2)                           45 um        Read ports of the end SRAMs, with rows and taps
+Ends (2)                           35 um        Read ports of the end SRAMs, with rows and taps
 =================================  ===========  ============================================
 
-The pairs occupy 645 to 1,500, 1,554 to 2,409, 2,799 to 3,654 and 3,708 to
-4,563 um. The central gap is at x = 2,409 to 2,799 um, centred at 2,604 um,
+The pairs occupy 635 to 1,490, 1,534 to 2,389, 2,819 to 3,674 and 3,718 to
+4,573 um. The central gap is at x = 2,389 to 2,819 um, centred at 2,604 um,
 which is 300 um right of the die's centre line between ``u_part1`` and
 ``u_part2``. SRAM metal blocks met1 to met4, so only met5 crosses the macros.
 An outer gap carries 64 read bits, two clocks and the read addresses, about
@@ -495,8 +495,9 @@ An outer gap carries 64 read bits, two clocks and the read addresses, about
 The lanes beside the PLL carry the read data of the two SRAMs next to it and
 all traffic between the two halves of the bottom strip. With 30 um lanes the
 ECO round's reroutes there detoured by a millimetre and left slews of 2.8 ns
-(run 07), so the lanes are 50 um wide and the ends and outer gaps gave up
-10 um each.
+(run 07), and with 50 um lanes by half a millimetre, with slews of 1.45 ns
+(run 09). The lanes are therefore 70 um wide, and the ends and outer gaps
+gave up 20 um each.
 
 PLL
 ~~~
@@ -514,7 +515,7 @@ and one mux input (about 4 fF of wire and 2 fF of pin) against the PLL's
 
 Read data of the two SRAMs beside the PLL leave their left and right edges
 at 140 to 335 um above the row's foot, above the keep-out, and turn down in
-the 50 um lanes beside it or up to the channel. Traffic between the two
+the 70 um lanes beside it or up to the channel. Traffic between the two
 halves of the bottom strip passes above the keep-out in the central gap, or
 on met5.
 
@@ -744,7 +745,7 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit a601d02. The runs up to then called for one
-change: the handover run of the testbench showed rows that took a settings
+change. The handover run of the testbench showed rows that took a settings
 set written during a soft reset, against the Resets section of the interface
 specification (``BENCH FAIL stream row 2 does not match converted row 13``),
 and the register port now starts no transfer while the core is held. The

@@ -9,7 +9,7 @@ registers and 136 clock gates, for ``COLS`` = 128. The statement of work
 expects about 22,000 cells per partition and lets the column count go from
 72 to 128. The largest count is the one nearest to 22,000, so ``COLS`` stays
 at 128 and the die keeps its 4,608 um width. The shortfall is in the column
-logic itself: a column needs 8 sampling and retiming registers, a 16-bit
+logic itself. A column needs 8 sampling and retiming registers, a 16-bit
 accumulator with its flags, a 16-bit shadow and one adder, about 140 cells,
 and the estimate carried more than that.
 

@@ -11,25 +11,26 @@ path from a ``clk_ph1``, ``clk_ph2`` or ``clk_ph3`` sampler to its
 ``clk_ph0`` retiming register, has its report in the place stage
 (``place_crossing_clk_ph*.rpt``).
 
-==================================  ===========  ===========
-Figure                              cadc_part    cadc_top
-==================================  ===========  ===========
-Worst setup slack (ns)              +0.225       +0.196
-TNS (ns)                            0            0
-clk_ph0 / clk_buf / clk_ref (ns)    +0.22 / --   +0.24 / +2.90 / +14.49
-Crossing ph3 to ph0 (ns)            +0.57 to +0.70  --
-Crossing ph2 to ph0 (ns)            +2.61 to +2.78  --
-Crossing ph1 to ph0 (ns)            +4.49 to +4.86  --
-Placed cells (taps included)        24,434       34,005
-Utilization                         58.4%        46.9%
-Die (um)                            1,132 x 375.36   4,608 x 1,245.76
-Scan chains                         4 x 1,442    4 x 383
-==================================  ===========  ===========
+==================================  ================  ======================
+Figure                              cadc_part         cadc_top
+==================================  ================  ======================
+Worst setup slack (ns)              +0.225            +0.196
+TNS (ns)                            0                 0
+clk_ph0 / clk_buf / clk_ref (ns)    +0.22 / --        +0.24 / +2.90 / +14.49
+Crossing ph3 to ph0 (ns)            +0.57 to +0.70    --
+Crossing ph2 to ph0 (ns)            +2.61 to +2.78    --
+Crossing ph1 to ph0 (ns)            +4.49 to +4.86    --
+Placed cells (taps included)        24,434            34,005
+Utilization                         58.4%             46.9%
+Die (um)                            1,132 x 375.36    4,608 x 1,245.76
+Scan chains                         4 x 1,442         4 x 383
+==================================  ================  ======================
 
 The worst phase-3 path is 0.70 ns clock to output, 0.52 ns scan-flop setup
 and 0.33 ns of uncertainty in 2.083 ns. The clock tree will take the derate
 and the mismatch of two trees from the remaining 0.57 ns, which the
-specification's budget puts at about 0.3 ns.
+budget in *Column ADC back end: plan* (section Quarter-period crossing) puts
+at about 0.3 ns.
 
 What the pictures and reports showed, and what changed before this run:
 
@@ -50,14 +51,14 @@ What the pictures and reports showed, and what changed before this run:
 - The top missed by 0.11 ns on the sequencer's ``ROWS_DONE`` counter with
   design repair alone. A setup repair pass after design repair cleared it.
 
-The top's utilization by the specification's definition (standard cells,
-SRAMs and PLL over the core less the partitions and the notch) is 46.9%
-against 52%. The top has 3,350 cells where 20,000 were expected, and the
+The top's utilization, counted as in *Column ADC back end: plan*, section Top
+size (standard cells, SRAMs and PLL over the core less the partitions and the
+notch), is 46.9% against 52%. The top has 3,350 cells where 20,000 were expected, and the
 strips that set the height (280 um for the PLL, 480 um of SRAMs, the 80 um
 channel and the partitions) leave about 80 um too much. This stays open in
 ``signoff/pending``.
 
-Not checked in this run: hold (ideal clocks), routing, and the partition's
+This run did not check hold (ideal clocks), routing or the partition's
 timing views, which come from the placed partition without a clock tree.
 
 .. image:: images/cadc_part_place.png

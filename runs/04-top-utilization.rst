@@ -5,19 +5,19 @@ Runs: ``make top-place`` in a clean checkout at commit d9c6697, once as
 committed and twice with the strip heights of ``flow/cadc_top/settings.tcl``
 changed by hand for the trial (the trials were not committed).
 
-The specification counts standard cells, SRAMs and the PLL over the top's
-core less the partitions and the notch. The SRAMs and the PLL alone are
+*Column ADC back end: plan* (section Top size) counts standard cells, SRAMs
+and the PLL over the top's core less the partitions and the notch. The SRAMs and the PLL alone are
 1,575,700 um2, and the top's own cells add only about 120,000 um2, because
 synthesis gave 3,350 cells where the estimate was 20,000. The die width is
 fixed by the columns, so only the heights of the strips can move.
 
-=======================================  ==========  =========  ==========  ==========
-Trial                                    Bottom (um)  Channel   Top strip   Placed
-=======================================  ==========  =========  ==========  ==========
-Plan (committed)                         280          80        30          46.9%
-Channel and top strip cut                280          40        20          49.8%
-Also the bottom strip cut                260          40        20          51.1%
-=======================================  ==========  =========  ==========  ==========
+=======================================  ===========  =========  ==========  ==========
+Trial                                    Bottom (um)  Channel    Top strip   Placed
+=======================================  ===========  =========  ==========  ==========
+Plan (committed)                         280          80         30          46.9%
+Channel and top strip cut                280          40         20          49.8%
+Also the bottom strip cut                260          40         20          51.1%
+=======================================  ===========  =========  ==========  ==========
 
 Each trial placed with no negative slack. The first cut halves the channel
 that carries the four H-trees, the broadcast and read-data registers and the

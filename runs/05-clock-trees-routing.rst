@@ -9,7 +9,7 @@ checks of ``checks/`` on the final databases and extracted parasitics.
 Both levels route with no router or antenna violation and meet setup at
 ss_100C_1v60 and hold at ff_n40C_1v95 in every mode, flat across the
 hierarchy. The phase-matching sum passes at every column. Skew within
-``clk_ph0`` and the insertion target of the specification are missed.
+``clk_ph0`` and the insertion target are missed.
 
 ==========================================  ==============  ==============  ==============  ==============
 Figure (final, extracted)                   part, 2f2e7d8   part, efdb58d   top, 2f2e7d8    top, efdb58d
@@ -37,8 +37,8 @@ What the builds showed, in the order they were met:
 
 - The tree builder did not balance gated nets against the rest. The shadow
   registers sat 1.6 ns after the samplers and hold repair padded the scan
-  links into them with 2,294 buffers. Own gate roots at the partition pin
-  cut that to 70 buffers.
+  links into them with 2,294 buffers. Gate roots of their own at the
+  partition pin cut that to 70 buffers.
 - Phase 0 loaded its partition pin with 26 fF against 9 fF for the other
   phases, and its samplers came 70 to 90 ps late. Every phase pin now drives
   only its two half spines, and phase 0 adds one branch buffer for the rest
@@ -59,7 +59,7 @@ What the builds showed, in the order they were met:
   to 15% with their neighbours. Routing the trunk nets first with matched
   lengths brought it to 0.36 to 0.38 ns, but the margin is 0.017 ns.
 
-Why the misses remain: the trunk must cover about 2,600 um from the muxes to
+The misses remain because the trunk must cover about 2,600 um from the muxes to
 the farthest partition pin, and each clkbuf_16 stage costs 0.4 to 0.5 ns at
 ss, so the insertion stops near 2.6 ns. Inside the partition the clock gates
 add 0.5 to 0.6 ns, so the gated registers arrive 2.1 to 2.6 ns after the

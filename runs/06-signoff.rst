@@ -44,12 +44,12 @@ Power, workload at tt                 24.5 mW        161.9 mW       --
 DRC, LVS, antennas, routing           pass           pass           --
 ====================================  =============  =============  ========
 
-The drops of the two levels add to 0.6% on ``VDD``, well inside the 3% of
-the specification. The top's power counts each partition by its own run,
+The drops of the two levels add to 0.6% on ``VDD``, well inside the 3% budget in
+*Column ADC back end: plan*, section Power and IR drop. The top's power counts each partition by its own run,
 the SRAMs at 3 mW each and the PLL at 4.5 mW. The SRAMs and the PLL have
 typical views only, so their share is an estimate.
 
-The project's own checks on the same build (``make checks``): flat timing in
-every mode and corner, the scan shift simulation, the four-state run and the
-floorplan check pass. Phase matching (0.402 ns at ss) and ``clk_ph0`` skew
+On the same build the project's own checks (``make checks``) pass for flat
+timing in every mode and corner, the scan shift simulation, the four-state
+run and the floorplan check. Phase matching (0.402 ns at ss) and ``clk_ph0`` skew
 (2.23 ns) fail and are listed.

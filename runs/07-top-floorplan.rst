@@ -2,8 +2,8 @@ Top floorplan at 52%, extraction and top slew
 =============================================
 
 Runs: ``make top-gds`` of the working tree that became commits cf0214e to
-a26d432, on 8 threads, each against the same routed partition; the
-project's phase and skew checks on each final layout; and
+a26d432, on 8 threads, each against the same routed partition. The
+project's phase and skew checks ran on each final layout, and
 ``signoff run signoff/cadc_top.toml --only
 lock,design,rtl,equiv,macros,slack,clocks,electrical,structure`` on the
 last two layouts.
@@ -15,7 +15,8 @@ reached 51.1% at best (run 04). The new floorplan moves the PLL into a
 central gap of the SRAM row, its keep-out still reaching the bottom edge for
 ``VDDA`` and ``VSSA``, and keeps only a 100 um bottom strip for the
 formatter, register port and row buffer control. The die height then comes
-from the specification's 52% formula, 1,150.56 um, and the channel takes
+from the 52% formula of *Column ADC back end: plan* (section Top size),
+1,150.56 um, and the channel takes
 what is left (162 um).
 
 ==========================================  ==================  ==================
@@ -60,7 +61,7 @@ Clock slew. The buffer clock's upper levels drove long wires (0.57 ns at a
 162 ps at tt. The tree builder now places a buffer at least every 300 um,
 the scan clock gets a buffer beside its port, and the divider one of its
 own. The clock report lists the worst clock pin slew in every mode and
-corner: 0.18 ns at ss, 0.12 ns at tt.
+corner, 0.18 ns at ss and 0.12 ns at tt.
 
 Phase matching moved with the trunk's wiring rule:
 
@@ -75,8 +76,8 @@ Triple spacing                                  0.386 (mismatch 0.044)   2.6 ns
 At ff the sum is 0.19 to 0.20 ns in all three. The spacing rule keeps each
 phase's neighbours alike, and the double width cost 0.15 ns of insertion.
 
-Sign-off on the last layout (commit a26d432): lock, design, structure,
-equiv, rtl, macros, electrical and clocks pass, so the top's slew and
+On the last layout (commit a26d432) the sign-off groups lock, design,
+structure, equiv, rtl, macros, electrical and clocks pass, so the top's slew and
 equivalence misses of run 06 are gone. Slack fails at one endpoint::
 
    setup/func/ss_100C_1v60: -0.11571 ns, u_seq.done_black[11]$_DFFE_PP0P_/Q
@@ -88,5 +89,5 @@ delayed towards the partitions' mean insertion, which the gated registers
 set. The partition's new ``clk_ph0`` tree (run 08) lowers that mean, and
 the top is rebuilt against it there.
 
-Not checked here: DRC, LVS, IR and the rest of sign-off, which run in the
+DRC, LVS, IR and the rest of sign-off were not run here. They run in the
 whole sign-off of the release build.

@@ -3,9 +3,9 @@ Partition phase 0 logic tree
 
 Runs: ``make part-gds part-abstract`` with the new ``flow/cadc_part/clock.tcl``
 in a build folder of its own, on 4 threads, judged after the clock tree
-stage and then routed; ``signoff run`` of ``--only
-slack,electrical,clocks,crossings`` on that partition; the project's skew
-and phase checks over both levels with the first-pass top. Figures at
+stage and then routed. ``signoff run`` of ``--only
+slack,electrical,clocks,crossings`` ran on that partition, and the project's
+skew and phase checks over both levels with the first-pass top. Figures at
 ss_100C_1v60, extracted, unless noted.
 
 Cause. The 128 column gates and 8 shadow gates hung on roots of their own at
@@ -41,8 +41,8 @@ Of the 342 hold buffers, 256 are on the sampler to retiming links of phase
 crossing keeps 1.18 to 1.32 ns. Sign-off's slack, electrical, clocks and
 crossings groups pass on the new partition.
 
-What could not be reached. The brief for this tree asked for the phase 0
-sinks within about 0.45 ns derated inside the partition, and the result is
+What could not be reached. The target for this tree was the phase 0 sinks
+within about 0.45 ns derated inside the partition, and the result is
 1.36 ns. Every femtofarad on the phase 0 pin delays the phase 0 samplers
 against the other phases by about 2.7 ps, so the pin takes one branch
 input and no spine level of its own. From that branch, 136 gates over the
