@@ -473,11 +473,12 @@ check-power-sources: $(BUILD)/cadc_top/3_pdn.odb
 
 # Full sign-off of both levels
 # Every check runs even after one fails, and the target fails if any did.
+# SIGNOFF_FLAGS passes options such as --release --record.
 signoff: all
 	status=0; \
 	$(MAKE) check-power-sources || status=1; \
-	signoff run signoff/cadc_part.toml || status=1; \
-	signoff run signoff/cadc_top.toml || status=1; \
+	signoff run signoff/cadc_part.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/cadc_top.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 

@@ -192,6 +192,13 @@ scheme = "other"
 from = ["col_cmp"]
 reason = "each comparator input goes straight to its partition, whose samplers and retiming registers form its synchronizer"
 
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_part0.scan_in"]
+modes = ["func"]
+reason = "the scan inputs reach the first partition's first scan flop, whose scan data input is selected only while scan_en is 1, in shift; in functional mode scan_en is 0 and the input is never captured"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

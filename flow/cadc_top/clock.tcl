@@ -415,6 +415,11 @@ proc clock_after_tree {} {
   }
   puts "clock: $resized tree cells with loads over 250 um resized to clkbuf_16"
 
+  # A clkbuf_16 whose three leaves stood 1.5 mm apart across the SRAM row
+  # still left 0.51 ns at their inputs, so clock wires over 600 um get a
+  # buffer on the way.
+  repair_clock_nets -max_wire_length 600
+
   set port_net [[$block findBTerm st_data\[0\]] getNet]
   set port_buffer [[driver_of $port_net] getInst]
   set register [source_register $port_net]
@@ -542,5 +547,41 @@ proc clock_balance {} {
       }
       add_delay [lmap iterm [input_loads [[ord::get_db_block] findNet $net]] {sta_pin $iterm}] $missing
     }
+  }
+}
+
+# Buffer clock in test modes
+# In shift and capture the buffer clock mux passes the scan clock and skips
+# the divider, so the clk_buf registers came 1.9 ns earlier than in func,
+# while the clk_ph0 registers kept their delay to the partitions. Port skew
+# over the one scan clock then reached 1.24 ns at the ramp DAC registers
+# against 1.2. Delay cells on the mux's scan clock input alone bring the
+# clk_buf registers back to their functional latency in test.
+proc clock_test_balance {} {
+  global buffer_mux
+  set scan_input [sta_pin [$buffer_mux findITerm A1]]
+  set func [register_latencies ss]
+  set pins [lmap item [dict get $func clk_buf] {lindex $item 0}]
+  set target [expr {[tcl::mathop::+ {*}[lmap item [dict get $func clk_buf] {lindex $item 1}]] / [llength $pins]}]
+  for {set step 0} {$step < 12} {incr step} {
+    set shift {}
+    set_mode shift
+    set latencies [register_latencies shift_ss]
+    set_mode func
+    dict for {clock items} $latencies {
+      foreach item $items {
+        dict set shift [lindex $item 0] [lindex $item 1]
+      }
+    }
+    set values [lmap pin $pins {if {[dict exists $shift $pin]} {dict get $shift $pin} continue}]
+    if {![llength $values]} {
+      error "clock: no clk_buf register is clocked in shift"
+    }
+    set missing [expr {$target - [tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts [format "clock: clk_buf registers %.3f ns earlier in shift than in func" $missing]
+    if {$missing < 0.1} {
+      break
+    }
+    add_delay [list $scan_input] $missing
   }
 }

@@ -20,11 +20,11 @@ set top_strip 30.0
 # PLL with its keep-out and a lane on either side. The lanes carry the read
 # data of the two SRAMs beside the PLL and all traffic between the two halves
 # of the bottom strip. At 30 um the ECO round's reroutes there detoured by a
-# millimetre.
-set end_gap 45.0
+# millimetre, and at 50 um by half a millimetre.
+set end_gap 35.0
 set pair_gap 60.0
-set side_gap 54.0
-set pll_lane 45.0
+set side_gap 44.0
+set pll_lane 65.0
 
 # Ramp DAC notch at the bottom left
 set notch_width 600.0

@@ -62,6 +62,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 add_test_modes
 estimate_parasitics -placement
+if {[info procs clock_test_balance] ne ""} {
+  clock_test_balance
+  detailed_placement
+  estimate_parasitics -placement
+}
 report_clock_trees cts
 
 # Setup, then hold at the fast corner with a margin

@@ -28,6 +28,56 @@ extract_corners $report_dir/eco
 lassign [misses] setup hold electrical
 puts "eco: before, $setup setup, $hold hold and $electrical slew or load misses"
 
+# Clock nets are left to the tree builder and repair_design does not touch
+# them, so the driver of a clock net over the slew limit is made a size 16
+# buffer here. Data drivers that repair left over the limit get the same.
+proc upsize_slew_drivers {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set resized {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+      continue
+    }
+    set net NULL
+    set driver NULL
+    set cut [string last / $name]
+    if {$cut < 0} {
+      set bterm [$block findBTerm $name]
+      if {$bterm ne "NULL"} {
+        set net [$bterm getNet]
+      }
+    } else {
+      set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
+      if {$inst ne "NULL"} {
+        set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+        if {$iterm ne "NULL" && [$iterm isOutputSignal]} {
+          set driver $inst
+        } elseif {$iterm ne "NULL"} {
+          set net [$iterm getNet]
+        }
+      }
+    }
+    if {$driver eq "NULL" && $net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+    }
+    if {$driver eq "NULL" || [dict exists $resized [$driver getName]]} {
+      continue
+    }
+    if {[regexp {^(sky130_fd_sc_hd__(clkbuf|buf))_(1|2|4|6|8|12)$} [[$driver getMaster] getName] -> base]} {
+      $driver swapMaster [$db findMaster ${base}_16]
+      $driver setPlacementStatus PLACED
+      dict set resized [$driver getName] 1
+    }
+  }
+  puts "eco: [dict size $resized] drivers over the slew limit made size 16"
+}
+
 # The first round always runs, for the static nets that the counts above
 # cannot see.
 set rounds 0
@@ -49,6 +99,7 @@ while {($rounds == 0 || $setup + $hold + $electrical > 0) && $rounds < $eco_roun
   global_route -start_incremental
   repair_static_nets
   repair_design -slew_margin $eco_slew_margin
+  upsize_slew_drivers
   repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
