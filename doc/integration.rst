@@ -48,7 +48,7 @@ Bounding box                   0 to 4,608                     0 to 1,150.56
 Notch (outside the block)      0 to 600                       0 to 573.92
 Partitions, 1,132 um wide      from 10.12, 1,161.96,          742.56 to 1,117.92
                                2,313.80 and 3,465.64
-SRAM row                       644.92 to 4,562.80             100.79 to 580.57
+SRAM row                       634.80 to 4,572.92             100.79 to 580.57
 PLL ``u_clkrst.u_pll``         2,479.40 to 2,729.40           20 to 220
 PLL keep-out                   2,459.40 to 2,749.40           0 to 240
 =============================  =============================  =================

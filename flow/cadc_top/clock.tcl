@@ -415,11 +415,6 @@ proc clock_after_tree {} {
   }
   puts "clock: $resized tree cells with loads over 250 um resized to clkbuf_16"
 
-  # A clkbuf_16 whose three leaves stood 1.5 mm apart across the SRAM row
-  # still left 0.51 ns at their inputs, so clock wires over 600 um get a
-  # buffer on the way.
-  repair_clock_nets -max_wire_length 600
-
   set port_net [[$block findBTerm st_data\[0\]] getNet]
   set port_buffer [[driver_of $port_net] getInst]
   set register [source_register $port_net]
@@ -552,17 +547,18 @@ proc clock_balance {} {
 
 # Buffer clock in test modes
 # In shift and capture the buffer clock mux passes the scan clock and skips
-# the divider, so the clk_buf registers came 1.9 ns earlier than in func,
-# while the clk_ph0 registers kept their delay to the partitions. Port skew
-# over the one scan clock then reached 1.24 ns at the ramp DAC registers
-# against 1.2. Delay cells on the mux's scan clock input alone bring the
-# clk_buf registers back to their functional latency in test.
+# the divider, so the clk_buf registers came 1.9 ns before the clk_ph0
+# registers, which keep their delay to the partitions. All port registers
+# share the one scan clock there, and port skew reached 1.24 ns at the ramp
+# DAC registers against 1.2. Delay cells on the mux's scan clock input alone
+# bring the clk_buf registers to the top's clk_ph0 registers in test. Matched
+# to their own functional latency instead, they came 1.3 ns late.
 proc clock_test_balance {} {
   global buffer_mux
   set scan_input [sta_pin [$buffer_mux findITerm A1]]
   set func [register_latencies ss]
-  set pins [lmap item [dict get $func clk_buf] {lindex $item 0}]
-  set target [expr {[tcl::mathop::+ {*}[lmap item [dict get $func clk_buf] {lindex $item 1}]] / [llength $pins]}]
+  set buffer_pins [lmap item [dict get $func clk_buf] {lindex $item 0}]
+  set phase0_pins [lmap item [dict get $func clk_ph0] {lindex $item 0}]
   for {set step 0} {$step < 12} {incr step} {
     set shift {}
     set_mode shift
@@ -573,12 +569,16 @@ proc clock_test_balance {} {
         dict set shift [lindex $item 0] [lindex $item 1]
       }
     }
-    set values [lmap pin $pins {if {[dict exists $shift $pin]} {dict get $shift $pin} continue}]
-    if {![llength $values]} {
-      error "clock: no clk_buf register is clocked in shift"
+    set means {}
+    foreach pins [list $buffer_pins $phase0_pins] {
+      set values [lmap pin $pins {if {[dict exists $shift $pin]} {dict get $shift $pin} continue}]
+      if {![llength $values]} {
+        error "clock: registers without a scan clock in shift"
+      }
+      lappend means [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     }
-    set missing [expr {$target - [tcl::mathop::+ {*}$values] / [llength $values]}]
-    puts [format "clock: clk_buf registers %.3f ns earlier in shift than in func" $missing]
+    set missing [expr {[lindex $means 1] - [lindex $means 0]}]
+    puts [format "clock: clk_buf registers %.3f ns ahead of the clk_ph0 registers in shift" $missing]
     if {$missing < 0.1} {
       break
     }

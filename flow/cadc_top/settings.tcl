@@ -110,9 +110,12 @@ proc pll_supply_route {pll keepout width gap} {
 # The buffer clock reaches registers across the whole die, and its upper
 # levels drove wires long enough for 0.57 ns of slew at ss. A clkbuf_16
 # reaches 0.5 ns of output slew at ss near 0.45 pF, so tree cells may drive
-# 35% of their 1.02 pF limit. A buffer every 300 um instead took the trees to
-# 13 and 15 levels and 4 ns of latency.
-set clock_tree_args {-sink_buffer_max_cap_derate 0.35}
+# 35% of their 1.02 pF limit. A buffer every 300 um took the trees to 13 and
+# 15 levels and 4 ns of latency, and buffers added after the tree on wires
+# over 600 um spread the buffer clock over 1.5 ns. A clkbuf_16 that drove
+# leaves 1.5 mm apart across the SRAM row still left 0.51 ns, so the tree
+# builder places a buffer at least every 800 um.
+set clock_tree_args {-sink_buffer_max_cap_derate 0.35 -distance_between_buffers 800}
 
 # ECO
 # Nets between the bottom strip and the SRAMs' write edges detour around the
