@@ -103,10 +103,10 @@ sources.VDD = [
   ["met5", 0.800, 615.955], ["met5", 0.800, 656.990], ["met5", 0.800, 698.025], ["met5", 0.800, 739.060],
   ["met5", 0.800, 780.095], ["met5", 0.800, 821.130], ["met5", 0.800, 862.165], ["met5", 0.800, 903.200],
   ["met5", 0.800, 944.235], ["met5", 0.800, 985.270], ["met5", 0.800, 1026.305], ["met5", 0.800, 1067.340],
-  ["met5", 0.800, 1108.375], ["met5", 602.400, 41.465], ["met5", 602.400, 82.500], ["met5", 602.400, 123.535],
-  ["met5", 602.400, 164.570], ["met5", 602.400, 205.605], ["met5", 602.400, 246.640], ["met5", 602.400, 287.675],
-  ["met5", 602.400, 328.710], ["met5", 602.400, 369.745], ["met5", 602.400, 410.780], ["met5", 602.400, 451.815],
-  ["met5", 602.400, 492.850], ["met5", 602.400, 533.885], ["met5", 4607.200, 41.465], ["met5", 4607.200, 82.500],
+  ["met5", 0.800, 1108.375], ["met5", 602.370, 41.465], ["met5", 602.370, 82.500], ["met5", 602.370, 123.535],
+  ["met5", 602.370, 164.570], ["met5", 602.370, 205.605], ["met5", 602.370, 246.640], ["met5", 602.370, 287.675],
+  ["met5", 602.370, 328.710], ["met5", 602.370, 369.745], ["met5", 602.370, 410.780], ["met5", 602.370, 451.815],
+  ["met5", 602.370, 492.850], ["met5", 602.370, 533.885], ["met5", 4607.200, 41.465], ["met5", 4607.200, 82.500],
   ["met5", 4607.200, 123.535], ["met5", 4607.200, 164.570], ["met5", 4607.200, 205.605], ["met5", 4607.200, 246.640],
   ["met5", 4607.200, 287.675], ["met5", 4607.200, 328.710], ["met5", 4607.200, 369.745], ["met5", 4607.200, 410.780],
   ["met5", 4607.200, 451.815], ["met5", 4607.200, 492.850], ["met5", 4607.200, 533.885], ["met5", 4607.200, 574.920],
