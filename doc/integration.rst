@@ -12,10 +12,8 @@ ports, registers and rules that a host or a testbench sees are in the
 interface specification (*Column ADC back end: interface*), and the reasons
 behind the floorplan are in *Column ADC back end: plan*.
 
-Layout figures come from the build of commit a26d432 (run 07, Top floorplan
-at 52%). Power and IR drop were last measured on the build of commit efdb58d
-and its whole sign-off (run 06, Whole sign-off of both levels), on the
-earlier floorplan, which was 1,245.76 um tall.
+Figures come from the release build, commit 3fd7cfa, and its sign-off runs
+(run 11, Release 1.0).
 
 Outline
 -------
@@ -256,7 +254,8 @@ and ends on the ``clk_ph0`` flops. The top's segment runs through its
 ``clk_ph0`` flops, then its ``clk_ref`` flops and last its ``clk_buf``
 flops.
 
-Figures are traced on the final netlists of the build of commit a26d432.
+Figures are from the release build (commit 3fd7cfa): its stitching report and
+the scan shift simulation of its final netlists, which measured the latencies.
 
 =====  ================  ===============  ===========  ===========  ============  =================
 Chain  Flops in each     Top's own flops  Total flops  Of them on   Lockup        Shift latency
@@ -264,9 +263,9 @@ Chain  Flops in each     Top's own flops  Total flops  Of them on   Lockup      
                                                        edge                       cycles)
 =====  ================  ===============  ===========  ===========  ============  =================
 0      1,443             384              6,156        384          2             5,773
-1      1,442             387              6,155        384          2             5,772
-2      1,443             378              6,150        384          2             5,767
-3      1,442             381              6,149        384          2             5,766
+1      1,442             382              6,150        384          2             5,767
+2      1,443             382              6,154        384          2             5,771
+3      1,442             382              6,150        384          2             5,767
 =====  ================  ===============  ===========  ===========  ============  =================
 
 The phase 1 to 3 samplers capture on the falling edge of ``scan_clk`` in
@@ -324,42 +323,39 @@ port-budgets`` from the flat timing of the hand-off build.
 Power and IR drop
 -----------------
 
-The power figure is taken at tt_025C_1v80 on the bench's workload test,
+The power figure is taken at tt_025C_1v80 on the testbench's workload test,
 which runs rows back to back at M = 4 and then at M = 1 with the stream
-always ready. It is averaged over the whole run of 110.9 us, bring-up
-included, on the build of commit efdb58d (run 06).
+always ready. It is averaged over the whole run, bring-up included, in the
+release sign-off of the top (run 11).
 
 =========================  ===========  ==================================================
 Part                       mW           Basis
 =========================  ===========  ==================================================
-Four partitions            97.8         24.45 mW each, the partition's own sign-off run
-Eight SRAMs                24.0         3 mW each, an estimate, from the sign-off limits
-                           + 18.4       and again from their typical Liberty (2.31 mW each)
-PLL                        4.5 + 4.5    The data sheet's figure, from the sign-off limits
-                                        and again from the PLL's Liberty
-Top's own cells            12.6         Clock 7.1, sequential 5.0, combinational 0.5
-Total as reported          161.9
-Each macro counted once    138.9        SRAMs at 3 mW and the PLL at 4.5 mW
+Macros as reported         151.8        Four partitions at 25.1 mW each (their own
+                                        sign-off run), eight SRAMs and the PLL
+Top's own cells            12.8         Clock 7.3, sequential 5.0, combinational 0.5
+Total as reported          164.6
 =========================  ===========  ==================================================
 
-The sign-off adds a macro's figure from its limits to what the macro's
-Liberty already gives, so the reported total counts the SRAMs and the PLL
-twice. Its IR check uses the same figures, so the drops below are about 14%
-high on ``VDD`` and ``VSS`` (153 mW instead of 134.4 mW) and twice the real
-value on ``VDDA`` and ``VSSA``, which it fed with 9.0 mW (5 mA).
+The sign-off adds each macro's figure from its limits (3 mW for an SRAM, an
+estimate, and 4.5 mW for the PLL) to what the macro's Liberty already gives
+(2.31 mW for an SRAM at typical, 4.5 mW for the PLL), so the reported total
+counts the SRAMs and the PLL about twice. Counted once, the total is about
+23 mW lower. Its IR check uses the same figures, so the drops below are high
+by about that share on ``VDD`` and ``VSS``, and twice the real value on
+``VDDA`` and ``VSSA``.
 
 =================================  ==============  ======
-Static IR drop (run 06)            Measured        Limit
+Static IR drop (run 11)            Measured        Limit
 =================================  ==============  ======
-``VDD`` / ``VSS``, top             0.47% / 0.36%   2%
+``VDD`` / ``VSS``, top             0.36% / 0.42%   2%
 ``VDD`` / ``VSS``, partition       0.12% / 0.14%   1%
 ``VDDA`` / ``VSSA``                0.72% / 0.65%   2%
 =================================  ==============  ======
 
 The core grid was sized for 45 mW in each partition, estimated from a
-trial netlist at 10% activity, and 3 mW for each SRAM. The IR drop of the
-core grid has not been measured on the build of commit a26d432. The analog
-straps drop about 13 mV for both rails together at 2.5 mA (0.73% of 1.8 V),
+trial netlist at 10% activity, and 3 mW for each SRAM. The analog straps
+drop about 13 mV for both rails together at 2.5 mA (0.73% of 1.8 V),
 computed from their drawn shapes (*PLL macro pll_4ph*, section Data-sheet
 figures on the top layout).
 
@@ -381,12 +377,11 @@ at every corner. So the following are estimates:
 Sign-off status
 ---------------
 
-The design is not signed off. The whole sign-off last ran on the build of
-commit efdb58d (run 06). On the build of commit a26d432 only some of its
-groups ran (run 07). Equivalence, the electrical checks and the clock
-checks passed there, and DRC, LVS, power and IR drop have not been run on
-it. Setup at ss failed by 0.116 ns at one scan link of the top, from
-``u_seq.done_black[11]`` to ``u_rowbuf.rd_retimed[3][30]``.
+Both levels give SIGNOFF PASS in the whole sign-off of the release build
+(run 11), with DRC, LVS, IR drop, timing in every mode and corner, the
+testbench on RTL and gate-level netlists, coverage and mutants. The items
+below are misses of targets that the sign-off command does not measure, so
+the design is handed over with them open.
 
 Open items
 ----------
@@ -396,12 +391,12 @@ The following items stand in the project's pending list, with their figures:
 ============  ==================================================================================
 Item          As listed
 ============  ==================================================================================
-Phase         0.402 ns at ss against 0.4 ns at 17 of 512 columns (``clk_ph2``, column 284),
-matching      0.20 ns at ff. 2.55 to 2.63 ns of insertion against the 2.2 ns that the budget
-              assumed, and the trunk's wire capacitance moves the sum by up to 0.1 ns from
-              build to build (run 05, Clock trees and routing).
-Skew within   ``clk_ph0`` 2.225 ns at ss with derate against 0.8 ns. The registers behind the
-a phase       136 clock gates arrive 2.1 to 2.6 ns after the partition pin against 0.9 ns for
-              the samplers, and delaying the samplers would break the phase-matching sum
-              (run 05, Clock trees and routing).
+Phase         0.438 ns at ss against 0.4 ns at 191 of 512 columns (``clk_ph1``, column 284),
+matching      0.217 ns at ff. About 2.6 ns of insertion, and each of the top's trunk stages
+              adds up to 0.03 ns of difference between phases at a partition, so the sum moved
+              between 0.386 and 0.438 ns over five builds (run 09, Phase matching and skew).
+Skew within   ``clk_ph0`` 1.854 ns at ss with derate against 0.8 ns. The partition's registers
+a phase       behind its clock gates arrive about 2.0 to 2.2 ns after its pin against 0.9 ns for
+              the samplers, which the phase sum keeps from coming later (run 08, Partition
+              phase 0 logic tree).
 ============  ==================================================================================
