@@ -129,3 +129,33 @@ repaired, so the hold column is given only from the clock tree on.
      - 0
      - 0
      - clk_ph0 skew 1.20 ns
+   * - `Phase matching and skew <09-phase-and-skew.rst>`_
+     - 68a02d9
+     - both
+     - checks
+     - --
+     - --
+     - --
+     - 0
+     - 0
+     - phase 0.386 to 0.431 ns, skew 1.697 ns
+   * - `Top closure <10-top-closure.rst>`_
+     - c3d2955
+     - cadc_top
+     - GDS, sign-off groups
+     - +0.76
+     - 0
+     - +0.12
+     - 0
+     - 0
+     - clocks, electrical pass
+   * - `Release 1.0 <11-release.rst>`_
+     - 3fd7cfa
+     - both
+     - sign-off, release
+     - +0.256 / +0.761
+     - 0
+     - +0.117 / +0.117
+     - 0
+     - 0
+     - PASS both levels; phase, skew open
