@@ -585,6 +585,24 @@ Margin against 0.4 ns                                   0.02
 ======================================================  ============
 
 Insertion from the PLL pin to a sampler is held to 2.2 ns at ss_100C_1v60.
+The table splits that figure by segment and gives what a build with the
+final trees measured (phase 1, partition 2, run 09).
+
+=============================================  ===========  ============
+Segment at ss                                  Budget (ns)  Measured
+=============================================  ===========  ============
+PLL pin to the test mux output                 0.35         0.40
+Rising buffer and the wire to the roots        0.30         0.38
+Root, to the node between two partitions       0.40         0.51
+Node, to the partition pin                     0.40         0.47
+Partition pin net, half spine, sampler leaf    0.75         0.87
+Total                                          2.20         2.63
+=============================================  ===========  ============
+
+Every stage is a clkbuf_16 that drives 0.5 to 1.2 mm of wire, and each
+comes out 0.07 to 0.12 ns slower than its share, so the derate term is
+0.26 ns and the mismatch may be 0.06 ns at most. The built trees reach
+0.04 to 0.10 ns of mismatch (run 09), and the sum is missed at ss.
 If the built tree comes out longer, the mismatch must shrink by 0.01 ns for
 each 0.1 ns of extra insertion. The phase-matching script checks the sum
 itself at each column, at ss and ff, on flat timing:
@@ -617,6 +635,27 @@ Derate on the unshared 1.3 ns, early and late      0.13
 Total                                              0.68
 Margin against 0.8 ns                              0.12
 =================================================  ============
+
+Inside the partition the ``clk_ph0`` registers other than the samplers
+come through more stages, measured at ss from the partition pin (run 08):
+
+=============================================  ===========  ============
+Segment of the column register path            Budget (ns)  Measured
+=============================================  ===========  ============
+Partition pin net                              0.15         0.17
+Branch at the pin                              none         0.37
+Logic root                                     0.43         0.42
+Group node over 16 column gates                none         0.49
+Clock gate (sdlclkp_4)                         0.55         0.41
+Buffer of the gated net                        none         0.32
+Total to the register                          1.14         2.19
+=============================================  ===========  ============
+
+The three stages without a budget are needed: one branch is all the load
+the phase 0 pin can take without delaying its samplers, 136 gates across
+the core need two buffer levels, and a gated net needs a buffer to keep its
+clock pin slew under 0.15 ns at tt. The partition's ``clk_ph0`` sinks
+therefore spread over about 1.2 ns, and the skew target is missed.
 
 The skew across columns can be much larger than the mismatch between phases
 at one column. The four trees are built alike, so they follow each other

@@ -8,18 +8,17 @@ a26d432 and the release. The trunk breakdown comes from a flat session that
 reports the clock arrival at each trunk cell.
 
 Where the phase insertion goes, at ss on the build with the new partition
-tree (PLL pin to sampler, phase 1, partition 2):
+tree and its clkbuf_8 branch (PLL pin to sampler, phase 1, partition 2,
+column 0):
 
 =============================================  ==========
 Segment                                        ns
 =============================================  ==========
 PLL pin to the test mux output                 0.40
-Rising buffer and the wire up the central gap  0.36
+Rising buffer and the wire to the roots        0.38
 Root (clkbuf_16, 1,152 um to the node)         0.51
 Node (clkbuf_16, 576 um to the partition pin)  0.47
-Partition pin net                              0.17
-Half spine                                     0.43
-Sampler leaf                                   0.41
+Partition pin, half spine and sampler leaf     0.87
 Total                                          2.63
 =============================================  ==========
 
