@@ -101,7 +101,7 @@ check-scan: check-placed-estimates
 	  $(call TIMING_RUN,checks/scan_chains.tcl,$(CHECK_DIR)/scan/trace.log) || true
 	@cat $(CHECK_DIR)/scan/trace.txt 2>/dev/null | grep -v '^\(PASS\|FAIL\)' || true
 	@if grep -q '^PASS' $(CHECK_DIR)/scan/trace.txt 2>/dev/null; then \
-	  printf '%s\n' $(CHECK_CELL_MODELS) $(CHECK_NETLISTS) tb/scan_shift_tb.sv > $(CHECK_DIR)/scan/files.f; \
+	  printf '%s\n' +incdir+tb $(CHECK_CELL_MODELS) $(CHECK_NETLISTS) tb/scan_shift_tb.sv > $(CHECK_DIR)/scan/files.f; \
 	  cat $(CHECK_DIR)/scan/chains.txt >> $(CHECK_DIR)/scan/files.f; \
 	  $(call SIM_RUN,scan_shift_tb,$(CHECK_DIR)/scan/files.f,,$(CHECK_DIR)/scan/sim.log) \
 	    || echo "FAIL simulator exit $$?" >> $(CHECK_DIR)/scan/sim.log; \
@@ -115,9 +115,9 @@ CHECK_FOUR_STATE_BENCH := tb/cadc_four_state.sv
 check-fourstate: check-placed-estimates
 	@mkdir -p $(CHECK_DIR)/fourstate
 	@rm -f $(CHECK_DIR)/fourstate/*.log
-	@printf '%s\n' $(CHECK_CELL_MODELS) $(call rtl_files,cadc_top) $(CHECK_FOUR_STATE_BENCH) \
+	@printf '%s\n' +incdir+tb $(CHECK_CELL_MODELS) $(call rtl_files,cadc_top) $(CHECK_FOUR_STATE_BENCH) \
 	  > $(CHECK_DIR)/fourstate/rtl.f
-	@printf '%s\n' $(CHECK_CELL_MODELS) $(CHECK_NETLISTS) $(CHECK_FOUR_STATE_BENCH) \
+	@printf '%s\n' +incdir+tb $(CHECK_CELL_MODELS) $(CHECK_NETLISTS) $(CHECK_FOUR_STATE_BENCH) \
 	  > $(CHECK_DIR)/fourstate/netlist.f
 	@for view in rtl netlist; do \
 	  echo "four-state: $$view"; \

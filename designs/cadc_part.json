@@ -50,7 +50,7 @@
       "model/cadc_model.sv",
       "tb/cadc_tb.sv"
     ],
-    "inc": [],
+    "inc": ["tb"],
     "plusargs": [
       "+test=workload +period_ns=33.3333",
       "+test=ramps +seed=2 +period_ns=33.3333",

@@ -39,7 +39,7 @@
       "model/cadc_model.sv",
       "tb/cadc_tb.sv"
     ],
-    "inc": [],
+    "inc": ["tb"],
     "plusargs": [
       "+test=workload",
       "+test=ramps +seed=2",

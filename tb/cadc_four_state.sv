@@ -6,57 +6,7 @@ module cadc_four_state;
   localparam realtime REF_PERIOD = 33.333;
   localparam realtime SCAN_PERIOD = 40.0;
 
-  logic [511:0] col_cmp;
-  logic [9:0]   ramp_code;
-  logic [1:0]   cmp_az;
-  logic         cmp_en;
-  logic [31:0]  st_data;
-  logic         st_valid;
-  logic         st_first;
-  logic         st_last;
-  logic         st_ready;
-  logic         st_clk;
-  logic         reg_req;
-  logic         reg_we;
-  logic [7:0]   reg_addr;
-  logic [15:0]  reg_wdata;
-  logic         reg_ack;
-  logic [15:0]  reg_rdata;
-  logic         line_start;
-  logic         rst_n;
-  logic         ref_clk;
-  logic         scan_clk;
-  logic         test_mode;
-  logic         scan_en;
-  logic [3:0]   scan_in;
-  logic [3:0]   scan_out;
-
-  cadc_top dut (
-    .col_cmp    (col_cmp),
-    .ramp_code  (ramp_code),
-    .cmp_az     (cmp_az),
-    .cmp_en     (cmp_en),
-    .st_data    (st_data),
-    .st_valid   (st_valid),
-    .st_first   (st_first),
-    .st_last    (st_last),
-    .st_ready   (st_ready),
-    .st_clk     (st_clk),
-    .reg_req    (reg_req),
-    .reg_we     (reg_we),
-    .reg_addr   (reg_addr),
-    .reg_wdata  (reg_wdata),
-    .reg_ack    (reg_ack),
-    .reg_rdata  (reg_rdata),
-    .line_start (line_start),
-    .rst_n      (rst_n),
-    .ref_clk    (ref_clk),
-    .scan_clk   (scan_clk),
-    .test_mode  (test_mode),
-    .scan_en    (scan_en),
-    .scan_in    (scan_in),
-    .scan_out   (scan_out)
-  );
+  `include "cadc_top_dut.svh"
 
   int  errors = 0;
   bit  scan_running = 1'b0;
@@ -131,13 +81,7 @@ module cadc_four_state;
     logic [15:0] status;
 
     // Every input known, every register unknown
-    col_cmp = '0;
-    st_ready = 1'b1;
-    reg_req = 1'b0;
-    reg_we = 1'b0;
-    reg_addr = '0;
-    reg_wdata = '0;
-    line_start = 1'b0;
+    idle_inputs(1'b1);
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;

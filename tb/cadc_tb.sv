@@ -56,58 +56,7 @@ module cadc_tb;
   localparam logic [7:0] ADDR_ROW_DROPS = 8'h07;
   localparam logic [7:0] ADDR_ROWS_DONE = 8'h08;
 
-  // Design ports
-  logic [COLUMNS-1:0] col_cmp;
-  logic [9:0]         ramp_code;
-  logic [1:0]         cmp_az;
-  logic               cmp_en;
-  logic [31:0]        st_data;
-  logic               st_valid;
-  logic               st_first;
-  logic               st_last;
-  logic               st_ready;
-  logic               st_clk;
-  logic               reg_req;
-  logic               reg_we;
-  logic [7:0]         reg_addr;
-  logic [15:0]        reg_wdata;
-  logic               reg_ack;
-  logic [15:0]        reg_rdata;
-  logic               line_start;
-  logic               rst_n;
-  logic               ref_clk;
-  logic               scan_clk;
-  logic               test_mode;
-  logic               scan_en;
-  logic [3:0]         scan_in;
-  logic [3:0]         scan_out;
-
-  cadc_top dut (
-    .col_cmp    (col_cmp),
-    .ramp_code  (ramp_code),
-    .cmp_az     (cmp_az),
-    .cmp_en     (cmp_en),
-    .st_data    (st_data),
-    .st_valid   (st_valid),
-    .st_first   (st_first),
-    .st_last    (st_last),
-    .st_ready   (st_ready),
-    .st_clk     (st_clk),
-    .reg_req    (reg_req),
-    .reg_we     (reg_we),
-    .reg_addr   (reg_addr),
-    .reg_wdata  (reg_wdata),
-    .reg_ack    (reg_ack),
-    .reg_rdata  (reg_rdata),
-    .line_start (line_start),
-    .rst_n      (rst_n),
-    .ref_clk    (ref_clk),
-    .scan_clk   (scan_clk),
-    .test_mode  (test_mode),
-    .scan_en    (scan_en),
-    .scan_in    (scan_in),
-    .scan_out   (scan_out)
-  );
+  `include "cadc_top_dut.svh"
 
   // Run settings
   string   test_name;
@@ -1382,22 +1331,15 @@ module cadc_tb;
     return row_end_time[n] + 3 * cycle + buf_cycles * buf_cycle;
   endfunction
 
-  function automatic int slots_surely_full(int n);
+  // Slots that surely hold a row at that claim (latest free, earliest
+  // claim), or that may hold one (earliest free, latest claim)
+  function automatic int slots_full(int n, bit surely);
     int count;
     count = 0;
     for (int m = 0; m < n; m++)
       if (row_epoch[m] == row_epoch[n] && row_status[m] == ROW_RECEIVED
-          && row_free_early[m] >= claim_time(n, CLAIM_MAX_BUF) - 0.01)
-        count++;
-    return count;
-  endfunction
-
-  function automatic int slots_maybe_full(int n);
-    int count;
-    count = 0;
-    for (int m = 0; m < n; m++)
-      if (row_epoch[m] == row_epoch[n] && row_status[m] == ROW_RECEIVED
-          && row_last_beat[m] - FREE_BEFORE_LAST_BUF * buf_cycle >= claim_time(n, CLAIM_MIN_BUF) - 0.01)
+          && (surely ? row_free_early[m] >= claim_time(n, CLAIM_MAX_BUF) - 0.01
+                     : row_last_beat[m] - FREE_BEFORE_LAST_BUF * buf_cycle >= claim_time(n, CLAIM_MIN_BUF) - 0.01))
         count++;
     return count;
   endfunction
@@ -1460,7 +1402,7 @@ module cadc_tb;
       int n;
       n = expect_queue[0];
       if (row_matches(n, 1'b0)) begin
-        if (slots_surely_full(n) >= ROW_SLOTS)
+        if (slots_full(n, 1'b1) >= ROW_SLOTS)
           fail($sformatf("row %0d was sent although %0d slots were full at its claim", n, ROW_SLOTS));
         void'(expect_queue.pop_front());
         row_status[n] = ROW_RECEIVED;
@@ -1474,7 +1416,7 @@ module cadc_tb;
                    (row_last_beat[n] - row_end_time[n]) / cycle);
         return;
       end
-      if (slots_maybe_full(n) < ROW_SLOTS) begin
+      if (slots_full(n, 1'b0) < ROW_SLOTS) begin
         void'(row_matches(n, 1'b1));
         fail($sformatf("stream row %0d does not match converted row %0d", rows_received, n));
         void'(expect_queue.pop_front());
@@ -2568,13 +2510,7 @@ module cadc_tb;
     seq_epoch = 0;
     seq_grace = 0;
 
-    col_cmp = '0;
-    st_ready = 1'b0;
-    reg_req = 1'b0;
-    reg_we = 1'b0;
-    reg_addr = '0;
-    reg_wdata = '0;
-    line_start = 1'b0;
+    idle_inputs(1'b0);
     test_mode = test_name == "testmode";
     scan_en = 1'b0;
     scan_in = '0;
