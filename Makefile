@@ -416,7 +416,7 @@ $(HANDOFF_WORK)/ports.json: $(HANDOFF_WORK)/ports.stamp
 port-budgets: doc/port_budgets.inc.rst
 
 doc/port_budgets.inc.rst: $(HANDOFF_WORK)/ports.json $(HANDOFF_TIMING)/summary.txt $(HANDOFF)/cadc_part/cadc_part.lef \
-    constraints/cadc_part.sdc constraints/cadc_top.sdc flow/scripts/port_budgets.py flow/scripts/handoff_lef.py
+    constraints/cadc_part.sdc constraints/cadc_top.sdc flow/scripts/port_budgets.py flow/scripts/handoff_lef.py flow/scripts/rst_table.py
 	$(PYTHON_EXE) flow/scripts/port_budgets.py --part-sdc constraints/cadc_part.sdc --top-sdc constraints/cadc_top.sdc \
 	  --lef $(HANDOFF)/cadc_part/cadc_part.lef --ports $< --mode $(PORT_MODE) --corner $(PORT_CORNER) \
 	  --target "make port-budgets" --out $@
@@ -438,7 +438,7 @@ pll-measured: doc/pll_measured.inc.rst
 
 doc/pll_measured.inc.rst: $(foreach corner,$(CORNERS),$(HANDOFF_WORK)/pll_$(corner).json) $(TOP_DIR)/final.def \
     views/pll/$(PLL).lef views/pll/$(PLL)_ss_100C_1v60.lib flow/cadc_top/settings.tcl \
-    flow/scripts/pll_measured.py flow/scripts/handoff_lef.py
+    flow/scripts/pll_measured.py flow/scripts/handoff_lef.py flow/scripts/rst_table.py
 	$(PYTHON_EXE) flow/scripts/pll_measured.py --def $(TOP_DIR)/final.def --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) \
 	  --pll-lef views/pll/$(PLL).lef --pll-lib views/pll/$(PLL)_ss_100C_1v60.lib --settings flow/cadc_top/settings.tcl \
 	  --timing $(foreach corner,$(CORNERS),$(HANDOFF_WORK)/pll_$(corner).json) --target "make pll-measured" --out $@

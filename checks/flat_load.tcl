@@ -56,6 +56,18 @@ proc clock_insertion {pin clock edge {side max}} {
   return [expr {([$path arrival] - $source_edge) * 1e9}]
 }
 
+# Setup and hold misses of a session, as the lines that report them
+proc timing_misses {setup_wns hold_wns} {
+  set misses {}
+  if {$setup_wns < 0} {
+    lappend misses [format "setup %.3f ns" $setup_wns]
+  }
+  if {$hold_wns < 0} {
+    lappend misses [format "hold %.3f ns" $hold_wns]
+  }
+  return $misses
+}
+
 set corner [check_env CHECK_CORNER]
 set mode [check_env CHECK_MODE]
 set part_netlist [check_file PART_NETLIST]

@@ -24,13 +24,7 @@ if {$hold_wns < 0} {
 check_puts [format "%-8s %-14s %10s %10s %10s %10s" mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
 check_puts [format "%-8s %-14s %10.3f %10.3f %10.3f %10.3f" $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
 
-set misses {}
-if {$setup_wns < 0} {
-  lappend misses [format "setup %.3f ns" $setup_wns]
-}
-if {$hold_wns < 0} {
-  lappend misses [format "hold %.3f ns" $hold_wns]
-}
+set misses [timing_misses $setup_wns $hold_wns]
 if {[llength $misses]} {
   check_fail "$mode $corner [join $misses {, }]"
 }

@@ -123,6 +123,15 @@ proc load_design {} {
   source_hook load
 }
 
+# A level after its clock tree. The SDC is read again with propagated
+# clocks, so that its port budgets count from the tree's arrivals.
+proc load_clocked_design {} {
+  load_design
+  set_propagated_clock [all_clocks]
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+}
+
 # Wire parasitics
 # Estimates follow the kit's extraction rules from its calibre deck. The max
 # rules go with the slow corner, which the placed timing judges.

@@ -2,10 +2,7 @@
 
 source flow/scripts/common.tcl
 source flow/scripts/clock_report.tcl
-load_design
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+load_clocked_design
 add_test_modes
 source_hook eco_pre
 

@@ -1,10 +1,7 @@
 # Load and transition of each PLL output in the routed top, at one corner
 
 source flow/scripts/common.tcl
-load_design
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+load_clocked_design
 lassign $corners corner name
 read_spef -corner $corner $::env(PARASITICS).$name.spef
 

@@ -43,13 +43,7 @@ foreach {side check} {max setup min hold} {
     [$worst path_group_name] [get_full_name [$worst startpoint]] [get_full_name [$worst pin]]]
 }
 
-set misses {}
-if {$setup_wns < 0} {
-  lappend misses [format "setup %.3f ns" $setup_wns]
-}
-if {$hold_wns < 0} {
-  lappend misses [format "hold %.3f ns" $hold_wns]
-}
+set misses [timing_misses $setup_wns $hold_wns]
 if {[llength $misses]} {
   check_puts "FAIL $mode $corner [join $misses {, }]"
 } else {

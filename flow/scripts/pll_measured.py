@@ -11,6 +11,7 @@ import textwrap
 from pathlib import Path
 
 from handoff_lef import read_layers, read_macros, read_vias
+from rst_table import table
 
 SUPPLIES = ("VDDA", "VSSA")
 POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
@@ -176,18 +177,6 @@ def lib_value(text, pattern, what):
     if not match:
         die(f"the PLL's Liberty gives no {what}")
     return match.group(1)
-
-
-def table(rows):
-    widths = [max(len(str(row[column])) for row in rows) for column in range(len(rows[0]))]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule]
-    for index, row in enumerate(rows):
-        lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
-        if index == 0:
-            lines.append(rule)
-    lines.append(rule)
-    return "\n".join(lines)
 
 
 def main():

@@ -12,6 +12,7 @@ from fnmatch import fnmatchcase
 from pathlib import Path
 
 from handoff_lef import pin_sides, read_macros
+from rst_table import table
 
 # Stand-ins for the timer's commands, so that tclsh runs an SDC and prints
 # the constraints that the table needs, one per line.
@@ -231,24 +232,6 @@ def describe(budget, test_budget, rest_at_top):
     else:
         rest = "top, whole path"
     return text, rest, "Port timing budgets"
-
-
-def table(rows):
-    """A simple reStructuredText table; long cells continue on lines whose
-    first cell is empty."""
-    widths = [max(len(line) for row in rows for line in row[column].split("\n"))
-              for column in range(len(rows[0]))]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule]
-    for index, row in enumerate(rows):
-        cells = [cell.split("\n") for cell in row]
-        for part in range(max(len(cell) for cell in cells)):
-            words = [cell[part] if part < len(cell) else "" for cell in cells]
-            lines.append("  ".join(word.ljust(width) for word, width in zip(words, widths)).rstrip())
-        if index == 0:
-            lines.append(rule)
-    lines.append(rule)
-    return "\n".join(lines)
 
 
 def main():
