@@ -43,6 +43,25 @@ proc input_loads {net} {
   lmap iterm [$net getITerms] {if {[$iterm getIoType] eq "INPUT"} {set iterm} continue}
 }
 
+# A cell put in the place of another whose pins have other names, with
+# the same name and nets. pins pairs each old pin with its new name.
+proc replace_cell {inst master_name pins} {
+  set block [ord::get_db_block]
+  set name [$inst getName]
+  set nets {}
+  foreach {old new} $pins {
+    lappend nets $new [[$inst findITerm $old] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  foreach {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$cell findITerm $pin] connect $net
+    }
+  }
+  return $cell
+}
+
 # Register behind a net, through buffers and inverters
 proc source_register {net} {
   set source [driver_of $net]
@@ -146,9 +165,11 @@ puts [format "clock: channel at y %.1f, central gap at x %.1f" $channel_y $gap_c
 
 # Phase trees
 # The test muxes stand in a row right above their PLL pins, and each phase
-# leaves its mux through a buffer right above it (in two rows, since the
-# buffers are as wide as the pin pitch), at the foot of the central gap, and
-# rises to the channel. There a root for each half
+# leaves its mux through an inverter right above it (in two rows, since the
+# cells are as wide as the pin pitch), at the foot of the central gap, and
+# rises to the channel. The mux inverts too: a mux2i_4 and a clkinv_8 reach
+# the rising wire 0.24 ns sooner at ss than a mux2_4 and a clkbuf_16 did,
+# and a clkinv_16 loaded the mux so that its output passed the slew limit. There a root for each half
 # drives two nodes midway between two partitions, and each node the clock pin
 # of one, so every wire from the mux to a partition pin has the same length.
 # The partition's own root buffer stands at its pin. The four phases run in
@@ -158,8 +179,7 @@ set clock_leaf_nets {}
 set phase_nets {}
 foreach phase {0 1 2 3} {
   set mux_net [[$pll findITerm ph$phase] getNet]
-  set mux [[lindex [input_loads $mux_net] 0] getInst]
-  $mux swapMaster [$db findMaster $clock_mux_cell]
+  set mux [replace_cell [[lindex [input_loads $mux_net] 0] getInst] $clock_mux_cell {A0 A0 A1 A1 S S X Y}]
   set net [output_net $mux]
   dict set phase_nets $phase $net
   lassign [box_of [$pll findITerm ph$phase]] pin_x0 pin_y0 pin_x1 pin_y1
@@ -189,6 +209,7 @@ foreach phase {0 1 2 3} {
   }
   set rise [odb_inst [insert_buffer -buffer_cell $clock_trunk_cell -load_pins [lmap root $roots {buffer_input $root}] \
     -buffer_name clk_ph${phase}_rise -net_name clk_ph${phase}_rise_]]
+  set rise [replace_cell $rise $clock_rise_cell {A A X Y}]
   place_fixed $rise $pin_centre [expr {$pll_y1 + $pll_keepout + (2 + 2 * ($phase % 2)) * $row_height}]
   lappend clock_trunk $rise
   dict set rises $phase $rise
@@ -292,7 +313,7 @@ foreach inst [concat [lreverse $path] [list $buffer_mux]] {
 }
 set divider_clock [$divider findITerm CLK]
 $divider_clock disconnect
-$divider_clock connect [[$phase0_rise findITerm X] getNet]
+$divider_clock connect [[$phase0_rise findITerm Y] getNet]
 
 # On the rising wire itself the divider's clock pin saw 162 ps of slew at tt,
 # over the 150 ps limit, so it takes the wire through a buffer of its own.
@@ -347,7 +368,7 @@ lassign [box_of $phase0_rise] x0 y0 x1 y1
 set register_tap [odb_inst [insert_buffer -buffer_cell $clock_tap_cell -load_pins [lmap iterm $registers {sta_pin $iterm}] \
   -location [list $x1 $y0] -buffer_name clk_ph0_registers -net_name clk_ph0_registers]]
 [$register_tap findITerm A] disconnect
-[$register_tap findITerm A] connect [[$phase0_rise findITerm X] getNet]
+[$register_tap findITerm A] connect [[$phase0_rise findITerm Y] getNet]
 lappend clock_trunk $register_tap
 lappend clock_leaf_nets [[$register_tap findITerm X] getNet]
 puts "clock: clk_ph0 taps [llength $registers] top registers and [dict size $broadcast] broadcast units"
@@ -365,7 +386,7 @@ foreach phase {1 2 3} {
     set inst [odb::dbInst_create $block [$tap getMaster] clk_ph${phase}_match_$kind]
     $inst setLocation [expr {round(($x + $x0 - $rise_x) * $units)}] [expr {round(($y + $y0 - $rise_y) * $units)}]
     $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect [[$rise findITerm X] getNet]
+    [$inst findITerm A] connect [[$rise findITerm Y] getNet]
     lappend clock_trunk $inst
   }
 }

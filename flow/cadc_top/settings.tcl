@@ -127,7 +127,8 @@ set eco_slew_margin 10
 set clock_trunk_cell  sky130_fd_sc_hd__clkbuf_16
 set clock_tap_cell    sky130_fd_sc_hd__clkbuf_4
 set clock_delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkbuf_4}
-set clock_mux_cell    sky130_fd_sc_hd__mux2_4
+set clock_mux_cell    sky130_fd_sc_hd__mux2i_4
+set clock_rise_cell   sky130_fd_sc_hd__clkinv_8
 set clock_reference_cell sky130_fd_sc_hd__clkbuf_8
 
 # Ports that carry clocks get no port buffer. The comparator inputs, which
