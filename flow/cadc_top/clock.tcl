@@ -168,12 +168,13 @@ puts [format "clock: channel at y %.1f, central gap at x %.1f" $channel_y $gap_c
 # leaves its mux through an inverter right above it (in two rows, since the
 # cells are as wide as the pin pitch), at the foot of the central gap, and
 # rises to the channel. The mux inverts too: a mux2i_4 and a clkinv_8 reach
-# the rising wire 0.24 ns sooner at ss than a mux2_4 and a clkbuf_16 did,
-# and a clkinv_16 loaded the mux so that its output passed the slew limit. There a root for each half
-# drives two nodes midway between two partitions, and each node the clock pin
-# of one, so every wire from the mux to a partition pin has the same length.
-# The partition's own root buffer stands at its pin. The four phases run in
-# lanes one row pair apart and are built alike.
+# the rising wire 0.27 ns sooner at ss than a mux2_4 and a clkbuf_16 did,
+# and a clkinv_16 loaded the mux so that its output passed the slew limit.
+# In the channel a root for each half drives two nodes midway between two
+# partitions, and each node the clock pin of one, so every wire from the mux
+# to a partition pin has the same length. The partition's own root buffer
+# stands at its pin. The four phases run in lanes one row pair apart and are
+# built alike.
 set clock_trunk {}
 set clock_leaf_nets {}
 set phase_nets {}
