@@ -12,8 +12,8 @@ ports, registers and rules that a host or a testbench sees are in the
 interface specification (*Column ADC back end: interface*), and the reasons
 behind the floorplan are in *Column ADC back end: plan*.
 
-Figures come from the release build, commit 5d9f775, and its sign-off runs
-(run 13, Release 1.1).
+Figures come from the release build, commit d3dc025, and its sign-off runs
+(run 15, Release 1.2).
 
 Outline
 -------
@@ -254,7 +254,7 @@ and ends on the ``clk_ph0`` flops. The top's segment runs through its
 ``clk_ph0`` flops, then its ``clk_ref`` flops and last its ``clk_buf``
 flops.
 
-Figures are from the release build (commit 5d9f775): its stitching report and
+Figures are from the release build (commit d3dc025): its stitching report and
 the scan shift simulation of its final netlists, which measured the latencies.
 
 =====  ================  ===============  ===========  ===========  ============  =================
@@ -320,11 +320,12 @@ port-budgets`` from the flat timing of the hand-off build.
 
 .. include:: port_budgets.inc.rst
 
-The top overruns its share on ``rd_addr`` and ``rd_en`` by up to 1.5 ns.
-Both are launched on ``clk_buf``, which arrives about 1.5 ns after the
+The top overruns its share on ``rd_addr`` and ``rd_en`` by up to 1.6 ns.
+Both are launched on ``clk_buf``, which arrives about 1.8 ns after the
 top's ``clk_ph0`` registers in the built top, where the plan had the two
-arrive together. The flat slack of those paths stays positive (+1.27 ns at
-worst), since the partition uses less than its own share.
+arrive together. The flat slack of those paths stays positive (+1.40 ns at
+worst, into ``u_part0/rd_addr[2]``), since the partition uses less than its
+own share.
 
 Power and IR drop
 -----------------
@@ -332,15 +333,15 @@ Power and IR drop
 The power figure is taken at tt_025C_1v80 on the testbench's workload test,
 which runs rows back to back at M = 4 and then at M = 1 with the stream
 always ready. It is averaged over the whole run, bring-up included, in the
-release sign-off of the top (run 13).
+release sign-off of the top (run 15).
 
 =========================  ===========  ==================================================
 Part                       mW           Basis
 =========================  ===========  ==================================================
 Macros as reported         152.0        Four partitions at 25.1 mW each (their own
                                         sign-off run), eight SRAMs and the PLL
-Top's own cells            13.3         Clock 7.7, sequential 5.0, combinational 0.5
-Total as reported          165.3
+Top's own cells            13.1         Clock 7.6, sequential 5.0, combinational 0.5
+Total as reported          165.1
 =========================  ===========  ==================================================
 
 The sign-off adds each macro's figure from its limits (3 mW for an SRAM, an
@@ -352,11 +353,11 @@ by about that share on ``VDD`` and ``VSS``, and twice the real value on
 ``VDDA`` and ``VSSA``.
 
 =================================  ==============  ======
-Static IR drop (run 13)            Measured        Limit
+Static IR drop (run 15)            Measured        Limit
 =================================  ==============  ======
 ``VDD`` / ``VSS``, top             0.37% / 0.42%   2%
 ``VDD`` / ``VSS``, partition       0.12% / 0.14%   1%
-``VDDA`` / ``VSSA``                0.72% / 0.65%   2%
+``VDDA`` / ``VSSA``                0.73% / 0.65%   2%
 =================================  ==============  ======
 
 The core grid was sized for 45 mW in each partition, estimated from a
@@ -384,11 +385,10 @@ Sign-off status
 ---------------
 
 Both levels give SIGNOFF PASS in the whole sign-off of the release build
-(run 13), and in its release runs, with DRC, LVS, IR drop, timing in every
+(run 15), and in its release runs, with DRC, LVS, IR drop, timing in every
 mode and corner, the testbench on RTL and gate-level netlists, coverage and
-mutants. The items
-below is a miss of a target that the sign-off command does not measure, so
-the design is handed over with it open.
+mutants. The item below is a miss of a target that the sign-off command
+does not measure, so the design is handed over with it open.
 
 Open items
 ----------
@@ -398,10 +398,10 @@ The following item stands in the project's pending list, with its figure:
 ============  ==================================================================================
 Item          Figure and cause
 ============  ==================================================================================
-Skew within   ``clk_ph0`` 1.954 ns at ss with derate against 0.8 ns. The partition's registers
+Skew within   ``clk_ph0`` 1.767 ns at ss with derate against 0.8 ns. The partition's registers
 a phase       behind its clock gates arrive about 2.0 to 2.2 ns after its pin against 0.9 ns for
               the samplers, which the phase sum keeps from coming later (run 08, Partition
-              phase 0 logic tree), and the top's ``clk_ph0`` registers arrive 0.64 ns after
+              phase 0 logic tree), and the top's ``clk_ph0`` registers arrive 0.37 ns after
               the partitions' mean behind a tree that the buffer clock keeps from coming
-              earlier (run 12, Phase trim after routing).
+              earlier (run 12, Phase trim after routing; run 14, Inverting phase muxes).
 ============  ==================================================================================

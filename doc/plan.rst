@@ -541,6 +541,11 @@ samplers at the top with one leaf buffer for each 16 columns. Each sampler
 leaf drives only the 16 samplers of its phase, so the four phases carry the
 same load at each leaf (R6).
 
+Each test mux is an inverting mux2i_4, and the first cell above it an
+inverter (clkinv_8) that drives the rising wire. The pair passes the edge
+through two stages where a mux2_4 and a clkbuf_16 took four, and reaches
+the wire 0.27 ns sooner at ss (run 14).
+
 The retiming registers have their own ``clk_ph0`` leaf buffers beside the
 sampler leaves, which may run up to 0.2 ns later than the sampler leaves to
 give the quarter-period crossing more margin. The rest of ``clk_ph0`` in the
@@ -597,31 +602,30 @@ Margin against 0.4 ns                                   0.02
 ======================================================  ============
 
 Insertion from the PLL pin to a sampler is held to 2.2 ns at ss_100C_1v60.
-The table splits that figure by segment and gives what a build with the
-final trees measured (phase 1, partition 2, run 09).
+The table splits that figure by segment and gives what the release build
+measured (phase 1, partition 2, column 0, run 15).
 
 =============================================  ===========  ============
 Segment at ss                                  Budget (ns)  Measured
 =============================================  ===========  ============
-PLL pin to the test mux output                 0.35         0.40
-Rising buffer and the wire to the roots        0.30         0.38
-Root, to the node between two partitions       0.40         0.51
-Node, to the partition pin                     0.40         0.47
-Partition pin net, half spine, sampler leaf    0.75         0.87
-Total                                          2.20         2.63
+PLL pin to the test mux output                 0.35         0.25
+Rising inverter and the wire to the roots      0.30         0.26
+Root, to the node between two partitions       0.40         0.48
+Node, to the partition pin                     0.40         0.56
+Partition pin net, half spine, sampler leaf    0.75         0.84
+Total                                          2.20         2.39
 =============================================  ===========  ============
 
-Every stage is a clkbuf_16 that drives 0.5 to 1.2 mm of wire, and each
-comes out 0.07 to 0.12 ns slower than its share, so the derate term is
-0.26 ns and the mismatch may be 0.06 ns at most. Untrimmed, the built trees
-reached 0.04 to 0.10 ns of mismatch (run 09) and missed the sum at ss. The
-trim banks bring the mismatch at the partition pins to within a few
-picoseconds, and what is left, 0.015 to 0.02 ns, lies inside the partition.
-With the trim the worst sum is 0.358 and 0.360 ns at ss in two builds and
-0.196 ns at ff (run 12). The derate term comes to 0.26 ns against its 0.22
-and the mismatch to 0.02 ns against its 0.08, so the sum keeps 0.04 ns of
-margin. The phase-matching script checks the sum
-itself at each column, at ss and ff, on flat timing:
+The inverting mux and the inverter above it come in under their shares.
+Each later stage is a clkbuf_16 that drives 0.5 to 1.2 mm of wire, and
+comes out 0.08 to 0.16 ns over its share, so the derate term is 0.24 ns.
+Untrimmed, the built trees reached 0.04 to 0.10 ns of mismatch (run 09)
+and missed the sum at ss. The trim banks bring the mismatch at the
+partition pins to within a few picoseconds, and what is left, 0.02 to
+0.025 ns, lies inside the partition. The worst sum is 0.343 ns at ss and
+0.184 ns at ff, in the trial build of run 14 and again in the release build
+(run 15), so it keeps 0.057 ns of margin. The phase-matching script checks
+the sum itself at each column, at ss and ff, on flat timing:
 
 ::
 
@@ -796,9 +800,9 @@ Port                   Timed against           Outside     Reason
 ``scan_out``                                               register, which has half a period.
 =====================  ======================  ==========  ==================================================
 
-In the built top the ``clk_buf`` registers arrive about 1.5 ns after the
+In the built top the ``clk_buf`` registers arrive about 1.8 ns after the
 top's ``clk_ph0`` registers, since the buffer clock's tree spans the die,
-so ``rd_en`` and ``rd_addr`` overrun the top's 40% by up to 1.5 ns. Their
+so ``rd_en`` and ``rd_addr`` overrun the top's 40% by up to 1.6 ns. Their
 flat slack stays positive because the partition side uses under half of
 its share (integration notes, section Partition port budgets).
 

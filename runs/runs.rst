@@ -179,3 +179,23 @@ repaired, so the hold column is given only from the clock tree on.
      - 0
      - 0
      - PASS both levels; phase met, skew open
+   * - `Inverting phase muxes <14-inverting-phase-mux.rst>`_
+     - 8f3c850 + change
+     - cadc_top
+     - GDS, checks, sign-off
+     - +0.43
+     - 0
+     - +0.12
+     - 0
+     - 0
+     - phase 0.343 ns, skew 1.767 ns
+   * - `Release 1.2 <15-release-1-2.rst>`_
+     - d3dc025
+     - both
+     - sign-off, release
+     - +0.256 / +0.431
+     - 0
+     - +0.117 / +0.116
+     - 0
+     - 0
+     - PASS both levels; phase met with 57 ps, skew open
