@@ -241,9 +241,9 @@ Rule            Rule as checked                               Run and check     
                 the row and the row takes 256 clk_buf cycles  always high                         last beat X clk_buf cycles after st_valid
                                                               (``check_stream_latency``)          rose, expected 256``
 3.3             The claim comes 1 to 2 clk_buf cycles after   Every sent or dropped row           ``row N was sent although 8 slots were full
-                the XFER cycle, and a slot frees between 3    (``slots_surely_full``,             at its claim``, ``stream row N does not
-                cycles after the credit of its beat 246 and   ``slots_maybe_full``), the full     match converted row M``
-                6 cycles before its last beat                 buffer in ``stream``
+                the XFER cycle, and a slot frees between 3    (``slots_full``), the full buffer   at its claim``, ``stream row N does not
+                cycles after the credit of its beat 246 and   in ``stream``                       match converted row M``
+                6 cycles before its last beat
 7.3             Two edges 6 cycles apart give two rows back   ``stream``, right after ENABLE = 1  ``a waiting line start did not start its row
                 to back and no count                                                              right after the previous one``, ``LINE_DROPS
                                                                                                   read X, expected Y to Z``
