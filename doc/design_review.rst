@@ -273,9 +273,11 @@ because the RTL is frozen: ``M`` and the black level cannot change together
 for one row while rows run back to back, ``SET_BUSY`` reads 0 during a core
 reset while the core holds no settings, no register keeps a record of a
 past lock loss, a core reset clears the stream outputs at any point of the
-``st_clk`` period, and ``scan_en`` is not gated by ``test_mode``. In test
-mode the register port holds settings transfers while ``PLL_LOCK`` is 0, so
-no row can start there.
+``st_clk`` period, and ``scan_en`` is not gated by ``test_mode``. Test mode
+serves scan shift and capture only. The register port holds settings
+transfers while ``PLL_LOCK`` is 0, so no transfer starts and no row runs
+there, and the section Test mode now states this with the outcome of a write
+and of a line start.
 
 The testbench now checks these cycle rules at the ports, each with the
 window the specification gives, in its existing runs (run 03, section
@@ -283,6 +285,5 @@ Interface checks). Still unchecked are a line start evaluated on the very
 edge on which the enable takes effect, the reset release of the
 partitions' and the buffer clock's domains, the aborted row's command at
 the group register, the exact edge of a slot claim (the ports give only a
-window), a settings write that must mix two rows' settings, the settling
-time of ``scan_en``, which the specification leaves open, and ``rst_n``
-changing only with ``scan_clk`` still in test mode.
+window) and the settling time of ``scan_en``, which the specification
+leaves open.

@@ -474,8 +474,37 @@ With ``test_mode`` = 1 every internal clock comes from ``scan_clk``. Phase 0,
 the buffer clock and the register clock take it directly and phases 1 to 3
 take it inverted, so a path between two phase trees is a half-period path. Every reset then
 comes from ``rst_n`` alone through no synchronizer, ``SOFT_RST`` and the lock
-have no effect, and the PLL is held disabled. ``scan_en`` = 1 shifts the four
-chains from ``scan_in`` to ``scan_out`` on the rising edge of ``scan_clk``.
+have no effect on any reset, and the PLL is held disabled. ``scan_en`` = 1
+shifts the four chains from ``scan_in`` to ``scan_out`` on the rising edge of
+``scan_clk``.
+
+Test mode serves scan shift and capture only. No settings transfer starts
+and no row runs in it. The register port holds every transfer while
+``PLL_LOCK`` is 0, and with the PLL held off the lock stays 0, so the core
+never holds a set. The registers can still be written and read on
+``scan_clk``. With ``scan_en`` = 0 the block then behaves as follows,
+whatever ``CTRL`` holds:
+
+=========================================  =====================================================
+Register or port                           In test mode
+=========================================  =====================================================
+``SET_BUSY``                               0 after a block reset, 1 from the first write of
+                                           ``CTRL`` or ``BLACK`` until the next block reset.
+``line_start``                             The first rising edge after a block reset waits for
+                                           the settings, as after any core reset, and every
+                                           later one is dropped.
+``LINE_DROPS``                             Counts every line start after the first since the
+                                           block reset.
+``ROWS_DONE``, ``ROW_DROPS``               0
+``ramp_code``, ``cmp_az``, ``cmp_en``,     0
+``st_valid``
+=========================================  =====================================================
+
+A block reset discards the waiting request and clears the counters, as in
+functional mode.
+
+The inputs keep the following rules in test mode and on the way into and
+out of it.
 
 ===============  ==================================================================
 Signal           Rule

@@ -29,6 +29,7 @@ package cadc_model_pkg;
   localparam int READ_AHEAD_BEATS = 9;      // beats of a freed slot still in the formatter
   localparam int FREE_AFTER_CREDIT_BUF = 3; // slot free after the credit of that many beats back
   localparam int FREE_BEFORE_LAST_BUF = 6;  // and before its last beat is taken
+  localparam int SCAN_RESET_STILL_NS = 16;  // scan_clk still after an rst_n change in test mode
 
   typedef logic signed [15:0] result_t;
   typedef int flips_t [MAX_SAMPLES];

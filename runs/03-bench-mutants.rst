@@ -183,20 +183,20 @@ Two survivors are left.
 - Partition 101, the partition's test-mode reset bypass inverted. It is not
   equivalent at the partition's pins: in test mode the partition is held in
   reset while ``rst_n`` is high and answers no read. No run at the top can
-  reach that, because no row starts in test mode. The register port holds
-  every settings transfer while ``PLL_LOCK`` is 0, and test mode keeps the
-  PLL off, so the core never gets its settings and never reads a partition.
+  reach that, because no row runs in test mode (interface specification,
+  section Test mode). The register port holds every settings transfer while
+  ``PLL_LOCK`` is 0, and test mode keeps the PLL off, so the core never gets
+  its settings and never reads a partition.
   The scan shift simulation of the netlists (``make check-scan``) would
   fail on this fault, since every reset flop of the partition would be held
   in reset during shift.
 
-The second point is open. The interface specification says that in test
-mode the lock has no effect, and that no transfer starts only while SOFT_RST
-or a lock loss holds the core in reset. In test mode neither holds it, yet
-``SET_BUSY`` stays 1 after a settings write and no line start starts a row.
-``testmode`` judges neither, so that the run stands whichever way the
-specification and the register port are brought together. Gate-level runs
-of the bench were not run here.
+The interface specification used to say only that the lock has no effect on
+the resets in test mode, which read as if rows could run there. Its section
+Test mode now states the outcome: no settings transfer starts and no row
+runs, ``SET_BUSY`` stays 1 after a settings write, and line starts are
+counted as if they waited for the settings. ``testmode`` checks this (see
+Interface checks). Gate-level runs of the bench were not run here.
 
 Interface checks
 ----------------
@@ -283,6 +283,22 @@ Rule            Rule as checked                               Run and check     
                 ``test_mode`` changes only in a block reset                                       ``test_mode changed with rst_n high``,
                 of 2 clk_ref cycles or more                                                       ``rst_n rose less than 2 clk_ref cycles
                                                                                                   after test_mode changed``
+1.6             A CTRL write with a new M and a BLACK write   ``settings``, its first two rows    ``row N was not converted with the new M
+                with a row start between them: that row runs  (``check_row_set``)                 with the old black level (CTRL h, BLACK
+                the new M with the old black level, the next                                      h)``, ``row N may take settings sets X to
+                row both new values, each as the only set                                         Y, so it does not show ...``, ``stream row
+                that the windows of 1.12 leave it                                                 N does not match converted row M``
+8.5             In test mode ``rst_n`` changes only with no   Every run, on the stimulus. The     ``rst_n changed in test mode X ns after a
+                ``scan_clk`` edge for half a scan period      ``testmode`` run changes ``rst_n``  scan_clk edge, with the scan clock
+                before it, and the next edge comes 16 ns or   13 times with the scan clock        running``, ``scan_clk changed X ns after
+                more after it                                 stopped                             rst_n in test mode, expected 16 ns or
+                                                                                                  more``
+Test mode       No settings transfer starts and no row runs:  ``testmode``, three line starts     ``SET_BUSY is 0 in test mode after a
+                ``SET_BUSY`` is 0 after a block reset and 1   after a write of ENABLE = 1, every  settings write``, ``SET_BUSY is 1 in test
+                after a settings write, the first line start  STATUS read in test mode            mode with no settings write since the
+                waits and each later one is counted in        (``check_read``), the idle core     block reset``, ``LINE_DROPS read X,
+                LINE_DROPS, ROWS_DONE and ROW_DROPS stay 0,   check on every scan clock edge      expected Y to Y``, ``idle core in test
+                and the core outputs stay idle                                                    mode drives ...``
 ==============  ============================================  ==================================  ============================================
 
 On the frozen RTL ``st_valid`` rose 157.00 cycles after the row ended. The
@@ -330,6 +346,14 @@ Check                       Fault                                               
 8.3                         a 1 ns ``scan_en`` pulse, ``test_mode`` changed 1   workload, testmode
                             ns before ``rst_n`` fell, ``rst_n`` released 1
                             clk_ref cycle after the change
+1.6                         the mixed row expected with the new black level     settings
+                            (wrong expectation), and the formatter taking the
+                            black level that the holding register has at the
+                            row's end (RTL)
+8.5 both sides              the scan clock left running as before, and          testmode
+                            restarted 10 ns after the change
+Test mode                   the register port's hold ignoring the lock while    testmode
+                            ``test_mode`` is 1 (RTL)
 ==========================  ==================================================  ==================
 
 Each fault failed its run with a line from the first table, for example
@@ -377,7 +401,95 @@ The following rules stay unchecked.
   the pins only to within the window above, so a claim in the same cycle as
   the free edge is not aimed at.
 - 8.4, the settle time of ``scan_en``, which the specification leaves open.
-- 8.5. The bench's scan clock runs freely, so ``rst_n`` changes with it
-  running in ``testmode``. A check needs a scan clock that can be held.
-- 1.6 has no directed case. ``settings`` writes BLACK and CTRL near row
-  starts, and a mixed row passes as before.
+
+Test mode and rule 1.6
+----------------------
+
+Three gaps were left after the interface checks. The bench's scan clock ran
+freely, so ``testmode`` changed ``rst_n`` with it running, against rule 8.5.
+The interface specification did not say that no row runs in test mode. Rule
+1.6 had no directed case.
+
+The scan clock now stops low after a falling edge when the bench asks, and
+its first rising edge comes half a period after it is released. Every change
+of ``rst_n`` in test mode goes through one task, which stops the clock,
+waits half a period and then changes ``rst_n`` and releases the clock, so
+the clock stands still for half a period on each side of the change. Half a
+period is the longest a running clock stays at one level, which is why the
+check takes no edge for that long before the change as the clock standing
+still. The block resets across an access in ``testmode`` are now asked for 0
+to 3 scan periods after ``reg_req`` rises and come at the next stop of the
+clock, so they still land in each phase of the handshake, and the access
+waits for the clock to run again. The bench's deadlines count scan clock
+edges in test mode and so pause while it stands.
+
+To find what test mode does with a settings write, we probed the frozen RTL
+with a scratch copy of the bench that reads the register port and the
+sequencer inside the design. After a write of ``CTRL`` = 0005 (``ENABLE`` =
+1, M = 4) the register port's pending flag is set and stays set, its
+transfer request never rises, and the sequencer keeps asking for a set that
+never comes. The first line start after the block reset becomes the waiting
+request, the second and third raise the line drop counter to 1 and 2, and
+the row counter stays at 0. The interface specification (section Test
+mode) now states this, and ``testmode`` writes ``ENABLE`` = 1 where it wrote
+0 and reads ``LINE_DROPS``, ``ROWS_DONE`` and ``STATUS`` after each of its
+three line starts.
+
+``settings`` now brings the core up with M = 2 and BLACK = 00FF, writes
+``CTRL`` for M = 1, reads ``STATUS`` until ``SET_BUSY`` is 0 and only then
+starts its first row. It writes BLACK = FF00 from that row's cycle 100 on.
+The windows of rule 1.12 then leave the first row only the set with M = 1
+and BLACK = 00FF, and the second row only the set with both new values,
+because ``SET_BUSY`` reads 0 again long before it starts. The write two
+reference periods before the second row and the random writes follow as
+before.
+
+Each new check was seen to fail once, on a scratch copy of the bench or the
+RTL outside the repository (second table of Interface checks).
+
+- The old free-running scan clock: ``BENCH FAIL rst_n changed in test mode
+  6.7 ns after a scan_clk edge, with the scan clock running``.
+- A scan clock that restarts 10 ns after the change: ``BENCH FAIL scan_clk
+  changed 10.0 ns after rst_n in test mode, expected 16 ns or more``.
+- A register port that lets the transfer through in test mode: ``BENCH FAIL
+  SET_BUSY is 0 in test mode after a settings write``, then ``BENCH FAIL
+  idle core in test mode drives ramp_code 0 cmp_az 11 cmp_en 1 st_valid 0``.
+- A bench that does not book a BLACK write in test mode: ``BENCH FAIL
+  SET_BUSY is 1 in test mode with no settings write since the block
+  reset``.
+- The new black level expected on the mixed row: ``BENCH FAIL row 0 may
+  take settings sets 3 to 3, so it does not show the new M with the old
+  black level``.
+- A formatter that takes the black level of the holding register at the
+  row's end: ``BENCH FAIL stream row 1 does not match converted row 0``,
+  and at the end of the run ``BENCH FAIL row 0 was not converted with the
+  new M with the old black level (CTRL 0001, BLACK 00ff)``.
+
+With no fault on, the scratch copy passed ``testmode`` and ``settings``.
+The new checks add little to the bench. A count of instructions
+(``valgrind --tool=callgrind`` on the Verilator build) gives 3.96e9 for
+``settings`` against 3.90e9 before and 0.28e9 for ``testmode`` against
+0.25e9, about 0.2% of the whole bench. The sign-off figure moves with the
+load on the machine by more than that.
+
+=====================================  ===============  ===============
+Figure                                 Before           After
+=====================================  ===============  ===============
+``rtl_simulation_s``, 12 runs          28.2 s (load     25.2 s (load
+                                       1.2)             0.2), 27.0 and
+                                                        29.9 s (load 2
+                                                        to 4)
+Simulated time, all runs               749 us           752 us
+``settings`` / ``testmode`` (us)       53 / 15          53 / 18
+Top mutants, all / control             30 of 30 /       30 of 30 /
+                                       19 of 20         19 of 20
+Partition mutants, all / control       30 of 30 /       30 of 30 /
+                                       19 of 20         19 of 20
+``row_cycles_m4`` / ``row_cycles_m1``  4,800 / 1,344    4,800 / 1,344
+=====================================  ===============  ===============
+
+The mutant checks (``--only mutants -j 4``, 425 s for the top and 158 s for
+the partition) left the same two survivors, top 102 and partition 101. No
+row runs in test mode, so partition 101 stays out of reach of any run at the
+top. The twelve runs also pass in the simulator, in 32 s on four threads,
+each compiled on its own. Gate-level runs of the bench were not run.

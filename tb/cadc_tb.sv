@@ -18,8 +18,10 @@
 //            on each side of the take edge, pulses shorter than a
 //            cycle, 260 drops read through a carry, a full buffer
 //            that drops the ninth row, random ready
-// settings   Settings written at random around row starts, and one   Settings and row start, R7
-//            transfer that starts two cycles before a row start
+// settings   A new M and black level written with a row start        Settings and row start, R7
+//            between the two writes, settings written at random
+//            around row starts, and one transfer that starts two
+//            cycles before a row start
 // registers  Every register with random handshakes, a block reset    Register port, Register map,
 //            swept across a write, settings kept in soft reset, a    Resets, R12, R15
 //            trim change and PLL_EN = 0 in mid-row. Seed 9 starts
@@ -35,9 +37,11 @@
 //            reset and around a relock, a line start waiting for
 //            the resend, settings written in reset
 // testmode   test_mode = 1 and scan_en = 0. Registers on scan_clk,   Test mode, Resets
-//            block resets without synchronizer, an idle core,
-//            st_clk from scan_clk and the PLL held off, then the
-//            return to functional mode.
+//            block resets without synchronizer with the scan clock
+//            stopped around each rst_n change, no settings transfer
+//            and no row after ENABLE = 1, line starts counted as
+//            waiting for the settings, st_clk from scan_clk and the
+//            PLL held off, then the return to functional mode.
 
 module cadc_tb;
   import cadc_model_pkg::*;
@@ -126,12 +130,25 @@ module cadc_tb;
   assign timer_clk = test_mode ? scan_clk : ref_clk;
 
   // Scan clock, 25 MHz, in test mode only
+  // It stops low after a falling edge while scan_hold is set, and its first
+  // rising edge comes half a period after the hold ends. It starts held, for
+  // the reset at the start of the run.
   localparam realtime SCAN_PERIOD = 40.0;
+
+  bit      scan_hold = 1'b1;
+  bit      scan_stopped = 1'b0;
+  realtime scan_stop_time = 0.0;
 
   initial begin
     scan_clk = 1'b0;
     wait (configured && test_mode);
     forever begin
+      if (scan_hold) begin
+        scan_stopped = 1'b1;
+        scan_stop_time = $realtime;
+        wait (!scan_hold);
+        scan_stopped = 1'b0;
+      end
       #(SCAN_PERIOD / 2);
       scan_clk = 1'b1;
       timer_edges++;
@@ -139,6 +156,23 @@ module cadc_tb;
       scan_clk = 1'b0;
     end
   end
+
+  // In test mode rst_n changes only while the scan clock stands still. The
+  // clock is stopped for half a period before the change, the longest it
+  // stays at one level while it runs, and restarts with the change, so its
+  // next edge comes half a period after it.
+  task automatic stop_scan_clock();
+    scan_hold = 1'b1;
+    wait (scan_stopped);
+    wait_until(scan_stop_time + SCAN_PERIOD / 2);
+  endtask
+
+  task automatic set_rst_n(logic value);
+    if (test_mode)
+      stop_scan_clock();
+    rst_n = value;
+    scan_hold = 1'b0;
+  endtask
 
   function automatic longint deadline_edge(realtime limit);
     return timer_edges + longint'(limit / timer_period) + 2;
@@ -211,6 +245,7 @@ module cadc_tb;
   // reference cycle before it. held_since is the start of such a stretch.
   realtime held_since;
   realtime pll_off_time;
+  realtime block_reset_time;
 
   // Settings history, one entry per complete register state. A set whose
   // write was performed with the core running must reach the holding
@@ -270,6 +305,7 @@ module cadc_tb;
   int          row_driven_samples [MAX_ROWS];
   int          row_set_low [MAX_ROWS];
   int          row_set_high [MAX_ROWS];
+  int          row_set_used [MAX_ROWS];
   bit          row_back_to_back [MAX_ROWS];
   bit          row_lone [MAX_ROWS];
   realtime     row_free_early [MAX_ROWS];
@@ -697,6 +733,10 @@ module cadc_tb;
             && ack_time >= port_running_since + 12 * ref_period)
           fail($sformatf("SET_BUSY is 1 %0.2f clk_ref cycles after the settings write",
                          (ack_time - set_time[$]) / ref_period));
+        if (test_mode && last_set_write > block_reset_time && value[1] !== 1'b1)
+          fail("SET_BUSY is 0 in test mode after a settings write");
+        if (test_mode && last_set_write <= block_reset_time && value[1] !== 1'b0)
+          fail("SET_BUSY is 1 in test mode with no settings write since the block reset");
         if (value[1] === 1'b0) begin
           busy_clear_time = ack_time;
           busy_clear_set = last_set_before(ack_time - 0.01);
@@ -769,6 +809,7 @@ module cadc_tb;
 
   function automatic void note_block_reset();
     note_core_reset("block reset");
+    block_reset_time = $realtime;
     lock_falls($realtime);
     if (clock_stop_time == FOREVER)
       clock_stop_time = $realtime;
@@ -787,10 +828,10 @@ module cadc_tb;
   endfunction
 
   task automatic block_reset(realtime low_time);
-    rst_n = 1'b0;
+    set_rst_n(1'b0);
     note_block_reset();
     #(low_time);
-    rst_n = 1'b1;
+    set_rst_n(1'b1);
     core_reset_sure = 1'b0;
   endtask
 
@@ -1406,6 +1447,7 @@ module cadc_tb;
           fail($sformatf("row %0d was sent although %0d slots were full at its claim", n, ROW_SLOTS));
         void'(expect_queue.pop_front());
         row_status[n] = ROW_RECEIVED;
+        row_set_used[n] = last_chosen_set;
         row_last_beat[n] = $realtime;
         row_last_tick[n] = beat_tick;
         row_free_early[n] = rx_credit_time + FREE_AFTER_CREDIT_BUF * buf_cycle;
@@ -1684,14 +1726,14 @@ module cadc_tb;
     reg_req = 1'b1;
     rdata_held = 1'b0;
     #(offset);
-    rst_n = 1'b0;
+    set_rst_n(1'b0);
     note_block_reset();
     #(2 * ref_period);
     if (!hold) begin
       reg_req = 1'b0;
       #(random_real(1.0, 10.0));
     end
-    rst_n = 1'b1;
+    set_rst_n(1'b1);
     core_reset_sure = 1'b0;
     if (hold) begin
       wait_ack(1'b1, 12 * ref_period, "a request held across a block reset");
@@ -2008,21 +2050,50 @@ module cadc_tb;
     reg_check(ADDR_STATUS, $realtime);
   endtask
 
+  // A row that must have used exactly one settings set, as the windows of the
+  // transfer leave it and as its stream shows it
+  function automatic void check_row_set(int n, int s, string what);
+    if (row_set_low[n] != s || row_set_high[n] != s)
+      fail($sformatf("row %0d may take settings sets %0d to %0d, so it does not show %s", n, row_set_low[n],
+                     row_set_high[n], what));
+    else if (row_status[n] != ROW_RECEIVED || row_set_used[n] != s)
+      fail($sformatf("row %0d was not converted with %s (CTRL %h, BLACK %h)", n, what, 16'(set_ctrl[s]),
+                     16'(set_black[s])));
+  endfunction
+
   task automatic test_settings();
+    int first;
+    int mixed_set;
+    int new_set;
     plan_edges = 20;
     plan_uniform = 30;
-    bring_up(0, 16'h00FF);
+    bring_up(1, 16'h00FF);
+
+    // A change of M and black level with a row start between the two
+    // writes. That row runs with the new M and the old black level, and the
+    // next row with both new values.
+    reg_write(ADDR_CTRL, 16'h0001);
+    wait_settings();
+    mixed_set = set_ctrl.size() - 1;
+    first = row_total;
     fork
       begin
+        wait_row_cycle(100);
+        reg_write(ADDR_BLACK, 16'hFF00);
+        new_set = set_ctrl.size() - 1;
+        wait_settings();
         write_behind_row_start();
         write_near_row_starts(4);
       end
     join_none
+
     // a line start half a cycle before a reference edge starts the row on one
     @(posedge ref_clk);
     #(3.5 * cycle);
     run_rows(4);
     finish_traffic();
+    check_row_set(first, mixed_set, "the new M with the old black level");
+    check_row_set(first + 1, new_set, "the new M and the new black level");
     check_counters(4, 0, 0);
   endtask
 
@@ -2348,21 +2419,30 @@ module cadc_tb;
     reg_check(8'hFF);
     reg_write(ADDR_BLACK, 16'hA5C3);
     reg_write(ADDR_PLL, 16'h000B);
-    reg_write(ADDR_CTRL, 16'h0004);
+    reg_write(ADDR_CTRL, 16'h0005);
     for (int a = 1; a <= 5; a++)
       reg_check(8'(a));
 
-    // line starts with ENABLE = 0 start no row
-    repeat (3)
+    // No settings transfer starts, so no row runs with ENABLE = 1. The first
+    // line start after the block reset waits for the settings and every
+    // later one is dropped and counted.
+    for (int k = 0; k < 3; k++) begin
       line_request(REQ_IGNORE, 2 * SCAN_PERIOD);
-    #(10 * SCAN_PERIOD);
+      #(4 * SCAN_PERIOD);
+      reg_read(ADDR_LINE_DROPS, value);
+      check_counter("LINE_DROPS", int'(value), k, k);
+      reg_read(ADDR_ROWS_DONE, value);
+      check_counter("ROWS_DONE", int'(value), 0, 0);
+      reg_check(ADDR_STATUS);
+    end
+    reg_read(ADDR_ROW_DROPS, value);
+    check_counter("ROW_DROPS", int'(value), 0, 0);
 
     // SOFT_RST holds nothing, and a block reset clears the registers at once
     reg_write(ADDR_RESET, 16'h0001);
     reg_check(ADDR_RESET);
     for (int k = 0; k < 4; k++) begin
-      write_across_block_reset(ADDR_BLACK, 16'(random32() | 1), k * SCAN_PERIOD / 2 + random_real(0.0, 2.0),
-                               k % 2 == 0);
+      write_across_block_reset(ADDR_BLACK, 16'(random32() | 1), k * SCAN_PERIOD + random_real(0.0, 2.0), k % 2 == 0);
       reg_check(ADDR_BLACK);
       reg_check(ADDR_RESET);
     end
@@ -2385,8 +2465,10 @@ module cadc_tb;
     reg_check(ADDR_PLL);
     #(2 * SCAN_PERIOD);
 
-    // back to functional mode under a block reset, with every register at
-    // its reset value and no lock until the PLL is enabled
+    // Back to functional mode under a block reset, with every register at
+    // its reset value and no lock until the PLL is enabled. The scan clock
+    // stays stopped.
+    stop_scan_clock();
     rst_n = 1'b0;
     note_block_reset();
     #(SCAN_PERIOD / 4);
@@ -2413,6 +2495,25 @@ module cadc_tb;
   always @(scan_en or test_mode)
     if (checking && !test_mode && scan_en !== 1'b0)
       fail("scan_en is 1 with test_mode 0");
+
+  // rst_n in test mode only with the scan clock still
+  realtime test_reset_change = -1.0e6;
+  realtime scan_edge_time = 0.0;
+
+  always @(posedge rst_n or negedge rst_n)
+    if (test_mode) begin
+      if (checking && $realtime - scan_edge_time < SCAN_PERIOD / 2 - 0.001)
+        fail($sformatf("rst_n changed in test mode %0.1f ns after a scan_clk edge, with the scan clock running",
+                       $realtime - scan_edge_time));
+      test_reset_change = $realtime;
+    end
+
+  always @(posedge scan_clk or negedge scan_clk) begin
+    if (checking && $realtime - test_reset_change < SCAN_RESET_STILL_NS - 0.001)
+      fail($sformatf("scan_clk changed %0.1f ns after rst_n in test mode, expected %0d ns or more",
+                     $realtime - test_reset_change, SCAN_RESET_STILL_NS));
+    scan_edge_time = $realtime;
+  end
 
   // ---------------------------------------------------------------------
   // Run
@@ -2476,6 +2577,7 @@ module cadc_tb;
     last_set_write = 0.0;
     held_since = 0.0;
     pll_off_time = 0.0;
+    block_reset_time = 0.0;
     lock_sure_from = FOREVER;
     unlock_sure_from = 0.0;
     unlock_sure_until = FOREVER;
@@ -2520,10 +2622,10 @@ module cadc_tb;
     // clocks them under reset, so core outputs are judged after the first lock.
     configured = 1'b1;
     #(1.0);
-    rst_n = 1'b0;
+    set_rst_n(1'b0);
     note_block_reset();
     #(2 * ref_period);
-    rst_n = 1'b1;
+    set_rst_n(1'b1);
     core_reset_sure = 1'b1;
     checking = 1'b1;
 
