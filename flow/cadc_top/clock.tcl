@@ -267,9 +267,11 @@ foreach iterm [$buffer_mux getITerms] {
   if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} {
     continue
   }
+  # Placement repair may string four or more inverters between the divider
+  # and the mux.
   set source [driver_of [$iterm getNet]]
   set path {}
-  for {set depth 0} {$source ne "" && $depth < 4} {incr depth} {
+  for {set depth 0} {$source ne "" && $depth < 12} {incr depth} {
     set inst [$source getInst]
     if {[$inst findITerm CLK] ne "NULL"} {
       set divider $inst
