@@ -199,3 +199,13 @@ repaired, so the hold column is given only from the clock tree on.
      - 0
      - 0
      - PASS both levels; phase met with 57 ps, skew open
+   * - `Broadcast fences and the top register tree <16-broadcast-fences.rst>`_
+     - d45f6c8 + change
+     - cadc_top
+     - GDS, checks (13 trials)
+     - +0.23 (trial 11)
+     - 0
+     - +0.10
+     - 0
+     - --
+     - not taken; skew 1.650 ns with 48 clock slew misses (trial 11), 2.0 to 2.1 ns with the tree builder's register tree
