@@ -12,8 +12,10 @@ ports, registers and rules that a host or a testbench sees are in the
 interface specification (*Column ADC back end: interface*), and the reasons
 behind the floorplan are in *Column ADC back end: plan*.
 
-Figures come from the release build, commit d3dc025, and its sign-off runs
-(run 15, Release 1.2).
+Figures come from the release build of release 1.2, commit d3dc025, and its
+sign-off runs (run 15). Release 1.3, commit 2c7ffc2, rebuilt the same
+layout, checksum for checksum, and its sign-off gave the same figures but
+for the bench times (run 17).
 
 Outline
 -------
@@ -325,7 +327,9 @@ Both are launched on ``clk_buf``, which arrives about 1.8 ns after the
 top's ``clk_ph0`` registers in the built top, where the plan had the two
 arrive together. The flat slack of those paths stays positive (+1.40 ns at
 worst, into ``u_part0/rd_addr[2]``), since the partition uses less than its
-own share.
+own share. Run 16 met the share with the broadcast units fenced under
+their partitions' pins and clocked from a branch of their own, a layout
+that was not taken for the reasons given there.
 
 Power and IR drop
 -----------------
@@ -385,7 +389,7 @@ Sign-off status
 ---------------
 
 Both levels give SIGNOFF PASS in the whole sign-off of the release build
-(run 15), and in its release runs, with DRC, LVS, IR drop, timing in every
+(runs 15 and 17), and in its release runs, with DRC, LVS, IR drop, timing in every
 mode and corner, the testbench on RTL and gate-level netlists, coverage and
 mutants. The item below is a miss of a target that the sign-off command
 does not measure, so the design is handed over with it open.

@@ -804,7 +804,10 @@ In the built top the ``clk_buf`` registers arrive about 1.8 ns after the
 top's ``clk_ph0`` registers, since the buffer clock's tree spans the die,
 so ``rd_en`` and ``rd_addr`` overrun the top's 40% by up to 1.6 ns. Their
 flat slack stays positive because the partition side uses under half of
-its share (integration notes, section Partition port budgets).
+its share (integration notes, section Partition port budgets). Fences that
+hold each broadcast unit under its partition's pins, with a buffer clock
+branch of their own, met the share with +0.70 ns in run 16, but were not
+taken, because the top's register tree came later in every such rebuild.
 
 RTL freeze
 ----------

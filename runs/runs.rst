@@ -209,3 +209,13 @@ repaired, so the hold column is given only from the clock tree on.
      - 0
      - --
      - not taken; skew 1.650 ns with 48 clock slew misses (trial 11), 2.0 to 2.1 ns with the tree builder's register tree
+   * - `Release 1.3 <17-release-1-3.rst>`_
+     - 2c7ffc2
+     - both
+     - sign-off, release
+     - +0.256 / +0.431
+     - 0
+     - +0.117 / +0.116
+     - 0
+     - 0
+     - PASS both levels; layout of release 1.2; skew open
