@@ -6,7 +6,7 @@ changes below, on 8 threads and later on 4 beside the release build of run 17, e
 followed by ``make check-phase check-skew``, and the port budget table from
 the flat run of the last trial with the clock branch (``make
 build/cadc_top/handoff/ports.json`` and ``flow/scripts/port_budgets.py``).
-The partition was not changed. Thirteen trials, none taken. The one fix that
+The partition was not changed. Fourteen trials, none taken. The one fix that
 stays is the divider search of trial 3, in commit 2c7ffc2, which leaves the
 release layout unchanged.
 
@@ -62,6 +62,8 @@ Release 1.2   --                                                  0.343       1.
 11            Halved by count to groups of 24                     0.331       1.650       +0.23       yes
 12            Halved to groups of 24 within 150 um                0.359       4.846       -0.28       yes
 13            Box halved at its middle four times, equal depth    0.332       2.988       -0.73       yes
+14            Leaves of 24 within 150 um bins, halved by count    0.330       4.596       -0.44       yes
+              at equal depth, tapped from the left root's wire
 ============  ==================================================  ==========  ==========  ==========  ========
 
 Trial 1. The wires into each fence ran along the partition edge, beside
@@ -121,7 +123,13 @@ chain, at 6.79 ns. Halving the box at its middle instead, four times
 everywhere (trial 13), kept every register equally deep but loaded the
 leaves of the dense parts with up to 40 registers: 0.38 ns of clock pin
 slew at ss and 0.25 ns at tt, against the 0.15 ns limit at tt, and the
-tree came 0.5 ns after the partitions at the clock stage.
+tree came 0.5 ns after the partitions at the clock stage. Trial 14 kept
+the leaves small and compact (18 leaves in 150 um bins, at most 24
+registers each) and took phase 0 from the left root's wire, which passes
+over the registers at 0.96 ns, with matched clkbuf_16 loads on the other
+phases' wires. Its five levels of halving came 0.64 ns after the
+partitions at the clock stage, and after routing a branch again carried a
+chain from the ECO round (latest register 6.51 ns).
 
 What was not done
 -----------------

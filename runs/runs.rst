@@ -202,7 +202,7 @@ repaired, so the hold column is given only from the clock tree on.
    * - `Broadcast fences and the top register tree <16-broadcast-fences.rst>`_
      - d45f6c8 + change
      - cadc_top
-     - GDS, checks (13 trials)
+     - GDS, checks (14 trials)
      - +0.23 (trial 11)
      - 0
      - +0.10
