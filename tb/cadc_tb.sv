@@ -692,6 +692,11 @@ module cadc_tb;
       fail($sformatf("%s read %0d, expected %0d to %0d", name, value, low, high));
   endfunction
 
+  function automatic void check_shadow(string name, logic [15:0] value, logic [15:0] expected);
+    if (value !== expected)
+      fail($sformatf("%s read %h, expected %h", name, value, expected));
+  endfunction
+
   // A counter read returns a value held at most 4 clk_ref cycles before the
   // access, which itself comes some cycles after the request.
   function automatic void check_read(logic [7:0] address, logic [15:0] value, realtime request_time,
@@ -704,18 +709,10 @@ module cadc_tb;
       ADDR_ID:
         if (value !== 16'hCAD1)
           fail($sformatf("ID read %h", value));
-      ADDR_CTRL:
-        if (value !== shadow_ctrl)
-          fail($sformatf("CTRL read %h, expected %h", value, shadow_ctrl));
-      ADDR_BLACK:
-        if (value !== shadow_black)
-          fail($sformatf("BLACK read %h, expected %h", value, shadow_black));
-      ADDR_PLL:
-        if (value !== shadow_pll)
-          fail($sformatf("PLL read %h, expected %h", value, shadow_pll));
-      ADDR_RESET:
-        if (value !== shadow_reset)
-          fail($sformatf("RESET read %h, expected %h", value, shadow_reset));
+      ADDR_CTRL: check_shadow("CTRL", value, shadow_ctrl);
+      ADDR_BLACK: check_shadow("BLACK", value, shadow_black);
+      ADDR_PLL: check_shadow("PLL", value, shadow_pll);
+      ADDR_RESET: check_shadow("RESET", value, shadow_reset);
       ADDR_STATUS: begin
         if (value[15:2] !== 14'd0)
           fail($sformatf("STATUS read %h with unused bits set", value));
@@ -769,17 +766,28 @@ module cadc_tb;
     endcase
   endfunction
 
-  task automatic wait_lock();
+  // STATUS is polled until bit index reads level. A time-out fails the run
+  // and leaves reached at 0.
+  task automatic wait_status(int index, logic level, realtime limit, string what, output bit reached);
     logic [15:0] status;
     realtime deadline;
-    deadline = $realtime + 40 * ref_period;
+    deadline = $realtime + limit;
+    reached = 1'b0;
     do begin
       reg_read(ADDR_STATUS, status);
       if ($realtime > deadline) begin
-        fail("PLL_LOCK never rose");
+        fail(what);
         return;
       end
-    end while (!status[0]);
+    end while (status[index] != level);
+    reached = 1'b1;
+  endtask
+
+  task automatic wait_lock();
+    bit locked;
+    wait_status(0, 1'b1, 40 * ref_period, "PLL_LOCK never rose", locked);
+    if (!locked)
+      return;
     lock_sure_from = $realtime;
     core_checking = 1'b1;
     if (!shadow_reset[0]) begin
@@ -791,16 +799,8 @@ module cadc_tb;
   endtask
 
   task automatic wait_settings();
-    logic [15:0] status;
-    realtime deadline;
-    deadline = $realtime + settle_time;
-    do begin
-      reg_read(ADDR_STATUS, status);
-      if ($realtime > deadline) begin
-        fail("SET_BUSY never fell");
-        return;
-      end
-    end while (status[1]);
+    bit clear;
+    wait_status(1, 1'b0, settle_time, "SET_BUSY never fell", clear);
   endtask
 
   // ---------------------------------------------------------------------
@@ -1649,6 +1649,13 @@ module cadc_tb;
       fail($sformatf("ROW_DROPS %0d, expected %0d", value, row_drops));
   endtask
 
+  task automatic bring_up_one_row(int msel, int black);
+    bring_up(msel, black);
+    run_rows(1);
+    finish_traffic();
+    check_counters(1, 0, 0);
+  endtask
+
   task automatic lose_lock();
     stretch_request = 1'b1;
     @(lock_loss_event);
@@ -1803,10 +1810,7 @@ module cadc_tb;
   task automatic test_ramps();
     plan_edges = 80;
     plan_uniform = 10;
-    bring_up(1, -32000);
-    run_rows(1);
-    finish_traffic();
-    check_counters(1, 0, 0);
+    bring_up_one_row(1, -32000);
   endtask
 
   // Line start outcomes and a full row buffer. Requests made while one
@@ -2208,10 +2212,7 @@ module cadc_tb;
     block_reset(2 * ref_period);
     line_request(REQ_IGNORE);
     reg_read(ADDR_RESET, value);
-    bring_up(0, 16'hFFF0);
-    run_rows(1);
-    finish_traffic();
-    check_counters(1, 0, 0);
+    bring_up_one_row(0, 16'hFFF0);
   endtask
 
   // A reset in each cycle of a settings transfer. Each point writes the
@@ -2296,10 +2297,7 @@ module cadc_tb;
   // pulses and with a later return, at M = 2
   task automatic test_chatter();
     plan_pulses = 100;
-    bring_up(1, -100);
-    run_rows(1);
-    finish_traffic();
-    check_counters(1, 0, 0);
+    bring_up_one_row(1, -100);
   endtask
 
   // Settings writes that arrive while the core's own request for the
