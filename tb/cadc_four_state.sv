@@ -77,6 +77,14 @@ module cadc_four_state;
     #3.0;
   endtask
 
+  // Reset held for two periods, then released with the outputs watched
+  task automatic release_reset(realtime period, int watch_periods);
+    #(2 * period);
+    rst_n = 1'b1;
+    watching = 1'b1;
+    #(watch_periods * period);
+  endtask
+
   initial begin
     logic [15:0] status;
 
@@ -89,10 +97,7 @@ module cadc_four_state;
 
     // Functional mode: block reset at its minimum length, then the PLL and a row
     phase = "functional";
-    #(2 * REF_PERIOD);
-    rst_n = 1'b1;
-    watching = 1'b1;
-    #(4 * REF_PERIOD);
+    release_reset(REF_PERIOD, 4);
     reg_write(8'h03, 16'h0009);
     status = '0;
     for (int i = 0; i < 20 && status[0] !== 1'b1; i++)
@@ -123,10 +128,7 @@ module cadc_four_state;
     phase = "test mode";
     test_mode = 1'b1;
     scan_running = 1'b1;
-    #(2 * SCAN_PERIOD);
-    rst_n = 1'b1;
-    watching = 1'b1;
-    #(20 * SCAN_PERIOD);
+    release_reset(SCAN_PERIOD, 20);
     reg_write(8'h04, 16'h0001);
     reg_write(8'h03, 16'h0001);
     #(20 * SCAN_PERIOD);
@@ -140,10 +142,7 @@ module cadc_four_state;
     #(4 * SCAN_PERIOD);
     scan_en = 1'b0;
     rst_n = 1'b0;
-    #(2 * SCAN_PERIOD);
-    rst_n = 1'b1;
-    watching = 1'b1;
-    #(20 * SCAN_PERIOD);
+    release_reset(SCAN_PERIOD, 20);
 
     if (errors == 0)
       $display("BENCH PASS");
