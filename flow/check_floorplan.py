@@ -66,6 +66,15 @@ def read_lef(path, macros, layers=None):
 
 
 # DEF
+def named_entries(text, section):
+    """Name and the rest of each '- NAME ...;' entry of a DEF section."""
+    found = re.search(rf"^{section}\s+\d+\s*;(.*?)^END {section}", text, re.M | re.S)
+    for entry in found[1].split(";") if found else []:
+        fields = re.match(r"\s*-\s+(\S+)(.*)", entry, re.S)
+        if fields:
+            yield fields[1], fields[2]
+
+
 def read_def(path):
     text = Path(path).read_text(errors="replace")
     design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "blockages": [], "wire_layers": set(),
@@ -104,12 +113,7 @@ def read_def(path):
             "orient": place[4] if place else None,
         }
 
-    section = re.search(r"^PINS\s+\d+\s*;(.*?)^END PINS", text, re.M | re.S)
-    for entry in section[1].split(";") if section else []:
-        fields = re.match(r"\s*-\s+(\S+)(.*)", entry, re.S)
-        if not fields:
-            continue
-        body = fields[2]
+    for name, body in named_entries(text, "PINS"):
         use = re.search(r"\+\s+USE\s+(\w+)", body)
         direction = re.search(r"\+\s+DIRECTION\s+(\w+)", body)
         net = re.search(r"\+\s+NET\s+(\S+)", body)
@@ -118,8 +122,8 @@ def read_def(path):
                 r"\+\s+LAYER\s+(\S+)(?:\s+MASK\s+\d+)?\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", body):
             shapes.append((layer, [microns(v) for v in (x1, y1, x2, y2)]))
         place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", body)
-        design["pins"][fields[1].replace("\\", "")] = {
-            "net": net[1].replace("\\", "") if net else fields[1],
+        design["pins"][name.replace("\\", "")] = {
+            "net": net[1].replace("\\", "") if net else name,
             "use": use[1] if use else "SIGNAL",
             "direction": direction[1] if direction else "INPUT",
             "shapes": shapes,
@@ -134,14 +138,9 @@ def read_def(path):
         for x1, y1, x2, y2 in re.findall(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry):
             design["blockages"].append([microns(v) for v in (x1, y1, x2, y2)])
 
-    section = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS", text, re.M | re.S)
-    for entry in section[1].split(";") if section else []:
-        fields = re.match(r"\s*-\s+(\S+)(.*)", entry, re.S)
-        if not fields:
-            continue
-        body = fields[2]
+    for name, body in named_entries(text, "NETS"):
         head = re.split(r"\+\s+(?:ROUTED|FIXED|COVER|NOSHIELD|USE|SOURCE|WEIGHT)\b", body, maxsplit=1)[0]
-        design["nets"][fields[1].replace("\\", "")] = [
+        design["nets"][name.replace("\\", "")] = [
             (instance.replace("\\", ""), pin) for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
         design["wire_layers"] |= set(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", body))
 
