@@ -541,12 +541,7 @@ def main():
     run("scan", lambda: check_scan(design, macros))
     run("layers", lambda: check_layers(level, design, settings, layers))
 
-    # A miss listed in signoff/pending as floorplan.LEVEL.CHECK is printed
-    # as OPEN and does not fail the run; a could-not-run result always fails.
-    listed = read_pending(Path("signoff/pending"))
-    for index, (name, verdict, words) in enumerate(results):
-        if verdict == "FAIL" and not words.startswith("could not run") and f"floorplan.{level}.{name}" in listed:
-            results[index] = (name, "OPEN", words)
+    open_pending(results, f"floorplan.{level}")
     for name, verdict, words in results:
         print(f"{verdict:5} {name:12}  {words}")
     failed = [name for name, verdict, _ in results if verdict == "FAIL"]
@@ -563,6 +558,15 @@ def read_pending(path):
             if words and not words[0].startswith("#"):
                 keys.add(words[0])
     return keys
+
+
+def open_pending(results, prefix):
+    """Turns each FAIL listed in signoff/pending as PREFIX.CHECK into OPEN, which
+    does not fail the run. A check that could not run still fails."""
+    listed = read_pending(Path("signoff/pending"))
+    for index, (check, verdict, words) in enumerate(results):
+        if verdict == "FAIL" and not words.startswith("could not run") and f"{prefix}.{check}" in listed:
+            results[index] = (check, "OPEN", words)
 
 
 if __name__ == "__main__":

@@ -7,7 +7,7 @@ import re
 import sys
 from pathlib import Path
 
-from check_floorplan import read_pending
+from check_floorplan import open_pending
 
 # Report, its line and the check that it gives. Setup is judged at the slow
 # corner and hold at the fast one, on the placed, global-route, routed and
@@ -59,12 +59,7 @@ def main():
         except ValueError as error:
             results.append((check, "FAIL", str(error)))
 
-    # A miss listed in signoff/pending as flow.LEVEL.CHECK is printed as OPEN
-    # and does not fail the run; a check that could not run always fails.
-    listed = read_pending(Path("signoff/pending"))
-    for index, (check, verdict, words) in enumerate(results):
-        if verdict == "FAIL" and not words.startswith("could not run") and f"flow.{options.level}.{check}" in listed:
-            results[index] = (check, "OPEN", words)
+    open_pending(results, f"flow.{options.level}")
     for check, verdict, words in results:
         print(f"{verdict:5} {check:18} {words}")
     failed = [check for check, verdict, _ in results if verdict == "FAIL"]
