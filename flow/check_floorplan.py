@@ -346,7 +346,7 @@ def check_pins(level, design):
     if not columns:
         raise Miss(f"{words}; no col_cmp pins")
     if wrong or order:
-        problems = wrong[:3] + [f"col_cmp[{order[0]}] not left of the next column"] * bool(order)
+        problems = wrong[:3] + ([f"col_cmp[{order[0]}] not left of the next column"] if order else [])
         raise Miss(f"{words}; {len(wrong)} misplaced, {len(order)} out of column order: {', '.join(problems)}")
     return words + "; col_cmp in column order"
 
