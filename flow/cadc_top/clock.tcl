@@ -255,10 +255,12 @@ puts "clock: [dict size $trim_banks] trim banks of [llength $trim_cells] inverte
 # Phase 0 taps
 # The divider takes clk_ph0 at the foot of the rising wire, so clk_buf starts
 # one buffer, one clock to output and one mux delay after clk_ph0. Each
-# broadcast unit taps the wire to its own partition's pin. The other clk_ph0
-# registers are spread over the whole die, so their tree is deep; they tap
-# the rising wire, behind a delay matched to the partitions' insertion once
-# the tree is built.
+# broadcast unit, and the row buffer's retiming registers of its partition's
+# read data, tap the wire to that partition's pin. With the retiming
+# registers on the tree of the other top registers, that tree spanned the die
+# and came 0.6 ns after the partitions. The other clk_ph0 registers tap the
+# rising wire, behind a delay matched to the partitions' insertion once the
+# tree is built.
 set phase0_net [dict get $phase_nets 0]
 set buffer_source [lindex [get_property [get_clocks clk_buf] sources] 0]
 set buffer_mux [odb_inst [get_cells -of_objects $buffer_source]]
@@ -344,36 +346,153 @@ if {[llength $other_loads]} {
 set broadcast {}
 set broadcast_taps {}
 set registers {}
+set lockups {}
 foreach iterm [input_loads $phase0_net] {
   set inst [$iterm getInst]
   set name [string map {\\ {}} [$inst getName]]
   if {$inst eq $divider || [[$inst getMaster] isBlock] || [$inst getName] in [lmap cell $clock_trunk {$cell getName}]} {
     continue
   }
-  if {[regexp {^u_bcast(\d+)\.} $name -> index]} {
+  if {[regexp {^u_bcast(\d+)\.} $name -> index] || [regexp {^u_rowbuf\.rd_retimed\[(\d+)\]} $name -> index]} {
     dict lappend broadcast $index $iterm
+  } elseif {[$inst findITerm CLK] eq "NULL"} {
+    lappend lockups $iterm
   } else {
     lappend registers $iterm
   }
 }
+# The lockup latches between the partitions' scan chains stand beside the
+# partitions, up to 2 mm from the other top registers. Each joins the group
+# of the partition nearest to it.
+foreach iterm $lockups {
+  lassign [centroid [list $iterm]] x y
+  set nearest ""
+  foreach part $parts {
+    regexp {(\d+)$} [$part getName] -> index
+    lassign [box_of [$part findITerm clk_ph0]] x0 y0 x1 y1
+    set distance [expr {abs($x - ($x0 + $x1) / 2)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set nearest_index $index
+    }
+  }
+  dict lappend broadcast $nearest_index $iterm
+}
+
+# Each partition's group stands in its fence and takes one clkbuf_16 at its
+# centre, with no tree below it. The tree builder gave a group of 35
+# registers eight levels, seven of them single buffers, and 1.2 ns.
 dict for {index iterms} $broadcast {
+  set driver [odb_inst [insert_buffer -buffer_cell $clock_trunk_cell -load_pins [lmap iterm $iterms {sta_pin $iterm}] \
+    -location [centroid $iterms] -buffer_name clk_ph0_group$index -net_name clk_ph0_group$index]]
   set pin [[$block findInst u_part$index] findITerm clk_ph0]
   lassign [box_of $pin] x0 y0 x1 y1
-  set tap [odb_inst [insert_buffer -buffer_cell $clock_tap_cell -load_pins [lmap iterm $iterms {sta_pin $iterm}] \
+  set tap [odb_inst [insert_buffer -buffer_cell $clock_tap_cell -load_pins [list [buffer_input $driver]] \
     -location [list [expr {$x0 - 12.0}] [expr {$y0 - 5 * $row_height}]] -buffer_name clk_ph0_bcast$index -net_name clk_ph0_bcast$index]]
   [$tap findITerm A] disconnect
   [$tap findITerm A] connect $part_net(u_part$index,0)
-  lappend clock_trunk $tap
-  lappend clock_leaf_nets [[$tap findITerm X] getNet]
-  dict set broadcast_taps $index $tap
+  lappend clock_trunk $tap $driver
+  dict set broadcast_taps $index $driver
 }
+
+# Top register tree
+# The tree builder gave the other top registers eight to ten levels, with
+# chains of single buffers, and they came 0.4 to 0.8 ns after the
+# partitions. They get a tree by script instead. A group of registers that
+# spans more than register_leaf_span is cut at its widest gap along the
+# longer side of its box, and one of more than register_leaf_size registers
+# is halved by count, until each group gets a leaf clkbuf_16 of its own.
+# The leaves are then halved by count, so that every leaf sits the same
+# number of levels down. Groups halved by count alone reached over a
+# millimetre where registers are sparse, and such a leaf left 0.87 ns of
+# slew.
+set register_leaf_size 24
+set register_leaf_span 300.0
+proc register_node {pins location} {
+  global clock_trunk_cell register_cells
+  set inst [odb_inst [insert_buffer -buffer_cell $clock_trunk_cell -load_pins $pins \
+    -location $location -buffer_name clk_ph0_register_node -net_name clk_ph0_register_node]]
+  lappend register_cells $inst
+  return $inst
+}
+proc halve_by_count {items} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set order [lsort -real -index $axis $items]
+  set half [expr {([llength $order] + 1) / 2}]
+  list [lrange $order 0 [expr {$half - 1}]] [lrange $order $half end]
+}
+proc split_at_gap {items} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set order [lsort -real -index $axis $items]
+  set cut 1
+  set widest -1.0
+  for {set i 1} {$i < [llength $order]} {incr i} {
+    set gap [expr {[lindex $order $i $axis] - [lindex $order [expr {$i - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  list [lrange $order 0 [expr {$cut - 1}]] [lrange $order $cut end]
+}
+proc span_of {items} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+proc register_subtree {children levels} {
+  if {$levels == 0} {
+    return [lindex $children 0 0]
+  }
+  if {[llength $children] == 1} {
+    set parts [list $children]
+  } else {
+    set parts [halve_by_count $children]
+  }
+  set subtrees [lmap part $parts {register_subtree $part [expr {$levels - 1}]}]
+  set node [register_node [lmap subtree $subtrees {buffer_input $subtree}] [centroid [lmap subtree $subtrees {$subtree findITerm A}]]]
+  return $node
+}
+set register_cells {}
+set pending [list [lmap iterm $registers {list $iterm {*}[centroid [list $iterm]]}]]
+set leaves {}
+while {[llength $pending]} {
+  set items [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[llength $items] > 1 && [span_of $items] > $register_leaf_span} {
+    lappend pending {*}[split_at_gap $items]
+    continue
+  }
+  if {[llength $items] > $register_leaf_size} {
+    lappend pending {*}[halve_by_count $items]
+    continue
+  }
+  set group [lmap item $items {lindex $item 0}]
+  set leaf [register_node [lmap iterm $group {sta_pin $iterm}] [centroid $group]]
+  lappend leaves [list $leaf {*}[centroid [list [$leaf findITerm A]]]]
+  puts [format "clock: register leaf of %d at %.0f %.0f, span %.0f um" [llength $group] {*}[centroid $group] [span_of $items]]
+}
+set levels [expr {int(ceil(log([llength $leaves]) / log(2)))}]
+set register_root [register_subtree $leaves $levels]
+
+# A trunk buffer halfway from the tap on the rising wire reaches the root.
 lassign [box_of $phase0_rise] x0 y0 x1 y1
-set register_tap [odb_inst [insert_buffer -buffer_cell $clock_tap_cell -load_pins [lmap iterm $registers {sta_pin $iterm}] \
+lassign [centroid [list [$register_root findITerm A]]] root_x root_y
+set register_trunk [odb_inst [insert_buffer -buffer_cell $clock_trunk_cell -load_pins [list [buffer_input $register_root]] \
+  -location [list [expr {($x1 + $root_x) / 2}] [expr {($y0 + $root_y) / 2}]] \
+  -buffer_name clk_ph0_register_trunk -net_name clk_ph0_register_trunk]]
+set register_tap [odb_inst [insert_buffer -buffer_cell $clock_trunk_cell -load_pins [list [buffer_input $register_trunk]] \
   -location [list $x1 $y0] -buffer_name clk_ph0_registers -net_name clk_ph0_registers]]
 [$register_tap findITerm A] disconnect
 [$register_tap findITerm A] connect [[$phase0_rise findITerm Y] getNet]
-lappend clock_trunk $register_tap
-lappend clock_leaf_nets [[$register_tap findITerm X] getNet]
+lappend clock_trunk $register_tap $register_trunk {*}$register_cells
+puts "clock: top register tree of [llength $register_cells] cells, [llength $leaves] leaves, $levels levels"
 puts "clock: clk_ph0 taps [llength $registers] top registers and [dict size $broadcast] broadcast units"
 
 # The phase 0 rising wire carries the divider's buffer and the register tap
@@ -423,6 +542,56 @@ foreach iterm $sram_pins {
 lappend clock_leaf_nets $buffer_net
 puts "clock: [llength $sram_pins] SRAM clock pins buffered"
 
+# Buffer clock of the broadcast units
+# The read address registers of each broadcast unit launch into their
+# partition, whose share of the period counts from its own register clock.
+# On the buffer clock tree they came 2.2 ns after it. They take a branch of
+# their own instead, from the buffer clock mux along a lane below the phase
+# lanes, which is joined to the mux once the tree is built, so that the tree
+# builder does not balance it with the registers.
+set broadcast_buffer {}
+foreach iterm [input_loads $buffer_net] {
+  if {[regexp {^u_bcast(\d+)\.} [[$iterm getInst] getName] -> index]} {
+    dict lappend broadcast_buffer $index $iterm
+  }
+}
+if {[dict size $broadcast_buffer] != [llength $parts]} {
+  error "clock: buffer clock registers found for [dict size $broadcast_buffer] broadcast units"
+}
+set lane_y [expr {$channel_y - 12 * $row_height}]
+set broadcast_buffer_taps {}
+set branch_roots {}
+foreach side {left right} first {0 2} {
+  set nodes_x {}
+  set taps {}
+  foreach index [list $first [expr {$first + 1}]] {
+    set pin [[$block findInst u_part$index] findITerm rd_en]
+    lassign [box_of $pin] x0 y0 x1 y1
+    set tap [odb_inst [insert_buffer -buffer_cell $clock_tap_cell \
+      -load_pins [lmap iterm [dict get $broadcast_buffer $index] {sta_pin $iterm}] \
+      -location [list [expr {$x0 - 12.0}] [expr {$y0 - 12 * $row_height}]] \
+      -buffer_name clk_buf_bcast$index -net_name clk_buf_bcast$index]]
+    dict set broadcast_buffer_taps $index $tap
+    lappend taps $tap
+    lappend nodes_x [expr {($x0 + $x1) / 2}]
+  }
+  set node [odb_inst [insert_buffer -buffer_cell $clock_trunk_cell -load_pins [lmap tap $taps {buffer_input $tap}] \
+    -location [list [expr {([lindex $nodes_x 0] + [lindex $nodes_x 1]) / 2}] $lane_y] \
+    -buffer_name clk_buf_node_$side -net_name clk_buf_node_$side]]
+  set root [odb_inst [insert_buffer -buffer_cell $clock_trunk_cell -load_pins [list [buffer_input $node]] \
+    -location [list [expr {$gap_centre + ($side eq "left" ? -6.0 : 6.0)}] $lane_y] \
+    -buffer_name clk_buf_root_$side -net_name clk_buf_root_$side]]
+  lappend clock_trunk {*}$taps $node $root
+  lappend branch_roots $root
+}
+lassign [box_of $buffer_mux] x0 y0 x1 y1
+set broadcast_branch [odb_inst [insert_buffer -buffer_cell $clock_trunk_cell \
+  -load_pins [lmap root $branch_roots {buffer_input $root}] \
+  -location [list $x0 [expr {$y1 + $row_height}]] -buffer_name clk_buf_branch -net_name clk_buf_branch]]
+[$broadcast_branch findITerm A] disconnect
+lappend clock_trunk $broadcast_branch
+puts "clock: buffer clock branch to [dict size $broadcast_buffer_taps] broadcast units"
+
 # Reference clock
 set reference_net ""
 foreach iterm [input_loads [[$block findBTerm ref_clk] getNet]] {
@@ -460,8 +629,13 @@ puts "clock: [llength $clock_trunk] trunk cells, leaf nets $clock_leaf_nets"
 # st_clk leaves from the leaf that clocks the stream output registers, through
 # its port buffer placed beside theirs
 proc clock_after_tree {} {
-  global stream_clock_buffer units
+  global stream_clock_buffer units buffer_mux broadcast_branch
   set block [ord::get_db_block]
+
+  set branch [get_cells [$broadcast_branch getName]]
+  unset_dont_touch $branch
+  [$broadcast_branch findITerm A] connect [output_net $buffer_mux]
+  set_dont_touch $branch
 
   # The tree builder sized some upper cells of the buffer clock for their
   # pins, not for the way around an SRAM: a clkbuf_4 that drove 588 um down an
@@ -551,7 +725,7 @@ proc mean_latency {clock scene {skip {}} {only {}}} {
 # One delay cell ahead of some pins, sized to the delay still missing
 proc add_delay {pins missing} {
   global clock_delay_cells clock_trunk
-  set cell [expr {$missing > 0.5 ? [lindex $clock_delay_cells 0] : [lindex $clock_delay_cells 1]}]
+  set cell [expr {$missing > 0.9 ? [lindex $clock_delay_cells 0] : [lindex $clock_delay_cells 1]}]
   set held [get_cells -of_objects $pins]
   unset_dont_touch $held
   set inst [odb_inst [insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name clk_delay -net_name clk_delay]]
@@ -569,7 +743,8 @@ proc add_delay {pins missing} {
 # it is the scan clock like clk_ph0, and a late clk_ph0 would otherwise call
 # for nanoseconds of hold delay on every crossing.
 proc clock_balance {} {
-  global parts part_dir part_cell register_tap buffer_net reference_net broadcast_taps
+  global parts part_dir part_cell register_trunk buffer_net reference_net broadcast_taps broadcast_buffer_taps
+  global broadcast_branch
   set lib $part_dir/${part_cell}_ss_100C_1v60.lib
   set targets {}
   foreach part $parts {
@@ -581,9 +756,9 @@ proc clock_balance {} {
   }
   set target [expr {[tcl::mathop::+ {*}$targets] / [llength $targets]}]
 
-  # Each broadcast unit taps the wire to its own partition's pin, and its
-  # registers come that partition's insertion after the pin, like the
-  # partition's own logic registers.
+  # Each broadcast unit and its partition's retiming registers tap the wire
+  # to that partition's pin, and come that partition's insertion after the
+  # pin, like the partition's own logic registers.
   foreach part $parts target_part $targets {
     regexp {u_part(\d+)} [$part getName] -> index
     if {![dict exists $broadcast_taps $index]} {
@@ -591,7 +766,7 @@ proc clock_balance {} {
     }
     set tap [dict get $broadcast_taps $index]
     for {set step 0} {$step < 12} {incr step} {
-      set missing [expr {$target_part - [mean_latency clk_ph0 ss {} "^u_bcast$index\\."]}]
+      set missing [expr {$target_part - [mean_latency clk_ph0 ss {} "^(u_bcast$index\\.|u_rowbuf\\.rd_retimed\\\\?\\\[$index)"]}]
       puts [format "clock: broadcast unit %d %.3f ns ahead of its partition" $index $missing]
       if {$missing < 0.1} {
         break
@@ -600,16 +775,34 @@ proc clock_balance {} {
     }
   }
 
-  for {set step 0} {$step < 12} {incr step} {
-    set missing [expr {$target - [mean_latency clk_ph0 ss {^u_bcast}]}]
-    puts [format "clock: top clk_ph0 registers %.3f ns ahead of the partitions" $missing]
-    if {$missing < 0.1} {
-      break
+  set tapped {^(u_bcast|u_rowbuf\.rd_retimed)}
+
+  # and so do the broadcast units' buffer clock registers
+  foreach part $parts target_part $targets {
+    regexp {u_part(\d+)} [$part getName] -> index
+    set tap [dict get $broadcast_buffer_taps $index]
+    for {set step 0} {$step < 12} {incr step} {
+      set missing [expr {$target_part - [mean_latency clk_buf ss {} "^u_bcast$index\\."]}]
+      puts [format "clock: broadcast unit %d buffer clock %.3f ns ahead of its partition" $index $missing]
+      if {$missing < 0.1} {
+        break
+      }
+      add_delay [buffer_input $tap] $missing
     }
-    add_delay [buffer_input $register_tap] $missing
   }
 
-  set phase0 [mean_latency clk_ph0 ss {^u_bcast}]
+  for {set step 0} {$step < 12} {incr step} {
+    set missing [expr {$target - [mean_latency clk_ph0 ss $tapped]}]
+    puts [format "clock: top clk_ph0 registers %.3f ns ahead of the partitions" $missing]
+    # The smallest delay cell adds about 0.23 ns, and a top register after
+    # the partitions' latest widens the skew, so a smaller gap stays.
+    if {$missing < 0.15} {
+      break
+    }
+    add_delay [buffer_input $register_trunk] $missing
+  }
+
+  set phase0 [mean_latency clk_ph0 ss $tapped]
   foreach clock {clk_buf clk_ref} net [list $buffer_net $reference_net] {
     for {set step 0} {$step < 12} {incr step} {
       set missing [expr {$phase0 - [mean_latency $clock ss]}]
@@ -617,7 +810,11 @@ proc clock_balance {} {
       if {$missing < 0.1} {
         break
       }
-      add_delay [lmap iterm [input_loads [[ord::get_db_block] findNet $net]] {sta_pin $iterm}] $missing
+      set loads [lmap iterm [input_loads [[ord::get_db_block] findNet $net]] {
+        if {[$iterm getInst] eq $broadcast_branch} continue
+        sta_pin $iterm
+      }]
+      add_delay $loads $missing
     }
   }
 }

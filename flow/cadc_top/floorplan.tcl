@@ -142,21 +142,6 @@ place_macro -macro_name [$pll getName] -location [list $pll_x $pll_y] -orientati
 set row_keepout [expr {$pll_keepout + $macro_halo}]
 cut_rows -halo_width_x $row_keepout -halo_width_y $row_keepout
 
-# Partitions
-# Each stands under its own columns, flush with the core at the side edges.
-set part_index 0
-foreach part [instances_of $block cadc_part] {
-  set x [snap [expr {$part_index * $part_pitch + $part_margin}] $met4_pitch]
-  if {$x + $part_width > $core_right} {
-    set x [snap [expr {$x - $met4_pitch}] $met4_pitch]
-  }
-  place_macro -macro_name [$part getName] -location [list $x $part_y] -orientation R0 -exact
-  incr part_index
-}
-if {$part_index != $part_count} {
-  error "found $part_index partitions, expected $part_count"
-}
-
 # SRAMs
 # Each pair faces its write ports (port 0) across the inner gap, so the second
 # SRAM of a pair is the mirror of the first. The list follows the instance
@@ -173,6 +158,70 @@ foreach sram $srams gap [list $pair_gap $side_gap $pair_gap $central_gap $pair_g
     -orientation $orient -exact
   set x [expr {$x + $sram_width + $gap}]
   incr index
+}
+
+# SRAM pin edges
+# The turned SRAMs have their pins along both long edges. Repair buffers that
+# stood flush with such an edge took the met3 tracks that its read data pins
+# leave by, and global routing overflowed there. The rows stop further from
+# those edges, which is why the SRAMs are placed ahead of the partitions.
+cut_rows -halo_width_x $sram_pin_clearance -halo_width_y $macro_halo
+
+# Partitions
+# Each stands under its own columns, flush with the core at the side edges.
+set part_index 0
+foreach part [instances_of $block cadc_part] {
+  set x [snap [expr {$part_index * $part_pitch + $part_margin}] $met4_pitch]
+  if {$x + $part_width > $core_right} {
+    set x [snap [expr {$x - $met4_pitch}] $met4_pitch]
+  }
+  place_macro -macro_name [$part getName] -location [list $x $part_y] -orientation R0 -exact
+  incr part_index
+}
+if {$part_index != $part_count} {
+  error "found $part_index partitions, expected $part_count"
+}
+
+# Broadcast unit fences
+# Each broadcast unit holds the command and read address registers of one
+# partition, and the row buffer retimes that partition's read data. Left
+# free, placement pulled the read address registers of two partitions
+# together towards the row buffer, up to 1.1 mm from their pins, and spread
+# the retiming registers over up to 430 um. Each partition's registers go
+# into a fence under its pins.
+# The fence stands clear of the rows along the partition edge, where the
+# phase trunks end, since the wires into a fence there ran beside a trunk and
+# added 30 fF to it.
+foreach part [instances_of $block cadc_part] {
+  regexp {(\d+)$} [$part getName] -> index
+  set xs {}
+  foreach iterm [$part getITerms] {
+    if {[regexp {^(win_cmd|rd_en|rd_addr|rd_data)} [[$iterm getMTerm] getName]]} {
+      set box [$iterm getBBox]
+      lappend xs [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+    }
+  }
+  set x1 [snap [expr {[tcl::mathfunc::min {*}$xs] - $broadcast_margin}] $site_width]
+  set x2 [snap [expr {[tcl::mathfunc::max {*}$xs] + $broadcast_margin}] $site_width]
+  set y2 [expr {$part_y - $broadcast_clearance * $row_height}]
+  set y1 [expr {$y2 - $broadcast_rows * $row_height}]
+  set region [odb::dbRegion_create $block broadcast_$index]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  set group [odb::dbGroup_create $region broadcast_$index]
+  set members 0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string match "u_bcast$index.*" $name] || [string match "u_rowbuf.rd_retimed\\\[$index\\\]*" $name]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {!$members} {
+    error "no instance of broadcast unit $index"
+  }
+  puts [format "floorplan: broadcast unit %d, %d cells in %.1f to %.1f, %.1f to %.1f" $index $members $x1 $x2 $y1 $y2]
 }
 
 # Rows and taps

@@ -32,6 +32,15 @@ set notch_width 600.0
 # Rows and core straps stay this far from every macro
 set macro_halo 2.0
 
+# Cells stay this far from the SRAMs' pin edges
+set sram_pin_clearance 6.0
+
+# Fence of each broadcast unit under its partition's command pins, in rows
+# below the partition
+set broadcast_rows 6
+set broadcast_clearance 14
+set broadcast_margin 6.0
+
 # PLL keep-out and its analog supply
 set pll_keepout 20.0
 
