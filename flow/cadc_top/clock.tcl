@@ -361,60 +361,10 @@ foreach iterm [input_loads $phase0_net] {
     lappend registers $iterm
   }
 }
-# The lockup latches between the partitions' scan chains stand beside the
-# partitions, up to 2 mm from the other top registers. Each joins the group
-# of the partition nearest to it.
-foreach iterm $lockups {
-  lassign [centroid [list $iterm]] x y
-  set nearest ""
-  foreach part $parts {
-    regexp {(\d+)$} [$part getName] -> index
-    lassign [box_of [$part findITerm clk_ph0]] x0 y0 x1 y1
-    set distance [expr {abs($x - ($x0 + $x1) / 2)}]
-    if {$nearest eq "" || $distance < $nearest} {
-      set nearest $distance
-      set nearest_index $index
-    }
-  }
-  dict lappend broadcast $nearest_index $iterm
-}
-
-# Each partition's group stands in its fence and takes one clkbuf_16 at its
-# centre, with no tree below it. The tree builder gave a group of 35
-# registers eight levels, seven of them single buffers, and 1.2 ns.
-dict for {index iterms} $broadcast {
-  set driver [odb_inst [insert_buffer -buffer_cell $clock_trunk_cell -load_pins [lmap iterm $iterms {sta_pin $iterm}] \
-    -location [centroid $iterms] -buffer_name clk_ph0_group$index -net_name clk_ph0_group$index]]
-  set pin [[$block findInst u_part$index] findITerm clk_ph0]
-  lassign [box_of $pin] x0 y0 x1 y1
-  set tap [odb_inst [insert_buffer -buffer_cell $clock_tap_cell -load_pins [list [buffer_input $driver]] \
-    -location [list [expr {$x0 - 12.0}] [expr {$y0 - 5 * $row_height}]] -buffer_name clk_ph0_bcast$index -net_name clk_ph0_bcast$index]]
-  [$tap findITerm A] disconnect
-  [$tap findITerm A] connect $part_net(u_part$index,0)
-  lappend clock_trunk $tap $driver
-  dict set broadcast_taps $index $driver
-}
-
-# Top register tree
-# The tree builder gave the other top registers eight to ten levels, with
-# chains of single buffers, and they came 0.4 to 0.8 ns after the
-# partitions. They get a tree by script instead. A group of registers that
-# spans more than register_leaf_span is cut at its widest gap along the
-# longer side of its box, and one of more than register_leaf_size registers
-# is halved by count, until each group gets a leaf clkbuf_16 of its own.
-# The leaves are then halved by count, so that every leaf sits the same
-# number of levels down. Groups halved by count alone reached over a
-# millimetre where registers are sparse, and such a leaf left 0.87 ns of
-# slew.
-set register_leaf_size 24
-set register_leaf_span 300.0
-proc register_node {pins location} {
-  global clock_trunk_cell register_cells
-  set inst [odb_inst [insert_buffer -buffer_cell $clock_trunk_cell -load_pins $pins \
-    -location $location -buffer_name clk_ph0_register_node -net_name clk_ph0_register_node]]
-  lappend register_cells $inst
-  return $inst
-}
+# Leaf groups
+# A group that spans more than span is cut at its widest gap along the longer
+# side of its box, and one of more than size registers is halved by count.
+# Items are {iterm x y}.
 proc halve_by_count {items} {
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
@@ -446,6 +396,83 @@ proc span_of {items} {
   set ys [lmap item $items {lindex $item 2}]
   expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
 }
+proc leaf_groups {iterms size span} {
+  set pending [list [lmap iterm $iterms {list $iterm {*}[centroid [list $iterm]]}]]
+  set groups {}
+  while {[llength $pending]} {
+    set items [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[llength $items] > 1 && [span_of $items] > $span} {
+      lappend pending {*}[split_at_gap $items]
+    } elseif {[llength $items] > $size} {
+      lappend pending {*}[halve_by_count $items]
+    } else {
+      lappend groups [lmap item $items {lindex $item 0}]
+    }
+  }
+  return $groups
+}
+
+# The lockup latches between the partitions' scan chains stand beside the
+# partitions, up to 2 mm from the other top registers. Each joins the group
+# of the partition nearest to it.
+foreach iterm $lockups {
+  lassign [centroid [list $iterm]] x y
+  set nearest ""
+  foreach part $parts {
+    regexp {(\d+)$} [$part getName] -> index
+    lassign [box_of [$part findITerm clk_ph0]] x0 y0 x1 y1
+    set distance [expr {abs($x - ($x0 + $x1) / 2)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set nearest_index $index
+    }
+  }
+  dict lappend broadcast $nearest_index $iterm
+}
+
+# Each partition's group stands in its fence and gets two levels of clkbuf_16
+# by script. The tree builder gave a group of 35 registers eight levels,
+# seven of them single buffers, and 1.2 ns. One clkbuf_16 for the whole
+# fence left 158 ps of clock pin slew at tt.
+set group_leaf_size 16
+set group_leaf_span 150.0
+dict for {index iterms} $broadcast {
+  set leaves {}
+  foreach group [leaf_groups $iterms $group_leaf_size $group_leaf_span] {
+    lappend leaves [odb_inst [insert_buffer -buffer_cell $clock_trunk_cell -load_pins [lmap iterm $group {sta_pin $iterm}] \
+      -location [centroid $group] -buffer_name clk_ph0_group${index}_leaf -net_name clk_ph0_group${index}_leaf]]
+  }
+  set driver [odb_inst [insert_buffer -buffer_cell $clock_trunk_cell -load_pins [lmap leaf $leaves {buffer_input $leaf}] \
+    -location [centroid [lmap leaf $leaves {$leaf findITerm A}]] -buffer_name clk_ph0_group$index -net_name clk_ph0_group$index]]
+  lappend clock_trunk {*}$leaves
+  set pin [[$block findInst u_part$index] findITerm clk_ph0]
+  lassign [box_of $pin] x0 y0 x1 y1
+  set tap [odb_inst [insert_buffer -buffer_cell $clock_tap_cell -load_pins [list [buffer_input $driver]] \
+    -location [list [expr {$x0 - 12.0}] [expr {$y0 - 5 * $row_height}]] -buffer_name clk_ph0_bcast$index -net_name clk_ph0_bcast$index]]
+  [$tap findITerm A] disconnect
+  [$tap findITerm A] connect $part_net(u_part$index,0)
+  lappend clock_trunk $tap $driver
+  dict set broadcast_taps $index $driver
+}
+
+# Top register tree
+# The tree builder gave the other top registers eight to ten levels, with
+# chains of single buffers, and they came 0.4 to 0.8 ns after the
+# partitions. They get a tree by script instead: a leaf clkbuf_16 for each
+# leaf group, and the leaves halved by count, so that every leaf sits the
+# same number of levels down. Groups halved by count alone reached over a
+# millimetre where registers are sparse, and such a leaf left 0.87 ns of
+# slew.
+set register_leaf_size 24
+set register_leaf_span 300.0
+proc register_node {pins location} {
+  global clock_trunk_cell register_cells
+  set inst [odb_inst [insert_buffer -buffer_cell $clock_trunk_cell -load_pins $pins \
+    -location $location -buffer_name clk_ph0_register_node -net_name clk_ph0_register_node]]
+  lappend register_cells $inst
+  return $inst
+}
 proc register_subtree {children levels} {
   if {$levels == 0} {
     return [lindex $children 0 0]
@@ -460,24 +487,13 @@ proc register_subtree {children levels} {
   return $node
 }
 set register_cells {}
-set pending [list [lmap iterm $registers {list $iterm {*}[centroid [list $iterm]]}]]
 set leaves {}
-while {[llength $pending]} {
-  set items [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  if {[llength $items] > 1 && [span_of $items] > $register_leaf_span} {
-    lappend pending {*}[split_at_gap $items]
-    continue
-  }
-  if {[llength $items] > $register_leaf_size} {
-    lappend pending {*}[halve_by_count $items]
-    continue
-  }
-  set group [lmap item $items {lindex $item 0}]
+foreach group [leaf_groups $registers $register_leaf_size $register_leaf_span] {
   set leaf [register_node [lmap iterm $group {sta_pin $iterm}] [centroid $group]]
   lappend leaves [list $leaf {*}[centroid [list [$leaf findITerm A]]]]
-  puts [format "clock: register leaf of %d at %.0f %.0f, span %.0f um" [llength $group] {*}[centroid $group] [span_of $items]]
+  puts [format "clock: register leaf of %d at %.0f %.0f" [llength $group] {*}[centroid $group]]
 }
+set register_leaves [lmap leaf $leaves {lindex $leaf 0}]
 set levels [expr {int(ceil(log([llength $leaves]) / log(2)))}]
 set register_root [register_subtree $leaves $levels]
 
@@ -542,56 +558,6 @@ foreach iterm $sram_pins {
 lappend clock_leaf_nets $buffer_net
 puts "clock: [llength $sram_pins] SRAM clock pins buffered"
 
-# Buffer clock of the broadcast units
-# The read address registers of each broadcast unit launch into their
-# partition, whose share of the period counts from its own register clock.
-# On the buffer clock tree they came 2.2 ns after it. They take a branch of
-# their own instead, from the buffer clock mux along a lane below the phase
-# lanes, which is joined to the mux once the tree is built, so that the tree
-# builder does not balance it with the registers.
-set broadcast_buffer {}
-foreach iterm [input_loads $buffer_net] {
-  if {[regexp {^u_bcast(\d+)\.} [[$iterm getInst] getName] -> index]} {
-    dict lappend broadcast_buffer $index $iterm
-  }
-}
-if {[dict size $broadcast_buffer] != [llength $parts]} {
-  error "clock: buffer clock registers found for [dict size $broadcast_buffer] broadcast units"
-}
-set lane_y [expr {$channel_y - 12 * $row_height}]
-set broadcast_buffer_taps {}
-set branch_roots {}
-foreach side {left right} first {0 2} {
-  set nodes_x {}
-  set taps {}
-  foreach index [list $first [expr {$first + 1}]] {
-    set pin [[$block findInst u_part$index] findITerm rd_en]
-    lassign [box_of $pin] x0 y0 x1 y1
-    set tap [odb_inst [insert_buffer -buffer_cell $clock_tap_cell \
-      -load_pins [lmap iterm [dict get $broadcast_buffer $index] {sta_pin $iterm}] \
-      -location [list [expr {$x0 - 12.0}] [expr {$y0 - 12 * $row_height}]] \
-      -buffer_name clk_buf_bcast$index -net_name clk_buf_bcast$index]]
-    dict set broadcast_buffer_taps $index $tap
-    lappend taps $tap
-    lappend nodes_x [expr {($x0 + $x1) / 2}]
-  }
-  set node [odb_inst [insert_buffer -buffer_cell $clock_trunk_cell -load_pins [lmap tap $taps {buffer_input $tap}] \
-    -location [list [expr {([lindex $nodes_x 0] + [lindex $nodes_x 1]) / 2}] $lane_y] \
-    -buffer_name clk_buf_node_$side -net_name clk_buf_node_$side]]
-  set root [odb_inst [insert_buffer -buffer_cell $clock_trunk_cell -load_pins [list [buffer_input $node]] \
-    -location [list [expr {$gap_centre + ($side eq "left" ? -6.0 : 6.0)}] $lane_y] \
-    -buffer_name clk_buf_root_$side -net_name clk_buf_root_$side]]
-  lappend clock_trunk {*}$taps $node $root
-  lappend branch_roots $root
-}
-lassign [box_of $buffer_mux] x0 y0 x1 y1
-set broadcast_branch [odb_inst [insert_buffer -buffer_cell $clock_trunk_cell \
-  -load_pins [lmap root $branch_roots {buffer_input $root}] \
-  -location [list $x0 [expr {$y1 + $row_height}]] -buffer_name clk_buf_branch -net_name clk_buf_branch]]
-[$broadcast_branch findITerm A] disconnect
-lappend clock_trunk $broadcast_branch
-puts "clock: buffer clock branch to [dict size $broadcast_buffer_taps] broadcast units"
-
 # Reference clock
 set reference_net ""
 foreach iterm [input_loads [[$block findBTerm ref_clk] getNet]] {
@@ -629,13 +595,8 @@ puts "clock: [llength $clock_trunk] trunk cells, leaf nets $clock_leaf_nets"
 # st_clk leaves from the leaf that clocks the stream output registers, through
 # its port buffer placed beside theirs
 proc clock_after_tree {} {
-  global stream_clock_buffer units buffer_mux broadcast_branch
+  global stream_clock_buffer units
   set block [ord::get_db_block]
-
-  set branch [get_cells [$broadcast_branch getName]]
-  unset_dont_touch $branch
-  [$broadcast_branch findITerm A] connect [output_net $buffer_mux]
-  set_dont_touch $branch
 
   # The tree builder sized some upper cells of the buffer clock for their
   # pins, not for the way around an SRAM: a clkbuf_4 that drove 588 um down an
@@ -743,8 +704,7 @@ proc add_delay {pins missing} {
 # it is the scan clock like clk_ph0, and a late clk_ph0 would otherwise call
 # for nanoseconds of hold delay on every crossing.
 proc clock_balance {} {
-  global parts part_dir part_cell register_trunk buffer_net reference_net broadcast_taps broadcast_buffer_taps
-  global broadcast_branch
+  global parts part_dir part_cell register_trunk register_leaves buffer_net reference_net broadcast_taps
   set lib $part_dir/${part_cell}_ss_100C_1v60.lib
   set targets {}
   foreach part $parts {
@@ -777,17 +737,35 @@ proc clock_balance {} {
 
   set tapped {^(u_bcast|u_rowbuf\.rd_retimed)}
 
-  # and so do the broadcast units' buffer clock registers
-  foreach part $parts target_part $targets {
-    regexp {u_part(\d+)} [$part getName] -> index
-    set tap [dict get $broadcast_buffer_taps $index]
-    for {set step 0} {$step < 12} {incr step} {
-      set missing [expr {$target_part - [mean_latency clk_buf ss {} "^u_bcast$index\\."]}]
-      puts [format "clock: broadcast unit %d buffer clock %.3f ns ahead of its partition" $index $missing]
-      if {$missing < 0.1} {
-        break
-      }
-      add_delay [buffer_input $tap] $missing
+  # The top register tree's nodes drive wires of unequal length, and its
+  # leaves spread over 0.45 ns, which broke the port skew limit at the ramp
+  # DAC registers. Each leaf more than 0.15 ns ahead of the latest gets delay.
+  for {set step 0} {$step < 12} {incr step} {
+    set latencies {}
+    foreach item [dict get [register_latencies ss] clk_ph0] {
+      dict set latencies {*}$item
+    }
+    set arrivals {}
+    foreach leaf $register_leaves {
+      set values [lmap iterm [input_loads [output_net $leaf]] {
+        set pin [get_full_name [sta_pin $iterm]]
+        if {![dict exists $latencies $pin]} continue
+        dict get $latencies $pin
+      }]
+      lappend arrivals [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set early [lmap leaf $register_leaves arrival $arrivals {
+      if {$latest - $arrival <= 0.15} continue
+      list $leaf [expr {$latest - $arrival}]
+    }]
+    puts [format "clock: top register leaves %.3f to %.3f ns, %d more than 0.15 ns early" \
+      [tcl::mathfunc::min {*}$arrivals] $latest [llength $early]]
+    if {![llength $early]} {
+      break
+    }
+    foreach item $early {
+      add_delay [buffer_input [lindex $item 0]] [lindex $item 1]
     }
   }
 
@@ -810,11 +788,7 @@ proc clock_balance {} {
       if {$missing < 0.1} {
         break
       }
-      set loads [lmap iterm [input_loads [[ord::get_db_block] findNet $net]] {
-        if {[$iterm getInst] eq $broadcast_branch} continue
-        sta_pin $iterm
-      }]
-      add_delay $loads $missing
+      add_delay [lmap iterm [input_loads [[ord::get_db_block] findNet $net]] {sta_pin $iterm}] $missing
     }
   }
 }
