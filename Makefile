@@ -106,6 +106,13 @@ $(VIEWS)/cells.stamp: flow/scripts/cell_views.py flow/scripts/view_copies.py FOR
 $(FLOW_CELL_LEF): $(VIEWS)/cells.stamp
 	$(PYTHON_EXE) flow/scripts/cell_views.py $(VIEWS)
 
+# NPC edge profiles of the cells, from the kit's layouts
+$(VIEWS)/npc.stamp: flow/scripts/npc_abutments.py flow/scripts/view_copies.py FORCE
+	$(call stamp,$(PDK_ROOT))
+
+$(VIEWS)/npc_abutments.tcl: $(VIEWS)/npc.stamp
+	$(PYTHON_EXE) flow/scripts/npc_abutments.py $(VIEWS)
+
 # 1: synthesis
 $(BUILD)/%/1_synth.stamp: $$($$*_RTL) constraints/%.sdc $(SYNTH_SCRIPT) $$($$*_LIBS) FORCE
 	$(call stamp,$(TOOL_VERSIONS) $($*_KEEP) $($*_BOXES) $(DONT_USE))
@@ -176,7 +183,7 @@ $(BUILD)/%/6_route.odb: $(BUILD)/%/6_route.stamp
 	@cat $(@D)/reports/grt_summary.txt $(@D)/reports/route_checks.txt
 
 $(BUILD)/%/7_eco.stamp: $(BUILD)/%/6_route.odb constraints/%.sdc $(FLOW_COMMON) flow/scripts/eco.tcl \
-    flow/scripts/clock_report.tcl $$($$*_VIEWS) FORCE
+    flow/scripts/clock_report.tcl $(VIEWS)/npc_abutments.tcl $$($$*_VIEWS) FORCE
 	$(call stamp,$(TOOL_VERSIONS) $(DONT_USE))
 
 $(BUILD)/%/7_eco.odb: $(BUILD)/%/7_eco.stamp

@@ -75,6 +75,117 @@ proc upsize_slew_drivers {} {
   puts "eco: [dict size $resized] drivers over the slew limit made size 16"
 }
 
+# NPC at abutments
+# Some pairs of cells form an NPC notch under 0.27 um where they abut
+# (npc.2), which no placement step knows of. The table of clashing edges
+# comes from the cells' layouts. The right cell of such a pair moves one
+# site right, or else the left cell one site left, into free space, and the
+# rows are checked again.
+source $views_dir/npc_abutments.tcl
+proc mend_npc_abutments {} {
+  global npc_edges npc_clashes
+  set block [ord::get_db_block]
+  set clashes {}
+  foreach pair $npc_clashes {
+    dict set clashes $pair 1
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth]]
+  }
+  set moved 0
+  for {set pass 0} {$pass < 50} {incr pass} {
+    set cells {}
+    foreach inst [$block getInsts] {
+      if {[string match CORE* [[$inst getMaster] getType]]} {
+        set box [$inst getBBox]
+        dict lappend cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
+      }
+    }
+    set found 0
+    dict for {y items} $cells {
+      set items [lsort -integer -index 0 $items]
+      for {set i 1} {$i < [llength $items]} {incr i} {
+        lassign [lindex $items [expr {$i - 1}]] x0 x1 left
+        lassign [lindex $items $i] x2 x3 right
+        if {$x1 != $x2} {
+          continue
+        }
+        set edges {}
+        foreach inst [list $left $right] side {1 0} {
+          set name [[$inst getMaster] getName]
+          if {[$inst getOrient] in {MY R180}} {
+            set side [expr {1 - $side}]
+          }
+          lappend edges [expr {[dict exists $npc_edges $name] ? [lindex [dict get $npc_edges $name] $side] : 0}]
+        }
+        if {![dict exists $clashes $edges]} {
+          continue
+        }
+        incr found
+
+        # Free space in the row segment beside the pair
+        set segment ""
+        foreach row [expr {[dict exists $rows $y] ? [dict get $rows $y] : {}}] {
+          if {[lindex $row 0] <= $x0 && $x3 <= [lindex $row 1]} {
+            set segment $row
+          }
+        }
+        if {$segment eq ""} {
+          error "eco: [$left getName] and [$right getName] stand in no row"
+        }
+        lassign $segment row_x0 row_x1 site
+
+        # The run of abutting cells from the right cell on shifts one site
+        # right into the first gap, or else the run from the left cell on
+        # shifts one site left.
+        set run {}
+        for {set k $i} {$k < [llength $items]} {incr k} {
+          lassign [lindex $items $k] run_x0 run_x1 inst
+          lappend run $inst
+          set limit [expr {$k + 1 < [llength $items] ? [lindex $items [expr {$k + 1}] 0] : $row_x1}]
+          if {$run_x1 + $site <= min($limit, $row_x1)} {
+            break
+          }
+        }
+        set shift $site
+        if {$run_x1 + $site > min($limit, $row_x1) || [llength [lmap inst $run {if {[$inst getPlacementStatus] in {FIRM FIXED COVER}} {set inst} continue}]]} {
+          set run {}
+          for {set k [expr {$i - 1}]} {$k >= 0} {incr k -1} {
+            lassign [lindex $items $k] run_x0 run_x1 inst
+            lappend run $inst
+            set limit [expr {$k > 0 ? [lindex $items [expr {$k - 1}] 1] : $row_x0}]
+            if {$run_x0 - $site >= max($limit, $row_x0)} {
+              break
+            }
+          }
+          set shift [expr {-$site}]
+          if {$run_x0 - $site < max($limit, $row_x0) || [llength [lmap inst $run {if {[$inst getPlacementStatus] in {FIRM FIXED COVER}} {set inst} continue}]]} {
+            error "eco: no free site beside [$left getName] and [$right getName] for their NPC clash"
+          }
+        }
+        foreach inst $run {
+          set status [$inst getPlacementStatus]
+          lassign [$inst getLocation] inst_x inst_y
+          $inst setPlacementStatus PLACED
+          $inst setLocation [expr {$inst_x + $shift}] $inst_y
+          $inst setPlacementStatus $status
+        }
+        set units [$block getDbUnitsPerMicron]
+        puts "eco: NPC clash of [$left getName] and [$right getName] at [expr {$x1 / double($units)}] [expr {$y / double($units)}] um, [llength $run] cells moved"
+        incr moved [llength $run]
+        break
+      }
+    }
+    if {!$found} {
+      puts "eco: $moved cells moved off NPC clashes"
+      return
+    }
+  }
+  error "eco: NPC clashes left after $pass passes"
+}
+
 # The first round always runs, for the static nets that the counts above
 # cannot see.
 set rounds 0
@@ -100,6 +211,7 @@ while {($rounds == 0 || $setup + $hold + $electrical > 0) && $rounds < $eco_roun
   repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
+  mend_npc_abutments
 
   # Nets whose pins were added, moved or resized lose their wires and are
   # routed again.
