@@ -365,21 +365,20 @@ foreach iterm [input_loads $phase0_net] {
 # A group that spans more than span is cut at its widest gap along the longer
 # side of its box, and one of more than size registers is halved by count.
 # Items are {iterm x y}.
-proc halve_by_count {items} {
+proc along_longer_side {items} {
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set order [lsort -real -index $axis $items]
+  list $axis [lsort -real -index $axis $items]
+}
+proc halve_by_count {items} {
+  lassign [along_longer_side $items] axis order
   set half [expr {([llength $order] + 1) / 2}]
   list [lrange $order 0 [expr {$half - 1}]] [lrange $order $half end]
 }
 proc split_at_gap {items} {
-  set xs [lmap item $items {lindex $item 1}]
-  set ys [lmap item $items {lindex $item 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set order [lsort -real -index $axis $items]
+  lassign [along_longer_side $items] axis order
   set cut 1
   set widest -1.0
   for {set i 1} {$i < [llength $order]} {incr i} {
