@@ -12,10 +12,8 @@ ports, registers and rules that a host or a testbench sees are in the
 interface specification (*Column ADC back end: interface*), and the reasons
 behind the floorplan are in *Column ADC back end: plan*.
 
-Figures come from the release build of release 1.2, commit d3dc025, and its
-sign-off runs (run 15). Release 1.3, commit 2c7ffc2, rebuilt the same
-layout, checksum for checksum, and its sign-off gave the same figures but
-for the bench times (run 17).
+Figures come from the release build of release 1.4, commit e62166c, and
+its sign-off runs (run 19).
 
 Outline
 -------
@@ -256,7 +254,7 @@ and ends on the ``clk_ph0`` flops. The top's segment runs through its
 ``clk_ph0`` flops, then its ``clk_ref`` flops and last its ``clk_buf``
 flops.
 
-Figures are from the release build (commit d3dc025): its stitching report and
+Figures are from the release build (commit e62166c): its stitching report and
 the scan shift simulation of its final netlists, which measured the latencies.
 
 =====  ================  ===============  ===========  ===========  ============  =================
@@ -265,8 +263,8 @@ Chain  Flops in each     Top's own flops  Total flops  Of them on   Lockup      
                                                        edge                       cycles)
 =====  ================  ===============  ===========  ===========  ============  =================
 0      1,443             384              6,156        384          2             5,773
-1      1,442             382              6,150        384          2             5,767
-2      1,443             382              6,154        384          2             5,771
+1      1,442             386              6,154        384          2             5,771
+2      1,443             378              6,150        384          2             5,767
 3      1,442             382              6,150        384          2             5,767
 =====  ================  ===============  ===========  ===========  ============  =================
 
@@ -274,8 +272,7 @@ The phase 1 to 3 samplers capture on the falling edge of ``scan_clk`` in
 shift. Where one of them follows a rising-edge flop, it takes the bit in the
 same cycle, so a chain's latency is shorter than its flop count. The latency
 counts the rising edges from driving a bit on ``scan_in`` to reading it at
-``scan_out``, by the rule of the project's scan check. The check's shift
-simulation has not yet run on this build.
+``scan_out``, by the rule of the project's scan check.
 
 Lockup latches (sky130_fd_sc_hd__dlxtn_1) stand only in the top's segment,
 two on each chain, named ``scan_lockup_<chain>_<index>`` (0_0 and 0_1 on
@@ -322,14 +319,14 @@ port-budgets`` from the flat timing of the hand-off build.
 
 .. include:: port_budgets.inc.rst
 
-The top overruns its share on ``rd_addr`` and ``rd_en`` by up to 1.6 ns.
-Both are launched on ``clk_buf``, which arrives about 1.8 ns after the
-top's ``clk_ph0`` registers in the built top, where the plan had the two
-arrive together. The flat slack of those paths stays positive (+1.40 ns at
-worst, into ``u_part0/rd_addr[2]``), since the partition uses less than its
-own share. Run 16 met the share with the broadcast units fenced under
-their partitions' pins and clocked from a branch of their own, a layout
-that was not taken for the reasons given there.
+The top overruns its share on ``rd_addr`` by 0.49 ns and on ``rd_en`` by
+0.11 ns. Both are launched on ``clk_buf``, whose tree from the tree
+builder has eight levels across the die and reaches the broadcast
+registers about 2.7 ns after the partition's capturing registers, where
+the plan had the two arrive together. The fences keep the wires from the
+broadcast registers to the pins short (run 18). The flat slack of those
+paths stays positive (+2.29 ns at worst, into ``u_part0/rd_addr[5]``),
+since the partition uses less than its own share.
 
 Power and IR drop
 -----------------
@@ -337,15 +334,15 @@ Power and IR drop
 The power figure is taken at tt_025C_1v80 on the testbench's workload test,
 which runs rows back to back at M = 4 and then at M = 1 with the stream
 always ready. It is averaged over the whole run, bring-up included, in the
-release sign-off of the top (run 15).
+release sign-off of the top (run 19).
 
 =========================  ===========  ==================================================
 Part                       mW           Basis
 =========================  ===========  ==================================================
 Macros as reported         152.0        Four partitions at 25.1 mW each (their own
                                         sign-off run), eight SRAMs and the PLL
-Top's own cells            13.1         Clock 7.6, sequential 5.0, combinational 0.5
-Total as reported          165.1
+Top's own cells            13.2         Clock 7.7, sequential 5.0, combinational 0.5
+Total as reported          165.2
 =========================  ===========  ==================================================
 
 The sign-off adds each macro's figure from its limits (3 mW for an SRAM, an
@@ -357,9 +354,9 @@ by about that share on ``VDD`` and ``VSS``, and twice the real value on
 ``VDDA`` and ``VSSA``.
 
 =================================  ==============  ======
-Static IR drop (run 15)            Measured        Limit
+Static IR drop (run 19)            Measured        Limit
 =================================  ==============  ======
-``VDD`` / ``VSS``, top             0.37% / 0.42%   2%
+``VDD`` / ``VSS``, top             0.36% / 0.43%   2%
 ``VDD`` / ``VSS``, partition       0.12% / 0.14%   1%
 ``VDDA`` / ``VSSA``                0.73% / 0.65%   2%
 =================================  ==============  ======
@@ -389,7 +386,7 @@ Sign-off status
 ---------------
 
 Both levels give SIGNOFF PASS in the whole sign-off of the release build
-(runs 15 and 17), and in its release runs, with DRC, LVS, IR drop, timing in every
+(run 19), and in its release runs, with DRC, LVS, IR drop, timing in every
 mode and corner, the testbench on RTL and gate-level netlists, coverage and
 mutants. The item below is a miss of a target that the sign-off command
 does not measure, so the design is handed over with it open.
@@ -402,10 +399,10 @@ The following item stands in the project's pending list, with its figure:
 ============  ==================================================================================
 Item          Figure and cause
 ============  ==================================================================================
-Skew within   ``clk_ph0`` 1.767 ns at ss with derate against 0.8 ns. The partition's registers
+Skew within   ``clk_ph0`` 1.619 ns at ss with derate against 0.8 ns. The partition's registers
 a phase       behind its clock gates arrive about 2.0 to 2.2 ns after its pin against 0.9 ns for
               the samplers, which the phase sum keeps from coming later (run 08, Partition
-              phase 0 logic tree), and the top's ``clk_ph0`` registers arrive 0.37 ns after
-              the partitions' mean behind a tree that the buffer clock keeps from coming
-              earlier (run 12, Phase trim after routing; run 14, Inverting phase muxes).
+              phase 0 logic tree), so the skew runs from a partition's earliest sampler to its
+              latest shadow register. The top's own ``clk_ph0`` registers arrive inside that
+              spread (run 18, Top register tree by script).
 ============  ==================================================================================

@@ -448,7 +448,10 @@ them (which is then 32.64 um). The SRAM row starts at 100.79 um, the first
 track position above the bottom strip's 100 um whose top edge also suits the
 global routing grid, so the channel is 742.56 - 100.79 - 479.78 = 162 um. It must stay at least
 40 um for the broadcast registers beside each partition and the turn of the
-clock trunk. The bottom strip is kept at 100 um and the channel is the one
+clock trunk. Each broadcast unit, with the row buffer's retiming registers
+of its partition's read data, stands in an exclusive fence of six rows
+under that partition's command and read pins, 14 rows below the partition
+so that its wires stay clear of the phase trunks' last legs (run 16). The bottom strip is kept at 100 um and the channel is the one
 that grows, because each micron of bottom strip lengthens the phase trunk
 and a micron of channel lengthens it only by half.
 
@@ -498,6 +501,10 @@ ECO round's reroutes there detoured by a millimetre and left slews of 2.8 ns
 (run 07), and with 50 um lanes by half a millimetre, with slews of 1.45 ns
 (run 09). The lanes are therefore 70 um wide, and the ends and outer gaps
 gave up 20 um each.
+
+The rows stop 6 um short of each SRAM's two pin edges. Repair buffers
+placed flush with an edge took the met3 tracks by which its read data
+leave, and global routing overflowed there (run 16).
 
 PLL
 ~~~
@@ -549,9 +556,20 @@ the wire 0.27 ns sooner at ss (run 14).
 The retiming registers have their own ``clk_ph0`` leaf buffers beside the
 sampler leaves, which may run up to 0.2 ns later than the sampler leaves to
 give the quarter-period crossing more margin. The rest of ``clk_ph0`` in the
-partition hangs on a logic branch balanced to the sampler tree. The top's
-``clk_ph0`` registers tap the H-tree with delay matched to the partitions'
-insertion, and each broadcast register taps the leaf next to its partition.
+partition hangs on a logic branch balanced to the sampler tree.
+
+Each fence's ``clk_ph0`` registers take a clkbuf_16 tap on the wire to
+their partition's pin and two levels of clkbuf_16 below it, with delay
+cells that bring them to the partition's insertion. The lockup latches
+between the partitions' scan chains join the fence of the nearest
+partition. The top's other ``clk_ph0`` registers have a tree built by
+script from a tap on the rising wire. They are grouped into leaves of at
+most 24 registers within 300 um, and the leaves are halved by count, so
+that each sits four levels down. After the tree, every leaf more than
+0.15 ns ahead of the latest gets delay, and the whole tree is moved to the
+partitions' mean insertion if it comes more than 0.15 ns ahead of it. The
+tree builder's tree for these registers had nine levels and came 0.37 ns
+after the partitions (run 18).
 
 ``clk_buf`` starts at the divider beside the muxes, about one clock-to-output
 and one mux delay after ``clk_ph0``. Its tree is built that much shorter, so
@@ -622,9 +640,9 @@ comes out 0.08 to 0.16 ns over its share, so the derate term is 0.24 ns.
 Untrimmed, the built trees reached 0.04 to 0.10 ns of mismatch (run 09)
 and missed the sum at ss. The trim banks bring the mismatch at the
 partition pins to within a few picoseconds, and what is left, 0.02 to
-0.025 ns, lies inside the partition. The worst sum is 0.343 ns at ss and
-0.184 ns at ff, in the trial build of run 14 and again in the release build
-(run 15), so it keeps 0.057 ns of margin. The phase-matching script checks
+0.025 ns, lies inside the partition. The worst sum is 0.334 ns at ss and
+0.183 ns at ff in the release build of release 1.4 (run 19), so it keeps
+0.066 ns of margin. The phase-matching script checks
 the sum itself at each column, at ss and ff, on flat timing:
 
 ::
@@ -675,7 +693,11 @@ The three stages without a budget are needed: one branch is all the load
 the phase 0 pin can take without delaying its samplers, 136 gates across
 the core need two buffer levels, and a gated net needs a buffer to keep its
 clock pin slew under 0.15 ns at tt. The partition's ``clk_ph0`` sinks
-therefore spread over about 1.2 ns, and the skew target is missed.
+therefore spread over about 1.2 ns, and the skew target is missed. The
+top's own ``clk_ph0`` registers now arrive inside that spread, so the skew
+over both levels, 1.619 ns at ss with the derate in release 1.4, runs from
+a partition's earliest sampler to its latest shadow register (runs 18
+and 19).
 
 The skew across columns can be much larger than the mismatch between phases
 at one column. The four trees are built alike, so they follow each other
@@ -800,14 +822,15 @@ Port                   Timed against           Outside     Reason
 ``scan_out``                                               register, which has half a period.
 =====================  ======================  ==========  ==================================================
 
-In the built top the ``clk_buf`` registers arrive about 1.8 ns after the
-top's ``clk_ph0`` registers, since the buffer clock's tree spans the die,
-so ``rd_en`` and ``rd_addr`` overrun the top's 40% by up to 1.6 ns. Their
-flat slack stays positive because the partition side uses under half of
-its share (integration notes, section Partition port budgets). Fences that
-hold each broadcast unit under its partition's pins, with a buffer clock
-branch of their own, met the share with +0.70 ns in run 16, but were not
-taken, because the top's register tree came later in every such rebuild.
+In the built top the ``clk_buf`` registers arrive about 2.2 ns after the
+top's ``clk_ph0`` registers, since the tree builder's buffer clock tree
+spans the die in eight levels, so ``rd_addr`` and ``rd_en`` overrun the
+top's 40% by up to 0.5 ns, although the fences keep their wires short.
+Their flat slack stays positive because the partition side uses under
+half of its share (integration notes, section Partition port budgets). A
+buffer clock branch of their own met the share on ``rd_en`` but left the
+broadcast registers early in the test modes, where they end scan chains
+and broke the port skew limit (run 18).
 
 RTL freeze
 ----------

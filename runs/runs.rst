@@ -219,3 +219,23 @@ repaired, so the hold column is given only from the clock tree on.
      - 0
      - 0
      - PASS both levels; layout of release 1.2; skew open
+   * - `Top register tree by script <18-top-register-tree.rst>`_
+     - f5661d9, d89b2ab, e62166c
+     - cadc_top
+     - GDS, checks, sign-off (4 trials)
+     - +0.77
+     - 0
+     - +0.09
+     - 0
+     - 1 (npc.2), mended
+     - skew 1.620 ns, phase 0.334 ns (trial 17); clock checks fail in trial 15
+   * - `Release 1.4 <19-release-1-4.rst>`_
+     - e62166c
+     - both
+     - sign-off, release
+     - +0.256 / +0.766
+     - 0
+     - +0.117 / +0.087
+     - 0
+     - 0
+     - PASS both levels; phase met with 66 ps; skew open at 1.619 ns

@@ -16,16 +16,16 @@ cadc_part,timed_endpoints,35332
 cadc_part,wire_length_um,644683
 cadc_top,bench_row_cycles_m1,1344
 cadc_top,bench_row_cycles_m4,4800
-cadc_top,cell_area_um2,107234
+cadc_top,cell_area_um2,108393
 cadc_top,core_area_um2,5.25333e+06
 cadc_top,die_area_um2,5.30178e+06
 cadc_top,excepted_endpoints,7690
 cadc_top,exceptions,24
-cadc_top,hold_slack_ns,0.116402
+cadc_top,hold_slack_ns,0.086646
 cadc_top,max_delays_ns,25
 cadc_top,period_ns,33.3333
-cadc_top,power_mw,165.133
-cadc_top,setup_slack_ns,0.430815
+cadc_top,power_mw,165.231
+cadc_top,setup_slack_ns,0.765624
 cadc_top,synth_cells,3345
 cadc_top,timed_endpoints,16550
-cadc_top,wire_length_um,991122
+cadc_top,wire_length_um,1.02018e+06
