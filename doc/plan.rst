@@ -451,9 +451,10 @@ global routing grid, so the channel is 742.56 - 100.79 - 479.78 = 162 um. It mus
 clock trunk. Each broadcast unit, with the row buffer's retiming registers
 of its partition's read data, stands in an exclusive fence of six rows
 under that partition's command and read pins, 14 rows below the partition
-so that its wires stay clear of the phase trunks' last legs (run 16). The bottom strip is kept at 100 um and the channel is the one
-that grows, because each micron of bottom strip lengthens the phase trunk
-and a micron of channel lengthens it only by half.
+so that its wires stay clear of the phase trunks' last legs (run 16). The
+bottom strip is kept at 100 um and the channel is the one that grows,
+because each micron of bottom strip lengthens the phase trunk and a micron
+of channel lengthens it only by half.
 
 SRAM row
 ~~~~~~~~

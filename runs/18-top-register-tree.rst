@@ -18,14 +18,16 @@ broadcast units' read address registers stood 1.1 mm from partition 0's
 pins (run 16). Run 16 showed that a register tree built by script can meet
 the partitions (trial 11), but halving the registers by count left one
 leaf of 23 registers spread over more than a millimetre, with 0.87 ns of
-slew::
+slew. A first version of the groups below, with a span limit, showed two
+such outliers among the top's ``clk_ph0`` sinks, each on a leaf of its
+own::
 
    clk_ph0_register_node7962 -> scan_lockup_3_6     (4,087, 694 um)
    clk_ph0_register_node7964 -> scan_lockup_0_0     (  597, 696 um)
 
-Those outliers are the scan lockup latches beside partitions 0 and 3. The
-latches are no edge-triggered sinks of the skew check, but a group that
-holds one of them reaches across the die.
+They are the scan lockup latches beside partitions 3 and 0. The latches
+are no edge-triggered sinks of the skew check, but a group that holds one
+of them reaches across the die.
 
 Fix
 ---
@@ -80,8 +82,7 @@ Trial      Change                                              Phase sum,  Skew,
 Without the trunk buffer (trial 16) the tree came 0.39 ns ahead of the
 partitions at the clock stage, the balance step added two clkbuf_4 and
 overshot, and the top's latest register came 0.17 ns after the partitions'
-latest once routed. Trial 15 did no better than its stage count allowed,
-so trial 17 keeps the trunk buffer.
+latest once routed. Trial 17 therefore keeps the trunk buffer.
 
 Results
 -------
@@ -96,7 +97,7 @@ Skew within ``clk_ph0``, ss, derated       1.767 ns            1.620 ns
 Latest ``clk_ph0`` sink, ss                top, 0.16 ns after  partition shadow
                                            the partitions'     register
 Skew within ``clk_ph0``, ff, derated       passes              0.593 ns
-Phase sum, ss / ff                         0.343 / 0.184 ns    0.334 / 0.184 ns
+Phase sum, ss / ff                         0.343 / 0.184 ns    0.334 / 0.182 ns
 Flat setup / hold, worst of every mode     +0.384 / +0.102 ns  +0.384 / +0.087 ns
 Flow's top setup at ss / hold at ff        +0.431 / +0.116 ns  +0.77 / +0.09 ns
 Top share on ``rd_addr`` / ``rd_en``       -1.60 / -0.71 ns    -0.49 / -0.11 ns
@@ -110,8 +111,8 @@ each path beyond the shared trunk. The top no longer adds to it, and the
 figure can fall further only inside the partition (run 08).
 
 The read address and enable still overrun the top's share. The broadcast
-registers are now 100 to 200 um from their pins, but they launch on the
-buffer clock, whose tree from the tree builder has eight levels and brings
+registers now stand in fences right below their pins, but they launch on
+the buffer clock, whose tree from the tree builder has eight levels and brings
 them in 2.7 ns after the partition's capturing register::
 
    clkbuf_0_net1123 ... clkbuf_leaf_36_net1123 (8 levels)  2.971 to 6.099 ns
