@@ -7,7 +7,9 @@ which found the layouts built and ran the whole sign-off of each level and
 the project's checks, then ``signoff run --release`` for each level with an
 output folder of its own, and last ``make handoff port-budgets
 pll-measured handoff-excerpt`` on the same build. Commit e62166c is release
-1.4.
+1.4. CI (``.ci/run`` with an empty HOME, in a clean clone of commit
+95cd7c3, which adds the records of runs 18 and 19 to the release) passed
+in 21 min 45 s, after the release runs.
 
 Against release 1.3 (run 17), the top has the broadcast fences, the top
 register tree built by script with balanced leaves and the NPC step of the
