@@ -62,10 +62,9 @@ foreach inst [$block getInsts] {
 # Each leaf buffer stands just below the band under its group and drives its
 # 16 registers directly, since a further level would add to the insertion
 # that the phase matching budget counts. The two half spines start at the
-# partition's centre line. A sampler spine has no root of its own: the
-# level above drives the rising wire from the pin, which saves a stage. Leaves
-# of one group sit side by side in phase order, and the retiming leaves after
-# them, so the legalizer moves each phase alike.
+# partition's centre line. Leaves of one group sit side by side in phase
+# order, and the retiming leaves after them, so the legalizer moves each
+# phase alike.
 proc build_spine {spine slot groups} {
   global sinks units centre band_bottom row_height clock_trunk
   global clock_leaf_cell clock_spine_cell
@@ -106,7 +105,8 @@ proc build_spine {spine slot groups} {
 set clock_leaf_cell   sky130_fd_sc_hd__clkbuf_16
 set clock_spine_cell  sky130_fd_sc_hd__clkbuf_16
 set clock_gate_cell   sky130_fd_sc_hd__sdlclkp_4
-set clock_branch_cell sky130_fd_sc_hd__clkbuf_8
+set clock_entry_cell  sky130_fd_sc_hd__clkbuf_8
+set clock_retime_cell sky130_fd_sc_hd__bufbuf_16
 set clock_trunk {}
 set clock_leaf_nets {}
 
@@ -114,35 +114,53 @@ foreach spine {clk_ph0 clk_ph1 clk_ph2 clk_ph3} slot {0 1 2 3} {
   build_spine $spine $slot [dict get $spine_sinks $spine]
 }
 
+# Sampler entry
+# The gated registers of phase 0 come four stages after the pin (logic
+# root, group node, gate, buffer of the gated net) and the samplers two
+# (half spine, leaf), which left 1.3 ns between them. Each phase therefore
+# enters its spine through two more buffers beside its pin, a clkbuf_8 and a
+# clkbuf_16 that drives the wire up to the half spines, built alike in all
+# four phases. The samplers then come about 0.4 ns later, which costs the
+# phase sum 0.04 ns of derate, and the clkbuf_8 is all the load that
+# phases 1 to 3 put on their pins.
+foreach spine {clk_ph0 clk_ph1 clk_ph2 clk_ph3} slot {0 1 2 3} {
+  lassign [pin_location $spine] x
+  set entry [odb_inst [insert_buffer -buffer_cell $clock_spine_cell \
+    -load_pins [lmap half $spine_halves($spine) {buffer_input $half}] \
+    -location [list $x [expr {$core_bottom + (8 + 2 * ($slot % 2)) * $row_height}]] \
+    -buffer_name ${spine}_pre -net_name ${spine}_pre_]]
+  set entry_pin [odb_inst [insert_buffer -buffer_cell $clock_entry_cell \
+    -load_pins [list [buffer_input $entry]] \
+    -location [list $x [expr {$core_bottom + (12 + 2 * ($slot % 2)) * $row_height}]] \
+    -buffer_name ${spine}_pin -net_name ${spine}_pin_]]
+  lappend clock_trunk $entry $entry_pin
+}
+
 # Phase 0 logic tree
-# Whatever phase 0 clocks besides its samplers hangs on one branch buffer
-# at the pin. Load on that pin moves the phase 0 samplers against the other
-# phases by about 2.7 ps per fF at ss (two more spine buffers there made it
-# 68 ps), so the branch is its only extra load. The top's node buffer sees
-# the same load, so a clkbuf_16 here, which put the partition's own phase 0
-# samplers in the middle of the other phases, left them 30 to 76 ps late in
-# the top. A clkbuf_8 leaves them about 10 ps early in the partition alone.
-# The branch drives a cluster of
-# cells right beside it over a short net: a root for each half of the column
-# groups, the retiming root, the shadow gates and the leaf of the port
-# registers.
+# The phase 0 pin also drives the two logic roots and the retiming root,
+# which stand in a cluster beside it. Load on that pin moves the phase 0
+# samplers against the other phases by about 2.7 ps per fF at ss, and the
+# top's trim banks take that up. The retiming root is a bufbuf_16, whose
+# input is a third of a clkbuf_16's, since the retiming registers may come
+# later than the samplers.
 lassign [pin_location clk_ph0] pin_x
 set cluster_y [expr {$core_bottom + 3 * $row_height}]
 
 # Retiming spine, behind its own root in the cluster
 build_spine clk_ph0_retime 4 [dict get $spine_sinks clk_ph0_retime]
-set retime_root [odb_inst [insert_buffer -buffer_cell $clock_spine_cell \
+set retime_root [odb_inst [insert_buffer -buffer_cell $clock_retime_cell \
   -load_pins [lmap half $spine_halves(clk_ph0_retime) {buffer_input $half}] \
   -location [list [expr {$pin_x + 36.0}] $cluster_y] \
   -buffer_name clk_ph0_retime_root -net_name clk_ph0_retime_rise_]]
 lappend clock_trunk $retime_root
 
 # Clock gates
-# Each column gate stands at the centre of the registers that it clocks, and
-# the tree builder gives its gated net one buffer. The shadow gate of a group
-# clocks 256 registers through a tree of two levels, so it takes the clock
-# straight from the branch and stands in the cluster, and its gated net runs
-# from there to its group.
+# Each gate stands at the centre of the registers that it clocks. The tree
+# builder gives a column gate's net one buffer, and a shadow gate's net,
+# with the 256 shadow registers of its group, two levels. The shadow gates
+# take the clock from the logic root of their half, one stage ahead of the
+# column gates. Standing in the cluster at the pin, they came up to 0.2 ns
+# after the column registers, over gated nets up to 566 um long.
 set column_gates {}
 set shadow_gates {}
 foreach inst [$block getInsts] {
@@ -152,8 +170,7 @@ foreach inst [$block getInsts] {
     place_at $inst {*}[centroid [input_loads [[$inst findITerm GCLK] getNet]]]
   } elseif {[regexp {^g_group\[(\d+)\]\.u_shadow_icg\.} $name -> group]} {
     dict set shadow_gates $group $inst
-    place_at $inst [expr {$pin_x + ($group % 4 - 1.5) * 12.0}] \
-      [expr {$cluster_y + (2 + 2 * ($group / 4)) * $row_height}]
+    place_at $inst {*}[centroid [input_loads [[$inst findITerm GCLK] getNet]]]
   } else {
     continue
   }
@@ -205,9 +222,8 @@ lappend clock_trunk $port_leaf
 lappend clock_leaf_nets [[[$port_leaf findITerm X] getNet] getName]
 
 # Logic roots
-# Each drives the group nodes of its half and the register leaves of those
-# groups.
-set logic_roots {}
+# Each drives the group nodes, shadow gates and register leaves of the
+# groups of its half, and the left one the leaf of the port registers.
 set groups [lsort -integer [dict keys $group_nodes]]
 set count [llength $groups]
 foreach side {left right} offset {-12.0 12.0} members [list [lrange $groups 0 [expr {$count / 2 - 1}]] [lrange $groups [expr {$count / 2}] end]] {
@@ -217,20 +233,16 @@ foreach side {left right} offset {-12.0 12.0} members [list [lrange $groups 0 [e
     if {[dict exists $register_leaves $group]} {
       lappend pins [buffer_input [dict get $register_leaves $group]]
     }
+    lappend pins [sta_pin [[dict get $shadow_gates $group] findITerm CLK]]
+  }
+  if {$side eq "left"} {
+    lappend pins [buffer_input $port_leaf]
   }
   set root [odb_inst [insert_buffer -buffer_cell $clock_spine_cell -load_pins $pins \
     -location [list [expr {$pin_x + $offset}] $cluster_y] \
     -buffer_name clk_ph0_logic_$side -net_name clk_ph0_logic_${side}_]]
-  lappend logic_roots $root
   lappend clock_trunk $root
 }
-
-# Branch
-set pins [lmap inst [concat $logic_roots $retime_root $port_leaf] {buffer_input $inst}]
-lappend pins {*}[lmap gate [dict values $shadow_gates] {sta_pin [$gate findITerm CLK]}]
-lappend clock_trunk [odb_inst [insert_buffer -buffer_cell $clock_branch_cell -load_pins $pins \
-  -location [list [expr {$pin_x + 2.0}] [expr {$core_bottom + 2 * $row_height}]] \
-  -buffer_name clk_ph0_branch -net_name clk_ph0_branch]]
 
 # Scan lockup latches
 # A lockup stands beside the sampler that it follows and takes that phase's
@@ -271,10 +283,10 @@ dict for {group leaf} $register_leaves {
 dict set balanced [$port_leaf getName] [list A [lmap iterm $port_registers {[$iterm getInst] getName}]]
 
 # Balance at the slow corner
-# The column registers come last, behind the group node, the gate and the
-# buffer that the tree builder gives each gated net. The shadow, group and
-# port registers are brought up to them with delay cells ahead of their gate
-# or leaf. The scan chains link these registers in every order, and a shadow
+# The column registers come behind the group node, the gate and the buffer
+# that the tree builder gives each gated net. Shadow, group and port
+# registers that come earlier are brought up to them with delay cells ahead
+# of their gate or leaf. The scan chains link these registers in every order, and a shadow
 # register takes its column's accumulator directly, so a late capture on
 # either side cost hold buffers (1,393 on the shadow data inputs when the
 # shadow registers came 0.45 ns after the column registers).

@@ -496,17 +496,15 @@ set register_leaves [lmap leaf $leaves {lindex $leaf 0}]
 set levels [expr {int(ceil(log([llength $leaves]) / log(2)))}]
 set register_root [register_subtree $leaves $levels]
 
-# A trunk buffer halfway from the tap on the rising wire reaches the root.
+# The tap on the rising wire drives the root. With a trunk buffer between
+# them and the whole tree delayed to the partitions' mean insertion, the
+# top's registers came 0.2 ns after the partitions' latest once routed.
 lassign [box_of $phase0_rise] x0 y0 x1 y1
-lassign [centroid [list [$register_root findITerm A]]] root_x root_y
-set register_trunk [odb_inst [insert_buffer -buffer_cell $clock_trunk_cell -load_pins [list [buffer_input $register_root]] \
-  -location [list [expr {($x1 + $root_x) / 2}] [expr {($y0 + $root_y) / 2}]] \
-  -buffer_name clk_ph0_register_trunk -net_name clk_ph0_register_trunk]]
-set register_tap [odb_inst [insert_buffer -buffer_cell $clock_trunk_cell -load_pins [list [buffer_input $register_trunk]] \
+set register_tap [odb_inst [insert_buffer -buffer_cell $clock_trunk_cell -load_pins [list [buffer_input $register_root]] \
   -location [list $x1 $y0] -buffer_name clk_ph0_registers -net_name clk_ph0_registers]]
 [$register_tap findITerm A] disconnect
 [$register_tap findITerm A] connect [[$phase0_rise findITerm Y] getNet]
-lappend clock_trunk $register_tap $register_trunk {*}$register_cells
+lappend clock_trunk $register_tap {*}$register_cells
 puts "clock: top register tree of [llength $register_cells] cells, [llength $leaves] leaves, $levels levels"
 puts "clock: clk_ph0 taps [llength $registers] top registers and [dict size $broadcast] broadcast units"
 
@@ -697,13 +695,13 @@ proc add_delay {pins missing} {
 }
 
 # Delay matching at the slow corner
-# The top's clk_ph0 registers are moved to the mean insertion of the
-# partitions' registers, and then clk_buf and clk_ref to the top's clk_ph0
-# registers. clk_ref is asynchronous in func mode, but in shift and capture
-# it is the scan clock like clk_ph0, and a late clk_ph0 would otherwise call
-# for nanoseconds of hold delay on every crossing.
+# The broadcast units are moved to their partitions' insertion, each top
+# register leaf up to the latest leaf, and then clk_buf and clk_ref to the
+# top's clk_ph0 registers. clk_ref is asynchronous in func mode, but in
+# shift and capture it is the scan clock like clk_ph0, and a late clk_ph0
+# would otherwise call for nanoseconds of hold delay on every crossing.
 proc clock_balance {} {
-  global parts part_dir part_cell register_trunk register_leaves buffer_net reference_net broadcast_taps
+  global parts part_dir part_cell register_leaves buffer_net reference_net broadcast_taps
   set lib $part_dir/${part_cell}_ss_100C_1v60.lib
   set targets {}
   foreach part $parts {
@@ -713,7 +711,6 @@ proc clock_balance {} {
     set slew [lindex [regexp -all -inline {[0-9]+\.[0-9]+} $text] 0]
     lappend targets [expr {$arrival + [model_insertion $lib clk_ph0 $slew]}]
   }
-  set target [expr {[tcl::mathop::+ {*}$targets] / [llength $targets]}]
 
   # Each broadcast unit and its partition's retiming registers tap the wire
   # to that partition's pin, and come that partition's insertion after the
@@ -738,7 +735,9 @@ proc clock_balance {} {
 
   # The top register tree's nodes drive wires of unequal length, and its
   # leaves spread over 0.45 ns, which broke the port skew limit at the ramp
-  # DAC registers. Each leaf more than 0.15 ns ahead of the latest gets delay.
+  # DAC registers. Each leaf more than 0.2 ns ahead of the latest gets delay.
+  # At 0.15 ns the smallest delay cell, about 0.23 ns, took a leaf past the
+  # latest, and the leaves crept later step by step.
   for {set step 0} {$step < 12} {incr step} {
     set latencies {}
     foreach item [dict get [register_latencies ss] clk_ph0] {
@@ -755,10 +754,10 @@ proc clock_balance {} {
     }
     set latest [tcl::mathfunc::max {*}$arrivals]
     set early [lmap leaf $register_leaves arrival $arrivals {
-      if {$latest - $arrival <= 0.15} continue
+      if {$latest - $arrival <= 0.2} continue
       list $leaf [expr {$latest - $arrival}]
     }]
-    puts [format "clock: top register leaves %.3f to %.3f ns, %d more than 0.15 ns early" \
+    puts [format "clock: top register leaves %.3f to %.3f ns, %d more than 0.2 ns early" \
       [tcl::mathfunc::min {*}$arrivals] $latest [llength $early]]
     if {![llength $early]} {
       break
@@ -766,17 +765,6 @@ proc clock_balance {} {
     foreach item $early {
       add_delay [buffer_input [lindex $item 0]] [lindex $item 1]
     }
-  }
-
-  for {set step 0} {$step < 12} {incr step} {
-    set missing [expr {$target - [mean_latency clk_ph0 ss $tapped]}]
-    puts [format "clock: top clk_ph0 registers %.3f ns ahead of the partitions" $missing]
-    # The smallest delay cell adds about 0.23 ns, and a top register after
-    # the partitions' latest widens the skew, so a smaller gap stays.
-    if {$missing < 0.15} {
-      break
-    }
-    add_delay [buffer_input $register_trunk] $missing
   }
 
   set phase0 [mean_latency clk_ph0 ss $tapped]
