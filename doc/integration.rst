@@ -12,8 +12,8 @@ ports, registers and rules that a host or a testbench sees are in the
 interface specification (*Column ADC back end: interface*), and the reasons
 behind the floorplan are in *Column ADC back end: plan*.
 
-Figures come from the release build of release 1.4, commit e62166c, and
-its sign-off runs (run 19).
+Figures come from the release build of release 1.5, commit d9e3989, and
+its sign-off runs (run 21).
 
 Outline
 -------
@@ -254,7 +254,7 @@ and ends on the ``clk_ph0`` flops. The top's segment runs through its
 ``clk_ph0`` flops, then its ``clk_ref`` flops and last its ``clk_buf``
 flops.
 
-Figures are from the release build (commit e62166c): its stitching report and
+Figures are from the release build (commit d9e3989): its stitching report and
 the scan shift simulation of its final netlists, which measured the latencies.
 
 =====  ================  ===============  ===========  ===========  ============  =================
@@ -263,8 +263,8 @@ Chain  Flops in each     Top's own flops  Total flops  Of them on   Lockup      
                                                        edge                       cycles)
 =====  ================  ===============  ===========  ===========  ============  =================
 0      1,443             384              6,156        384          2             5,773
-1      1,442             386              6,154        384          2             5,771
-2      1,443             378              6,150        384          2             5,767
+1      1,442             383              6,151        384          2             5,768
+2      1,443             381              6,153        384          2             5,770
 3      1,442             382              6,150        384          2             5,767
 =====  ================  ===============  ===========  ===========  ============  =================
 
@@ -319,14 +319,14 @@ port-budgets`` from the flat timing of the hand-off build.
 
 .. include:: port_budgets.inc.rst
 
-The top overruns its share on ``rd_addr`` by 0.49 ns and on ``rd_en`` by
-0.11 ns. Both are launched on ``clk_buf``, whose tree from the tree
-builder has eight levels across the die and reaches the broadcast
-registers about 2.7 ns after the partition's capturing registers, where
-the plan had the two arrive together. The fences keep the wires from the
-broadcast registers to the pins short (run 18). The flat slack of those
-paths stays positive (+2.29 ns at worst, into ``u_part0/rd_addr[5]``),
-since the partition uses less than its own share.
+The top overruns its share on ``rd_addr`` by 0.07 ns and meets it on
+``rd_en`` with 0.21 ns to spare. Both are launched on ``clk_buf``, whose
+tree from the tree builder has eight levels across the die and reaches
+the broadcast registers about 1.8 ns after the top's ``clk_ph0``
+registers, where the plan had the two arrive together. The fences keep
+the wires from the broadcast registers to the pins short (run 18). The
+flat slack of those paths stays positive (+3.15 ns at worst, into
+``u_part0/rd_addr[5]``), since the partition uses less than its own share.
 
 Power and IR drop
 -----------------
@@ -334,15 +334,15 @@ Power and IR drop
 The power figure is taken at tt_025C_1v80 on the testbench's workload test,
 which runs rows back to back at M = 4 and then at M = 1 with the stream
 always ready. It is averaged over the whole run, bring-up included, in the
-release sign-off of the top (run 19).
+release sign-off of the top (run 21).
 
 =========================  ===========  ==================================================
 Part                       mW           Basis
 =========================  ===========  ==================================================
-Macros as reported         152.0        Four partitions at 25.1 mW each (their own
+Macros as reported         152.9        Four partitions at 25.4 mW each (their own
                                         sign-off run), eight SRAMs and the PLL
-Top's own cells            13.2         Clock 7.7, sequential 5.0, combinational 0.5
-Total as reported          165.2
+Top's own cells            12.9         Clock 7.4, sequential 5.0, combinational 0.5
+Total as reported          165.9
 =========================  ===========  ==================================================
 
 The sign-off adds each macro's figure from its limits (3 mW for an SRAM, an
@@ -354,7 +354,7 @@ by about that share on ``VDD`` and ``VSS``, and twice the real value on
 ``VDDA`` and ``VSSA``.
 
 =================================  ==============  ======
-Static IR drop (run 19)            Measured        Limit
+Static IR drop (run 21)            Measured        Limit
 =================================  ==============  ======
 ``VDD`` / ``VSS``, top             0.36% / 0.43%   2%
 ``VDD`` / ``VSS``, partition       0.12% / 0.14%   1%
@@ -386,23 +386,18 @@ Sign-off status
 ---------------
 
 Both levels give SIGNOFF PASS in the whole sign-off of the release build
-(run 19), and in its release runs, with DRC, LVS, IR drop, timing in every
+(run 21), and in its release runs, with DRC, LVS, IR drop, timing in every
 mode and corner, the testbench on RTL and gate-level netlists, coverage and
-mutants. The item below is a miss of a target that the sign-off command
-does not measure, so the design is handed over with it open.
+mutants. The project's own checks of the targets that the sign-off command
+does not measure pass on the same build: flat timing across both levels,
+phase matching, skew within a phase, scan shift, the four-state reset and
+the floorplan.
 
 Open items
 ----------
 
-The following item stands in the project's pending list, with its figure:
-
-============  ==================================================================================
-Item          Figure and cause
-============  ==================================================================================
-Skew within   ``clk_ph0`` 1.619 ns at ss with derate against 0.8 ns. The partition's registers
-a phase       behind its clock gates arrive about 2.0 to 2.2 ns after its pin against 0.9 ns for
-              the samplers, which the phase sum keeps from coming later (run 08, Partition
-              phase 0 logic tree), so the skew runs from a partition's earliest sampler to its
-              latest shadow register. The top's own ``clk_ph0`` registers arrive inside that
-              spread (run 18, Top register tree by script).
-============  ==================================================================================
+No target of the specification is open. Phase matching keeps 27 ps of
+margin at ss, less than the 50 ps that closure aimed for, since the skew
+target called for entry buffers ahead of the samplers (*Column ADC back
+end: plan*, section Skew within a phase). The top overruns its share of
+the read address budget, as above.

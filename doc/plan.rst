@@ -544,10 +544,11 @@ The four phases leave the muxes as one bundle of identical buffer chains,
 rise through the central SRAM gap and turn in the channel to the root of four
 identical H-trees at x = 2,304 um. The leaves of the H-trees are the four
 clock pins at the bottom centre of each partition. Inside the partition each
-phase has a sampler tree of the same structure, a spine along the row of
-samplers at the top with one leaf buffer for each 16 columns. Each sampler
-leaf drives only the 16 samplers of its phase, so the four phases carry the
-same load at each leaf (R6).
+phase has a sampler tree of the same structure: two entry buffers beside
+its pin (a clkbuf_8 and a clkbuf_16), the wire up to the samplers, and a
+spine along the row of samplers at the top with one leaf buffer for each
+16 columns. Each sampler leaf drives only the 16 samplers of its phase, so
+the four phases carry the same load at each leaf (R6).
 
 Each test mux is an inverting mux2i_4, and the first cell above it an
 inverter (clkinv_8) that drives the rising wire. The pair passes the edge
@@ -555,9 +556,12 @@ through two stages where a mux2_4 and a clkbuf_16 took four, and reaches
 the wire 0.27 ns sooner at ss (run 14).
 
 The retiming registers have their own ``clk_ph0`` leaf buffers beside the
-sampler leaves, which may run up to 0.2 ns later than the sampler leaves to
-give the quarter-period crossing more margin. The rest of ``clk_ph0`` in the
-partition hangs on a logic branch balanced to the sampler tree.
+sampler leaves and a root at the pin, and come about 0.2 ns after the
+samplers, which gives the quarter-period crossing that much more margin.
+The rest of ``clk_ph0`` in the partition hangs on two logic roots at the
+pin, each over the group nodes, shadow gates and register leaves of half
+the column groups. The entry buffers of the sampler trees make up for the
+stages of the logic tree (section Skew within a phase).
 
 Each fence's ``clk_ph0`` registers take a clkbuf_16 tap on the wire to
 their partition's pin and two levels of clkbuf_16 below it, with delay
@@ -567,15 +571,17 @@ partition. The top's other ``clk_ph0`` registers have a tree built by
 script from a tap on the rising wire. They are grouped into leaves of at
 most 24 registers within 300 um, and the leaves are halved by count, so
 that each sits four levels down. After the tree, every leaf more than
-0.15 ns ahead of the latest gets delay, and the whole tree is moved to the
-partitions' mean insertion if it comes more than 0.15 ns ahead of it. The
-tree builder's tree for these registers had nine levels and came 0.37 ns
-after the partitions (run 18).
+0.2 ns ahead of the latest gets delay. The tree then arrives inside the
+partitions' spread without further delay (run 20). The tree builder's tree
+for these registers had nine levels and came 0.37 ns after the partitions
+(run 18).
 
 ``clk_buf`` starts at the divider beside the muxes, about one clock-to-output
-and one mux delay after ``clk_ph0``. Its tree is built that much shorter, so
-that ``clk_buf`` and ``clk_ph0`` arrive together at the registers between the
-two domains. ``st_clk`` is taken from the ``clk_buf`` tree at the node that
+and one mux delay after ``clk_ph0``. The plan was to build its tree that
+much shorter, so that ``clk_buf`` and ``clk_ph0`` arrive together at the
+registers between the two domains. The tree builder's tree spans the die in
+eight levels instead, and the ``clk_buf`` registers arrive about 1.8 ns
+after the top's ``clk_ph0`` registers at ss (section Port timing budgets). ``st_clk`` is taken from the ``clk_buf`` tree at the node that
 also clocks the stream output registers, and it leaves through a buffer
 beside theirs. The data then always changes after ``st_clk`` at the pins.
 
@@ -608,21 +614,25 @@ phase K late, the derate adds 10% of the insertion ``I``. The budget is
 
 where ``s`` is the mismatch between the phase-K and phase-0 trees at one
 column. The first plan allowed 0.15 ns of mismatch at 2.5 ns of insertion,
-which adds up to 0.48 ns (R14). We set the targets as follows.
+which adds up to 0.48 ns (R14). The targets were first 0.08 ns of mismatch
+and 2.2 ns of insertion. The trim banks below then held the mismatch to a
+few tens of picoseconds, and the skew target called for 0.6 ns more
+insertion ahead of the samplers (section Skew within a phase), so the
+budget now stands as follows.
 
 ======================================================  ============
 Term                                                    Budget (ns)
 ======================================================  ============
 PLL quadrature error                                    0.08
-Mismatch of two phase trees at one column, ``s``        0.08
-Derate, 5% of ``I`` = 2.2 ns on each tree               0.22
-Total                                                   0.38
-Margin against 0.4 ns                                   0.02
+Mismatch of two phase trees at one column, ``s``        0.03
+Derate, 5% of ``I`` = 2.8 ns on each tree               0.28
+Total                                                   0.39
+Margin against 0.4 ns                                   0.01
 ======================================================  ============
 
-Insertion from the PLL pin to a sampler is held to 2.2 ns at ss_100C_1v60.
-The table splits that figure by segment and gives what the release build
-measured (phase 1, partition 2, column 0, run 15).
+The table splits the insertion from the PLL pin to a sampler by segment at
+ss_100C_1v60 and gives what the release build measured (phase 1, partition
+2, column 0, run 21).
 
 =============================================  ===========  ============
 Segment at ss                                  Budget (ns)  Measured
@@ -630,21 +640,24 @@ Segment at ss                                  Budget (ns)  Measured
 PLL pin to the test mux output                 0.35         0.25
 Rising inverter and the wire to the roots      0.30         0.26
 Root, to the node between two partitions       0.40         0.48
-Node, to the partition pin                     0.40         0.56
-Partition pin net, half spine, sampler leaf    0.75         0.84
-Total                                          2.20         2.39
+Node, to the partition pin                     0.40         0.49
+Entry buffers beside the pin, wire to the      0.60         0.59
+half spines
+Half spine, sampler leaf                       0.75         0.75
+Total                                          2.80         2.82
 =============================================  ===========  ============
 
 The inverting mux and the inverter above it come in under their shares.
-Each later stage is a clkbuf_16 that drives 0.5 to 1.2 mm of wire, and
-comes out 0.08 to 0.16 ns over its share, so the derate term is 0.24 ns.
+The root and node are clkbuf_16s that drive 0.5 to 1.2 mm of wire, and
+come out 0.08 to 0.09 ns over their shares, so the derate term is 0.28 ns.
 Untrimmed, the built trees reached 0.04 to 0.10 ns of mismatch (run 09)
 and missed the sum at ss. The trim banks bring the mismatch at the
-partition pins to within a few picoseconds, and what is left, 0.02 to
-0.025 ns, lies inside the partition. The worst sum is 0.334 ns at ss and
-0.183 ns at ff in the release build of release 1.4 (run 19), so it keeps
-0.066 ns of margin. The phase-matching script checks
-the sum itself at each column, at ss and ff, on flat timing:
+partition pins to within a few picoseconds, and what is left, at most
+0.013 ns, lies inside the partition. The worst sum is 0.373 ns at ss and
+0.200 ns at ff in the release build of release 1.5 (run 21), so it keeps
+0.027 ns of margin, against 0.066 ns in release 1.4 before the entry
+buffers. The phase-matching script checks the sum itself at each column,
+at ss and ff, on flat timing:
 
 ::
 
@@ -660,45 +673,57 @@ spread there shifts the fine code just as a phase error does.
 Skew within a phase
 ~~~~~~~~~~~~~~~~~~~
 
-Each phase may have 0.8 ns of skew over both levels. Here the sinks share
-the path from the PLL pin to the H-tree root, about 0.9 ns of the 2.2 ns, so
-the derate acts on the remaining 1.3 ns.
+Each phase may have 0.8 ns of skew over both levels. The sinks of a phase
+share the path from the PLL pin to the rising inverter's output, about
+0.53 ns at ss, and the derate acts on each side beyond it::
+
+   skew = latest - earliest + 0.05 x (latest + earliest - 2 x shared)
+
+Phases 1 to 3 reach only samplers. ``clk_ph0`` also clocks the retiming,
+column, shadow and group registers of each partition and the top's own
+registers, most of them behind clock gates. The samplers come first, so
+the skew runs from a sampler to the latest of the others.
 
 =================================================  ============
 Term                                               Budget (ns)
 =================================================  ============
-H-tree, between the partitions' clock pins         0.10
-Partition tree, leaves and logic branch            0.25
-Retiming leaves late (``clk_ph0`` only)            0.20
-Derate on the unshared 1.3 ns, early and late      0.13
-Total                                              0.68
-Margin against 0.8 ns                              0.12
+Samplers to the latest other register, partition   0.50
+Top registers, inside the partitions' spread       0
+Partition pins, after the trim                     0.03
+Derate on about 2.5 ns each side beyond the        0.25
+shared path
+Total                                              0.78
+Margin against 0.8 ns                              0.02
 =================================================  ============
 
-Inside the partition the ``clk_ph0`` registers other than the samplers
-come through more stages, measured at ss from the partition pin (run 08):
+Inside the partition the gated registers come four stages after the pin
+and the samplers four, two of them the entry buffers that each phase's
+sampler tree has for this purpose. Measured at ss in the release build
+from the partition pin (partition 2, run 21):
 
-=============================================  ===========  ============
-Segment of the column register path            Budget (ns)  Measured
-=============================================  ===========  ============
-Partition pin net                              0.15         0.17
-Branch at the pin                              none         0.37
-Logic root                                     0.43         0.42
-Group node over 16 column gates                none         0.49
-Clock gate (sdlclkp_4)                         0.55         0.41
-Buffer of the gated net                        none         0.32
-Total to the register                          1.14         2.19
-=============================================  ===========  ============
+=============================================  ============
+Segment after the partition pin                Measured (ns)
+=============================================  ============
+Sampler: entry clkbuf_8                        0.31
+Sampler: entry clkbuf_16 and the wire up       0.27
+Sampler: half spine                            0.36
+Sampler: leaf                                  0.38
+Sampler, total                                 1.31
+Column register: logic root                    0.49
+Column register: group node over 16 gates      0.48
+Column register: clock gate (sdlclkp_4)        0.38
+Column register: buffer of the gated net       0.28
+Column register, total                         1.63
+Shadow register: logic root, gate and the      1.73
+gated net's two buffer levels
+=============================================  ============
 
-The three stages without a budget are needed: one branch is all the load
-the phase 0 pin can take without delaying its samplers, 136 gates across
-the core need two buffer levels, and a gated net needs a buffer to keep its
-clock pin slew under 0.15 ns at tt. The partition's ``clk_ph0`` sinks
-therefore spread over about 1.2 ns, and the skew target is missed. The
-top's own ``clk_ph0`` registers now arrive inside that spread, so the skew
-over both levels, 1.619 ns at ss with the derate in release 1.4, runs from
-a partition's earliest sampler to its latest shadow register (runs 18
-and 19).
+The shadow registers come last, 0.42 ns after the samplers, and the top's
+registers, on their tree from the rising wire, arrive between them. The
+skew over both levels is 0.699 ns at ss with the derate and 0.254 ns at
+ff in the release build of release 1.5 (run 21). Before the entry
+buffers the samplers came two stages after the pin and the gated
+registers six, and the skew was 1.619 ns at ss (runs 08 to 20).
 
 The skew across columns can be much larger than the mismatch between phases
 at one column. The four trees are built alike, so they follow each other
@@ -823,15 +848,16 @@ Port                   Timed against           Outside     Reason
 ``scan_out``                                               register, which has half a period.
 =====================  ======================  ==========  ==================================================
 
-In the built top the ``clk_buf`` registers arrive about 2.2 ns after the
+In the built top the ``clk_buf`` registers arrive about 1.8 ns after the
 top's ``clk_ph0`` registers, since the tree builder's buffer clock tree
-spans the die in eight levels, so ``rd_addr`` and ``rd_en`` overrun the
-top's 40% by up to 0.5 ns, although the fences keep their wires short.
-Their flat slack stays positive because the partition side uses under
-half of its share (integration notes, section Partition port budgets). A
-buffer clock branch of their own met the share on ``rd_en`` but left the
-broadcast registers early in the test modes, where they end scan chains
-and broke the port skew limit (run 18).
+spans the die in eight levels, so ``rd_addr`` overruns the top's 40% by
+0.07 ns, although the fences keep its wires short, and ``rd_en`` meets it
+with 0.21 ns to spare. The flat slack of both stays positive because the
+partition side uses under half of its share (integration notes, section
+Partition port budgets). A buffer clock branch of their own met the share
+on ``rd_en`` but left the broadcast registers early in the test modes,
+where they end scan chains and broke the port skew limit (run 18), and a
+buffer clock tree by script brought them no sooner (run 20).
 
 RTL freeze
 ----------

@@ -239,3 +239,23 @@ repaired, so the hold column is given only from the clock tree on.
      - 0
      - 0
      - PASS both levels; phase met with 66 ps; skew open at 1.619 ns
+   * - `Sampler entry and logic roots at the pin <20-sampler-entry.rst>`_
+     - d9e3989
+     - both
+     - clock stage (4 trials), GDS, checks, sign-off (3 top trials)
+     - +0.263 / +1.146
+     - 0
+     - +0.092 / +0.136
+     - 0
+     - 0
+     - skew 0.699 ns, phase 0.373 ns (trial g); record moved
+   * - `Release 1.5 <21-release-1-5.rst>`_
+     - d9e3989
+     - both
+     - sign-off, release
+     - +0.263 / +1.146
+     - 0
+     - +0.092 / +0.136
+     - 0
+     - 0
+     - PASS both levels and every check; skew 0.699 ns; phase met with 27 ps
