@@ -223,6 +223,20 @@ proc repair_static_nets {} {
   puts "static nets: [llength $cells] buffers and inverters kept"
 }
 
+# Mean place of the instances of some pins, in microns
+proc centroid {iterms} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set count [llength $iterms]
+  list [expr {$sum_x / $count / $units}] [expr {$sum_y / $count / $units}]
+}
+
 # Optional stage hooks
 # The level's folder holds hooks in OpenROAD's commands and tools/hooks holds
 # those of the router itself.

@@ -18,20 +18,6 @@ proc odb_inst {inst} {
   [ord::get_db_block] findInst [get_full_name $inst]
 }
 
-# Mean place of the instances of some pins, in microns
-proc centroid {iterms} {
-  set units [[ord::get_db_block] getDbUnitsPerMicron]
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $iterms {
-    set box [[$iterm getInst] getBBox]
-    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-  }
-  set count [llength $iterms]
-  list [expr {$sum_x / $count / $units}] [expr {$sum_y / $count / $units}]
-}
-
 # Trunks by query, then the tree builder on the leaf nets alone
 source flow/$level/clock.tcl
 foreach inst $clock_trunk {

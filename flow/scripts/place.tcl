@@ -69,15 +69,7 @@ proc buffer_inputs {} {
     }
 
     if {$column_input_pattern ne "" && [regexp $column_input_pattern $name]} {
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach iterm $loads {
-        set box [[$iterm getInst] getBBox]
-        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-      }
-      set count [llength $loads]
-      set location [list [expr {$sum_x / $count / $units}] [expr {$sum_y / $count / $units}]]
+      set location [centroid $loads]
       set pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
       set buffer [insert_buffer -buffer_cell $column_buffer_cell -load_pins $pins -location $location \
         -buffer_name column_input -net_name column_input]
