@@ -632,6 +632,55 @@ proc clock_after_tree {} {
   $stream_clock_buffer setLocation {*}[$port_buffer getLocation]
   $stream_clock_buffer setPlacementStatus PLACED
   puts "clock: st_clk taken from [$stream_leaf getName]"
+
+  # Broadcast registers on the buffer clock
+  # The read address and enable registers of each broadcast unit launch
+  # into their partition's pins on clk_buf, whose tree arrives about 1.8 ns
+  # after the top's clk_ph0 registers, and they overran the top's share of
+  # those ports. Each unit's clk_buf registers get a clkbuf_16 of their own
+  # that takes the clock from the net above the parent of their leaf, so
+  # they launch one buffer sooner. The scan clock reaches them through the
+  # same tree in shift and capture, where they come that much before the
+  # other clk_buf registers.
+  global buffer_net clock_trunk_cell
+  set units_found {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^u_bcast(\d+)\.} [$inst getName] -> index] || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set driver [driver_of [[$inst findITerm CLK] getNet]]
+    if {$driver eq "" || ![string match "clkbuf_*_$buffer_net" [[$driver getInst] getName]]} {
+      continue
+    }
+    dict lappend units_found $index [$inst findITerm CLK]
+  }
+  set master [[ord::get_db] findMaster $clock_trunk_cell]
+  dict for {index clocks} $units_found {
+    set leaf [[driver_of [[lindex $clocks 0] getNet]] getInst]
+    set parent [[driver_of [[$leaf findITerm A] getNet]] getInst]
+    set source [[$parent findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $master clk_buf_bcast$index]
+    set net [odb::dbNet_create $block clk_buf_bcast${index}_]
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $net
+    set old_nets {}
+    foreach iterm $clocks {
+      dict set old_nets [[$iterm getNet] getName] [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lassign [centroid $clocks] x y
+    $buffer setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+    $buffer setPlacementStatus PLACED
+    foreach old [dict values $old_nets] {
+      if {![llength [input_loads $old]]} {
+        set emptied [[driver_of $old] getInst]
+        odb::dbInst_destroy $emptied
+        odb::dbNet_destroy $old
+      }
+    }
+    puts "clock: broadcast unit $index, [llength $clocks] clk_buf registers on their own buffer above [$parent getName]"
+  }
 }
 
 # Partition insertion from its timing view: the midpoint of the shortest and
