@@ -12,8 +12,8 @@ ports, registers and rules that a host or a testbench sees are in the
 interface specification (*Column ADC back end: interface*), and the reasons
 behind the floorplan are in *Column ADC back end: plan*.
 
-Figures come from the release build of release 1.5, commit d9e3989, and
-its sign-off runs (run 21).
+Figures come from the release build of release 1.6, commit 0516b06, and
+its sign-off runs (run 23).
 
 Outline
 -------
@@ -254,7 +254,7 @@ and ends on the ``clk_ph0`` flops. The top's segment runs through its
 ``clk_ph0`` flops, then its ``clk_ref`` flops and last its ``clk_buf``
 flops.
 
-Figures are from the release build (commit d9e3989): its stitching report and
+Figures are from the release build (commit 0516b06): its stitching report and
 the scan shift simulation of its final netlists, which measured the latencies.
 
 =====  ================  ===============  ===========  ===========  ============  =================
@@ -319,14 +319,13 @@ port-budgets`` from the flat timing of the hand-off build.
 
 .. include:: port_budgets.inc.rst
 
-The top overruns its share on ``rd_addr`` by 0.07 ns and meets it on
-``rd_en`` with 0.21 ns to spare. Both are launched on ``clk_buf``, whose
+The top meets its share on every port. ``rd_addr`` and ``rd_en``, with
+the least to spare (0.26 and 0.31 ns), are launched on ``clk_buf``, whose
 tree from the tree builder has eight levels across the die and reaches
-the broadcast registers about 1.8 ns after the top's ``clk_ph0``
-registers, where the plan had the two arrive together. The fences keep
-the wires from the broadcast registers to the pins short (run 18). The
-flat slack of those paths stays positive (+3.15 ns at worst, into
-``u_part0/rd_addr[5]``), since the partition uses less than its own share.
+the top's registers about 1.8 ns after its ``clk_ph0`` registers, where
+the plan had the two arrive together. The broadcast registers that launch
+them take that tree one level up, about 0.4 ns sooner (run 22), and the
+fences keep their wires to the pins short (run 18).
 
 Power and IR drop
 -----------------
@@ -334,15 +333,15 @@ Power and IR drop
 The power figure is taken at tt_025C_1v80 on the testbench's workload test,
 which runs rows back to back at M = 4 and then at M = 1 with the stream
 always ready. It is averaged over the whole run, bring-up included, in the
-release sign-off of the top (run 21).
+release sign-off of the top (run 23).
 
 =========================  ===========  ==================================================
 Part                       mW           Basis
 =========================  ===========  ==================================================
 Macros as reported         152.9        Four partitions at 25.4 mW each (their own
                                         sign-off run), eight SRAMs and the PLL
-Top's own cells            12.9         Clock 7.4, sequential 5.0, combinational 0.5
-Total as reported          165.9
+Top's own cells            12.9         Clock 7.3, sequential 5.0, combinational 0.5
+Total as reported          165.8
 =========================  ===========  ==================================================
 
 The sign-off adds each macro's figure from its limits (3 mW for an SRAM, an
@@ -354,7 +353,7 @@ by about that share on ``VDD`` and ``VSS``, and twice the real value on
 ``VDDA`` and ``VSSA``.
 
 =================================  ==============  ======
-Static IR drop (run 21)            Measured        Limit
+Static IR drop (run 23)            Measured        Limit
 =================================  ==============  ======
 ``VDD`` / ``VSS``, top             0.36% / 0.43%   2%
 ``VDD`` / ``VSS``, partition       0.12% / 0.14%   1%
@@ -386,7 +385,7 @@ Sign-off status
 ---------------
 
 Both levels give SIGNOFF PASS in the whole sign-off of the release build
-(run 21), and in its release runs, with DRC, LVS, IR drop, timing in every
+(run 23), and in its release runs, with DRC, LVS, IR drop, timing in every
 mode and corner, the testbench on RTL and gate-level netlists, coverage and
 mutants. The project's own checks of the targets that the sign-off command
 does not measure pass on the same build: flat timing across both levels,
@@ -396,8 +395,7 @@ the floorplan.
 Open items
 ----------
 
-No target of the specification is open. Phase matching keeps 27 ps of
+No target of the specification is open. Phase matching keeps 30 ps of
 margin at ss, less than the 50 ps that closure aimed for, since the skew
 target called for entry buffers ahead of the samplers (*Column ADC back
-end: plan*, section Skew within a phase). The top overruns its share of
-the read address budget, as above.
+end: plan*, section Skew within a phase).

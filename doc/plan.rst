@@ -581,7 +581,11 @@ and one mux delay after ``clk_ph0``. The plan was to build its tree that
 much shorter, so that ``clk_buf`` and ``clk_ph0`` arrive together at the
 registers between the two domains. The tree builder's tree spans the die in
 eight levels instead, and the ``clk_buf`` registers arrive about 1.8 ns
-after the top's ``clk_ph0`` registers at ss (section Port timing budgets). ``st_clk`` is taken from the ``clk_buf`` tree at the node that
+after the top's ``clk_ph0`` registers at ss. The read address and enable
+registers of each broadcast unit, which launch into the partition pins,
+therefore get a buffer of their own one level up the tree and come about
+0.4 ns before the other ``clk_buf`` registers (section Port timing
+budgets). ``st_clk`` is taken from the ``clk_buf`` tree at the node that
 also clocks the stream output registers, and it leaves through a buffer
 beside theirs. The data then always changes after ``st_clk`` at the pins.
 
@@ -632,7 +636,7 @@ Margin against 0.4 ns                                   0.01
 
 The table splits the insertion from the PLL pin to a sampler by segment at
 ss_100C_1v60 and gives what the release build measured (phase 1, partition
-2, column 0, run 21).
+2, column 0, release 1.5, run 21).
 
 =============================================  ===========  ============
 Segment at ss                                  Budget (ns)  Measured
@@ -653,9 +657,9 @@ come out 0.08 to 0.09 ns over their shares, so the derate term is 0.28 ns.
 Untrimmed, the built trees reached 0.04 to 0.10 ns of mismatch (run 09)
 and missed the sum at ss. The trim banks bring the mismatch at the
 partition pins to within a few picoseconds, and what is left, at most
-0.013 ns, lies inside the partition. The worst sum is 0.373 ns at ss and
-0.200 ns at ff in the release build of release 1.5 (run 21), so it keeps
-0.027 ns of margin, against 0.066 ns in release 1.4 before the entry
+0.011 ns, lies inside the partition. The worst sum is 0.370 ns at ss and
+0.197 ns at ff in the release build of release 1.6 (run 23), so it keeps
+0.030 ns of margin, against 0.066 ns in release 1.4 before the entry
 buffers. The phase-matching script checks the sum itself at each column,
 at ss and ff, on flat timing:
 
@@ -699,7 +703,7 @@ Margin against 0.8 ns                              0.02
 Inside the partition the gated registers come four stages after the pin
 and the samplers four, two of them the entry buffers that each phase's
 sampler tree has for this purpose. Measured at ss in the release build
-from the partition pin (partition 2, run 21):
+from the partition pin (partition 2, release 1.5, run 21):
 
 =============================================  ============
 Segment after the partition pin                Measured (ns)
@@ -720,8 +724,8 @@ gated net's two buffer levels
 
 The shadow registers come last, 0.42 ns after the samplers, and the top's
 registers, on their tree from the rising wire, arrive between them. The
-skew over both levels is 0.699 ns at ss with the derate and 0.254 ns at
-ff in the release build of release 1.5 (run 21). Before the entry
+skew over both levels is 0.700 ns at ss with the derate and 0.250 ns at
+ff in the release build of release 1.6 (run 23). Before the entry
 buffers the samplers came two stages after the pin and the gated
 registers six, and the skew was 1.619 ns at ss (runs 08 to 20).
 
@@ -850,14 +854,14 @@ Port                   Timed against           Outside     Reason
 
 In the built top the ``clk_buf`` registers arrive about 1.8 ns after the
 top's ``clk_ph0`` registers, since the tree builder's buffer clock tree
-spans the die in eight levels, so ``rd_addr`` overruns the top's 40% by
-0.07 ns, although the fences keep its wires short, and ``rd_en`` meets it
-with 0.21 ns to spare. The flat slack of both stays positive because the
-partition side uses under half of its share (integration notes, section
-Partition port budgets). A buffer clock branch of their own met the share
-on ``rd_en`` but left the broadcast registers early in the test modes,
-where they end scan chains and broke the port skew limit (run 18), and a
-buffer clock tree by script brought them no sooner (run 20).
+spans the die in eight levels. On that tree alone ``rd_addr`` overran the
+top's 40% by 0.07 ns (run 21). A buffer clock branch of their own from the
+mux met the share on ``rd_en`` but left the broadcast registers 1.6 ns
+early in the test modes, where they end scan chains, and broke the port
+skew limit (run 18), and a buffer clock tree by script brought them no
+sooner (run 20). The broadcast registers now take the tree one level up
+instead, about 0.4 ns sooner in every mode, and the top meets its share
+on both ports with 0.26 and 0.31 ns to spare (run 22).
 
 RTL freeze
 ----------

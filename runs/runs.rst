@@ -259,3 +259,23 @@ repaired, so the hold column is given only from the clock tree on.
      - 0
      - 0
      - PASS both levels and every check; skew 0.699 ns; phase met with 27 ps
+   * - `Broadcast registers on buffers of their own <22-broadcast-clock-buffers.rst>`_
+     - 0516b06
+     - cadc_top
+     - clock stage (2 trials), GDS, checks, sign-off
+     - +1.156
+     - 0
+     - +0.136
+     - 0
+     - 0
+     - top share on rd_addr and rd_en +0.26 and +0.31 ns
+   * - `Release 1.6 <23-release-1-6.rst>`_
+     - 0516b06
+     - both
+     - sign-off, release
+     - +0.263 / +1.156
+     - 0
+     - +0.092 / +0.136
+     - 0
+     - 0
+     - PASS both levels and every check; every port share met
