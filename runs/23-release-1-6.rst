@@ -7,7 +7,10 @@ which found the layouts built and ran the whole sign-off of each level and
 the project's checks, then ``signoff run --release`` for each level with an
 output folder of its own, and last ``make handoff port-budgets
 pll-measured handoff-excerpt`` on the same build. Commit 0516b06 is release
-1.6. ``make signoff`` returned 0, as for release 1.5.
+1.6. ``make signoff`` returned 0, as for release 1.5. CI (``.ci/run``
+with an empty HOME, in a clean clone of commit af446b5, which adds the
+records of runs 22 and 23 to the release) passed in 20 min 14 s, after
+the release runs.
 
 Against release 1.5 (run 21), the top's broadcast units have their buffer
 clock registers on buffers of their own one level up the tree (run 22),
