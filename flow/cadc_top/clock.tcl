@@ -48,12 +48,18 @@ proc input_loads {net} {
 proc replace_cell {inst master_name pins} {
   set block [ord::get_db_block]
   set name [$inst getName]
+  set location [$inst getLocation]
+  set status [$inst getPlacementStatus]
   set nets {}
   foreach {old new} $pins {
     lappend nets $new [[$inst findITerm $old] getNet]
   }
   odb::dbInst_destroy $inst
   set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  if {$status ne "NONE"} {
+    $cell setLocation {*}$location
+    $cell setPlacementStatus $status
+  }
   foreach {pin net} $nets {
     if {$net ne "NULL"} {
       [$cell findITerm $pin] connect $net
@@ -174,7 +180,13 @@ puts [format "clock: channel at y %.1f, central gap at x %.1f" $channel_y $gap_c
 # partitions, and each node the clock pin of one, so every wire from the mux
 # to a partition pin has the same length. The partition's own root buffer
 # stands at its pin. The four phases run in lanes one row pair apart and are
-# built alike.
+# built alike. Root and node are inverters, an inv_12 and a clkinv_16, which
+# pass the edge in two stages where two clkbuf_16s took four. Timed alone
+# from the ss Liberty with the routed loads lumped, they reached the pin
+# 0.32 ns sooner, and 0.14 ns sooner with a clkinv_16 root, whose 41 fF input
+# slowed the rising inverter.
+set clock_root_cell sky130_fd_sc_hd__inv_12
+set clock_node_cell sky130_fd_sc_hd__clkinv_16
 set clock_trunk {}
 set clock_leaf_nets {}
 set phase_nets {}
@@ -199,12 +211,14 @@ foreach phase {0 1 2 3} {
       set part [[$iterm getInst] getName]
       set node [odb_inst [insert_buffer -buffer_cell $clock_trunk_cell -load_pins [list [sta_pin $iterm]] \
         -location [list [expr {$x + $offset}] $lane_y] -buffer_name clk_ph${phase}_node_$part -net_name clk_ph${phase}_${part}_]]
-      set part_net($part,$phase) [[$node findITerm X] getNet]
+      set node [replace_cell $node $clock_node_cell {A A X Y}]
+      set part_net($part,$phase) [[$node findITerm Y] getNet]
       lappend nodes $node
     }
     set root_x [expr {([lindex $pin_x 1] + [lindex $pin_x 2]) / 2 + ($side eq "left" ? -6.0 : 6.0)}]
     set root [odb_inst [insert_buffer -buffer_cell $clock_trunk_cell -load_pins [lmap node $nodes {buffer_input $node}] \
       -location [list $root_x $lane_y] -buffer_name clk_ph${phase}_root_$side -net_name clk_ph${phase}_root_${side}_]]
+    set root [replace_cell $root $clock_root_cell {A A X Y}]
     lappend clock_trunk {*}$nodes $root
     lappend roots $root
   }
@@ -498,12 +512,20 @@ set register_root [register_subtree $leaves $levels]
 
 # The tap on the rising wire drives the root. With a trunk buffer between
 # them and the whole tree delayed to the partitions' mean insertion, the
-# top's registers came 0.2 ns after the partitions' latest once routed.
+# top's registers came 0.2 ns after the partitions' latest once routed. The
+# tap and the root are inverters, as the root and node of each phase trunk
+# are, so that the registers come as much sooner as the partitions. With the
+# root moved beside the rising inverter in place of the tap, the repair put
+# three buffers on the long wire that it then drove.
 lassign [box_of $phase0_rise] x0 y0 x1 y1
 set register_tap [odb_inst [insert_buffer -buffer_cell $clock_trunk_cell -load_pins [list [buffer_input $register_root]] \
   -location [list $x1 $y0] -buffer_name clk_ph0_registers -net_name clk_ph0_registers]]
+set register_tap [replace_cell $register_tap $clock_root_cell {A A X Y}]
 [$register_tap findITerm A] disconnect
 [$register_tap findITerm A] connect [[$phase0_rise findITerm Y] getNet]
+set index [lsearch -exact $register_cells $register_root]
+set register_root [replace_cell $register_root $clock_node_cell {A A X Y}]
+set register_cells [lreplace $register_cells $index $index $register_root]
 lappend clock_trunk $register_tap {*}$register_cells
 puts "clock: top register tree of [llength $register_cells] cells, [llength $leaves] leaves, $levels levels"
 puts "clock: clk_ph0 taps [llength $registers] top registers and [dict size $broadcast] broadcast units"
@@ -638,10 +660,11 @@ proc clock_after_tree {} {
   # into their partition's pins on clk_buf, whose tree arrives about 1.8 ns
   # after the top's clk_ph0 registers, and they overran the top's share of
   # those ports. Each unit's clk_buf registers get a clkbuf_16 of their own
-  # that takes the clock from the net above the parent of their leaf, so
-  # they launch one buffer sooner. The scan clock reaches them through the
-  # same tree in shift and capture, where they come that much before the
-  # other clk_buf registers.
+  # that takes the clock two levels above their leaf, so that they launch
+  # two buffers sooner. One level sufficed until the phase trunks got
+  # inverters and the partitions took the clock 0.4 ns sooner. The scan
+  # clock reaches them through the same tree in shift and capture, where they
+  # come that much before the other clk_buf registers (clock_test_balance).
   global buffer_net clock_trunk_cell
   set units_found {}
   foreach inst [$block getInsts] {
@@ -656,8 +679,14 @@ proc clock_after_tree {} {
   }
   set master [[ord::get_db] findMaster $clock_trunk_cell]
   dict for {index clocks} $units_found {
-    set leaf [[driver_of [[lindex $clocks 0] getNet]] getInst]
-    set parent [[driver_of [[$leaf findITerm A] getNet]] getInst]
+    set parent [[driver_of [[lindex $clocks 0] getNet]] getInst]
+    for {set level 0} {$level < 2} {incr level} {
+      set above [driver_of [[$parent findITerm A] getNet]]
+      if {$above eq "" || ![string match "clkbuf_*_$buffer_net" [[$above getInst] getName]]} {
+        break
+      }
+      set parent [$above getInst]
+    }
     set source [[$parent findITerm A] getNet]
     set buffer [odb::dbInst_create $block $master clk_buf_bcast$index]
     set net [odb::dbNet_create $block clk_buf_bcast${index}_]
@@ -867,5 +896,42 @@ proc clock_test_balance {} {
       break
     }
     add_delay [list $scan_input] $missing
+  }
+
+  # The broadcast units' read address and enable registers take clk_buf two
+  # levels up its tree. In shift and capture they then launched before the
+  # registers behind their partitions' ports took the clock, and hold repair
+  # put delay cells on the read address, which cost as much in func. The scan
+  # clock input gets delay until those ports hold with twice the hold margin
+  # at the fast corner.
+  global hold_margin
+  set launch {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^u_bcast\d+\.rd_} [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+      lappend launch [$inst getName]
+    }
+  }
+  set ports [get_pins -quiet {u_part*/rd_addr* u_part*/rd_en}]
+  if {![llength $launch] || ![llength $ports]} {
+    error "clock: no broadcast read registers or partition read ports"
+  }
+  for {set step 0} {$step < 12} {incr step} {
+    set slack ""
+    foreach scene {shift_ff capture_ff} {
+      foreach path [find_timing_paths -path_delay min -from [get_cells $launch] -to $ports -scene $scene] {
+        set value [get_property $path slack]
+        if {$slack eq "" || $value < $slack} {
+          set slack $value
+        }
+      }
+    }
+    if {$slack eq ""} {
+      error "clock: no hold path from the broadcast registers to the partitions in test"
+    }
+    puts [format "clock: read ports hold by %.3f ns in test at ff" $slack]
+    if {$slack >= 2 * $hold_margin} {
+      break
+    }
+    add_delay [list $scan_input] 0.3
   }
 }
