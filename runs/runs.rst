@@ -279,3 +279,13 @@ repaired, so the hold column is given only from the clock tree on.
      - 0
      - 0
      - PASS both levels and every check; every port share met
+   * - `Inverting roots and nodes in the phase trunks <24-inverting-trunk-nodes.rst>`_
+     - ff8f7e5
+     - cadc_top
+     - clock stage (5 trials), GDS, checks, sign-off
+     - +1.151
+     - 0
+     - +0.134
+     - 0
+     - 0
+     - phase sum 0.334 ns, 66 ps of margin; skew 0.682 ns; rd_addr share +0.01 ns
