@@ -158,9 +158,10 @@ interface*. A test or run marked planned does not exist yet.
      - The budget includes the derate. Insertion is held to 2.2 ns and the
        mismatch between phase trees to 0.08 ns, 0.38 ns in all.
      - ``checks/phase_match.tcl`` at every column on flat timing with the
-       derate: 0.370 ns at ss and 0.197 ns at ff against 0.4 ns, at about
-       2.80 ns of insertion, which the skew target raised, with the
-       mismatch trimmed to 0.011 ns (release 1.6 record).
+       derate: 0.334 ns at ss and 0.184 ns at ff against 0.4 ns, at about
+       2.44 ns of insertion with inverting roots and nodes in the phase
+       trunks, and 0.007 to 0.012 ns of mismatch left after the trim at the
+       worst columns (release 1.7 record).
    * - R15
      - The host could change the address and data once ``reg_ack`` rose. A
        block reset before ``reg_req`` falls makes the port execute a new

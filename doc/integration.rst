@@ -12,8 +12,8 @@ ports, registers and rules that a host or a testbench sees are in the
 interface specification (*Column ADC back end: interface*), and the reasons
 behind the floorplan are in *Column ADC back end: plan*.
 
-Figures come from the release build of release 1.6, commit 0516b06, and
-its sign-off runs (run 23).
+Figures come from the release build of release 1.7, commit ff8f7e5, and
+its sign-off runs (run 25).
 
 Outline
 -------
@@ -320,12 +320,14 @@ port-budgets`` from the flat timing of the hand-off build.
 .. include:: port_budgets.inc.rst
 
 The top meets its share on every port. ``rd_addr`` and ``rd_en``, with
-the least to spare (0.26 and 0.31 ns), are launched on ``clk_buf``, whose
-tree from the tree builder has eight levels across the die and reaches
-the top's registers about 1.8 ns after its ``clk_ph0`` registers, where
-the plan had the two arrive together. The broadcast registers that launch
-them take that tree one level up, about 0.4 ns sooner (run 22), and the
-fences keep their wires to the pins short (run 18).
+the least to spare (0.01 and 0.24 ns), are launched on ``clk_buf``, whose
+tree from the tree builder has nine levels across the die and reaches
+the top's registers about 2.8 ns after its ``clk_ph0`` registers at ss,
+where the plan had the two arrive together. The broadcast registers that
+launch them take that tree two levels up and come about 0.7 ns before the
+other ``clk_buf`` registers (runs 22 and 24), and the fences keep their wires to the pins short (run 18).
+``rd_addr`` keeps the least margin of any port budget, and a tree builder
+that gives ``clk_buf`` one more level would take it below zero.
 
 Power and IR drop
 -----------------
@@ -333,14 +335,14 @@ Power and IR drop
 The power figure is taken at tt_025C_1v80 on the testbench's workload test,
 which runs rows back to back at M = 4 and then at M = 1 with the stream
 always ready. It is averaged over the whole run, bring-up included, in the
-release sign-off of the top (run 23).
+release sign-off of the top (run 25).
 
 =========================  ===========  ==================================================
 Part                       mW           Basis
 =========================  ===========  ==================================================
 Macros as reported         152.9        Four partitions at 25.4 mW each (their own
                                         sign-off run), eight SRAMs and the PLL
-Top's own cells            12.9         Clock 7.3, sequential 5.0, combinational 0.5
+Top's own cells            12.8         Clock 7.3, sequential 5.0, combinational 0.5
 Total as reported          165.8
 =========================  ===========  ==================================================
 
@@ -353,7 +355,7 @@ by about that share on ``VDD`` and ``VSS``, and twice the real value on
 ``VDDA`` and ``VSSA``.
 
 =================================  ==============  ======
-Static IR drop (run 23)            Measured        Limit
+Static IR drop (run 25)            Measured        Limit
 =================================  ==============  ======
 ``VDD`` / ``VSS``, top             0.36% / 0.43%   2%
 ``VDD`` / ``VSS``, partition       0.12% / 0.14%   1%
@@ -385,7 +387,7 @@ Sign-off status
 ---------------
 
 Both levels give SIGNOFF PASS in the whole sign-off of the release build
-(run 23), and in its release runs, with DRC, LVS, IR drop, timing in every
+(run 25), and in its release runs, with DRC, LVS, IR drop, timing in every
 mode and corner, the testbench on RTL and gate-level netlists, coverage and
 mutants. The project's own checks of the targets that the sign-off command
 does not measure pass on the same build: flat timing across both levels,
@@ -395,7 +397,7 @@ the floorplan.
 Open items
 ----------
 
-No target of the specification is open. Phase matching keeps 30 ps of
-margin at ss, less than the 50 ps that closure aimed for, since the skew
-target called for entry buffers ahead of the samplers (*Column ADC back
-end: plan*, section Skew within a phase).
+No target of the specification is open. Phase matching keeps 66 ps of
+margin at ss, more than the 50 ps that closure aimed for, since the phase
+trunks have inverting roots and nodes (*Column ADC back end: plan*,
+section Phase matching).

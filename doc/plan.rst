@@ -553,7 +553,11 @@ the four phases carry the same load at each leaf (R6).
 Each test mux is an inverting mux2i_4, and the first cell above it an
 inverter (clkinv_8) that drives the rising wire. The pair passes the edge
 through two stages where a mux2_4 and a clkbuf_16 took four, and reaches
-the wire 0.27 ns sooner at ss (run 14).
+the wire 0.27 ns sooner at ss (run 14). The roots and nodes of the H-trees
+are inverters too, an inv_12 and a clkinv_16, and bring the edge to the
+partition pins 0.39 ns sooner at ss than two clkbuf_16 did (run 24). A
+clkinv_16 root would load the rising inverter with 41 fF and give back
+half of that.
 
 The retiming registers have their own ``clk_ph0`` leaf buffers beside the
 sampler leaves and a root at the pin, and come about 0.2 ns after the
@@ -568,7 +572,8 @@ their partition's pin and two levels of clkbuf_16 below it, with delay
 cells that bring them to the partition's insertion. The lockup latches
 between the partitions' scan chains join the fence of the nearest
 partition. The top's other ``clk_ph0`` registers have a tree built by
-script from a tap on the rising wire. They are grouped into leaves of at
+script from a tap on the rising wire, an inv_12 that drives the wire to the
+tree's root, a clkinv_16, as in the phase trunks. They are grouped into leaves of at
 most 24 registers within 300 um, and the leaves are halved by count, so
 that each sits four levels down. After the tree, every leaf more than
 0.2 ns ahead of the latest gets delay. The tree then arrives inside the
@@ -583,9 +588,11 @@ registers between the two domains. The tree builder's tree spans the die in
 eight levels instead, and the ``clk_buf`` registers arrive about 1.8 ns
 after the top's ``clk_ph0`` registers at ss. The read address and enable
 registers of each broadcast unit, which launch into the partition pins,
-therefore get a buffer of their own one level up the tree and come about
-0.4 ns before the other ``clk_buf`` registers (section Port timing
-budgets). ``st_clk`` is taken from the ``clk_buf`` tree at the node that
+therefore get a buffer of their own two levels up the tree and come about
+0.7 ns before the other ``clk_buf`` registers (section Port timing
+budgets). In shift and capture the scan clock reaches them that much
+early too, so the scan clock input of the ``clk_buf`` mux gets delay cells
+until the read ports hold at ff with twice the hold margin. ``st_clk`` is taken from the ``clk_buf`` tree at the node that
 also clocks the stream output registers, and it leaves through a buffer
 beside theirs. The data then always changes after ``st_clk`` at the pins.
 
@@ -622,45 +629,45 @@ which adds up to 0.48 ns (R14). The targets were first 0.08 ns of mismatch
 and 2.2 ns of insertion. The trim banks below then held the mismatch to a
 few tens of picoseconds, and the skew target called for 0.6 ns more
 insertion ahead of the samplers (section Skew within a phase), so the
-budget now stands as follows.
+budget, with the inverting roots and nodes of run 24, now stands as follows.
 
 ======================================================  ============
 Term                                                    Budget (ns)
 ======================================================  ============
 PLL quadrature error                                    0.08
 Mismatch of two phase trees at one column, ``s``        0.03
-Derate, 5% of ``I`` = 2.8 ns on each tree               0.28
-Total                                                   0.39
-Margin against 0.4 ns                                   0.01
+Derate, 5% of ``I`` = 2.5 ns on each tree               0.25
+Total                                                   0.36
+Margin against 0.4 ns                                   0.04
 ======================================================  ============
 
 The table splits the insertion from the PLL pin to a sampler by segment at
 ss_100C_1v60 and gives what the release build measured (phase 1, partition
-2, column 0, release 1.5, run 21).
+2, column 0, release 1.7, run 25).
 
 =============================================  ===========  ============
 Segment at ss                                  Budget (ns)  Measured
 =============================================  ===========  ============
-PLL pin to the test mux output                 0.35         0.25
-Rising inverter and the wire to the roots      0.30         0.26
-Root, to the node between two partitions       0.40         0.48
-Node, to the partition pin                     0.40         0.49
-Entry buffers beside the pin, wire to the      0.60         0.59
+PLL pin to the test mux output                 0.25         0.25
+Rising inverter and the wire to the roots      0.35         0.32
+Root (inv_12), to the node between two         0.30         0.30
+partitions
+Node (clkinv_16), to the partition pin         0.30         0.28
+Entry buffers beside the pin, wire to the      0.55         0.54
 half spines
 Half spine, sampler leaf                       0.75         0.75
-Total                                          2.80         2.82
+Total                                          2.50         2.44
 =============================================  ===========  ============
 
-The inverting mux and the inverter above it come in under their shares.
-The root and node are clkbuf_16s that drive 0.5 to 1.2 mm of wire, and
-come out 0.08 to 0.09 ns over their shares, so the derate term is 0.28 ns.
-Untrimmed, the built trees reached 0.04 to 0.10 ns of mismatch (run 09)
-and missed the sum at ss. The trim banks bring the mismatch at the
-partition pins to within a few picoseconds, and what is left, at most
-0.011 ns, lies inside the partition. The worst sum is 0.370 ns at ss and
-0.197 ns at ff in the release build of release 1.6 (run 23), so it keeps
-0.030 ns of margin, against 0.066 ns in release 1.4 before the entry
-buffers. The phase-matching script checks the sum itself at each column,
+The root and node drive 0.5 to 1.2 mm of wire. As clkbuf_16s they took
+0.48 and 0.49 ns and the whole insertion came to 2.80 ns, which put
+0.28 ns of derate into the sum (run 23). Untrimmed, the built trees reached
+0.04 to 0.10 ns of mismatch (run 09) and missed the sum at ss. The trim
+banks bring the mismatch at the partition pins to within a few
+picoseconds, and at the worst columns 0.007 to 0.012 ns of mismatch
+remains. The worst sum is 0.334 ns at ss and 0.184 ns at ff in the
+release build of release 1.7 (run 25), so it keeps 0.066 ns of margin,
+against 0.030 ns in release 1.6. The phase-matching script checks the sum itself at each column,
 at ss and ff, on flat timing:
 
 ::
@@ -694,10 +701,10 @@ Term                                               Budget (ns)
 Samplers to the latest other register, partition   0.50
 Top registers, inside the partitions' spread       0
 Partition pins, after the trim                     0.03
-Derate on about 2.5 ns each side beyond the        0.25
+Derate on about 2.1 ns each side beyond the        0.21
 shared path
-Total                                              0.78
-Margin against 0.8 ns                              0.02
+Total                                              0.74
+Margin against 0.8 ns                              0.06
 =================================================  ============
 
 Inside the partition the gated registers come four stages after the pin
@@ -724,8 +731,8 @@ gated net's two buffer levels
 
 The shadow registers come last, 0.42 ns after the samplers, and the top's
 registers, on their tree from the rising wire, arrive between them. The
-skew over both levels is 0.700 ns at ss with the derate and 0.250 ns at
-ff in the release build of release 1.6 (run 23). Before the entry
+skew over both levels is 0.682 ns at ss with the derate and 0.250 ns at
+ff in the release build of release 1.7 (run 25). Before the entry
 buffers the samplers came two stages after the pin and the gated
 registers six, and the skew was 1.619 ns at ss (runs 08 to 20).
 
@@ -852,16 +859,22 @@ Port                   Timed against           Outside     Reason
 ``scan_out``                                               register, which has half a period.
 =====================  ======================  ==========  ==================================================
 
-In the built top the ``clk_buf`` registers arrive about 1.8 ns after the
-top's ``clk_ph0`` registers, since the tree builder's buffer clock tree
-spans the die in eight levels. On that tree alone ``rd_addr`` overran the
-top's 40% by 0.07 ns (run 21). A buffer clock branch of their own from the
-mux met the share on ``rd_en`` but left the broadcast registers 1.6 ns
-early in the test modes, where they end scan chains, and broke the port
-skew limit (run 18), and a buffer clock tree by script brought them no
-sooner (run 20). The broadcast registers now take the tree one level up
-instead, about 0.4 ns sooner in every mode, and the top meets its share
-on both ports with 0.26 and 0.31 ns to spare (run 22).
+In the built top the ``clk_buf`` registers arrive about 2.8 ns after the
+top's ``clk_ph0`` registers at ss, since the tree builder's buffer clock
+tree spans the die in eight or nine levels. On that tree alone
+``rd_addr`` overran the top's 40% by 0.07 ns (run 21). A buffer clock
+branch of their own from the mux met the share on ``rd_en`` but left the
+broadcast registers 1.6 ns early in the test modes, where they end scan
+chains, and broke the port skew limit (run 18), and a buffer clock tree by
+script brought them no sooner (run 20). Taking the tree one level up, about
+0.4 ns sooner in every mode, met the share on both ports (run 22). Since
+the phase trunks got inverting roots and nodes, the partitions take the
+clock 0.4 ns sooner, so the broadcast registers take the tree two levels
+up. In shift and capture they then launched before the partition's port
+registers, and delay cells on the scan clock input of the ``clk_buf`` mux
+now keep those ports holding there without delay on the data (run 24).
+The top meets its share on ``rd_addr`` with 0.01 ns and on ``rd_en`` with
+0.24 ns to spare (run 25).
 
 RTL freeze
 ----------

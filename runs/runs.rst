@@ -289,3 +289,13 @@ repaired, so the hold column is given only from the clock tree on.
      - 0
      - 0
      - phase sum 0.334 ns, 66 ps of margin; skew 0.682 ns; rd_addr share +0.01 ns
+   * - `Release 1.7 <25-release-1-7.rst>`_
+     - ff8f7e5
+     - both
+     - sign-off, release
+     - +0.263 / +1.151
+     - 0
+     - +0.092 / +0.134
+     - 0
+     - 0
+     - PASS both levels and every check; phase met with 66 ps; skew 0.682 ns

@@ -16,16 +16,16 @@ cadc_part,timed_endpoints,35328
 cadc_part,wire_length_um,635939
 cadc_top,bench_row_cycles_m1,1344
 cadc_top,bench_row_cycles_m4,4800
-cadc_top,cell_area_um2,105502
+cadc_top,cell_area_um2,107297
 cadc_top,core_area_um2,5.25333e+06
 cadc_top,die_area_um2,5.30178e+06
 cadc_top,excepted_endpoints,7688
 cadc_top,exceptions,24
-cadc_top,hold_slack_ns,0.136011
+cadc_top,hold_slack_ns,0.133725
 cadc_top,max_delays_ns,25
 cadc_top,period_ns,33.3333
-cadc_top,power_mw,165.805
-cadc_top,setup_slack_ns,1.15642
+cadc_top,power_mw,165.773
+cadc_top,setup_slack_ns,1.15125
 cadc_top,synth_cells,3387
 cadc_top,timed_endpoints,16549
-cadc_top,wire_length_um,999163
+cadc_top,wire_length_um,998764
