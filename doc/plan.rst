@@ -667,7 +667,9 @@ banks bring the mismatch at the partition pins to within a few
 picoseconds, and at the worst columns 0.007 to 0.012 ns of mismatch
 remains. The worst sum is 0.334 ns at ss and 0.184 ns at ff in the
 release build of release 1.7 (run 25), so it keeps 0.066 ns of margin,
-against 0.030 ns in release 1.6. The phase-matching script checks the sum itself at each column,
+against 0.030 ns in release 1.6. Two builds whose buffer clock trees, hold
+cells and routing differ gave 0.335 and 0.334 ns at ss (run 24, trials 2
+and 5). The phase-matching script checks the sum itself at each column,
 at ss and ff, on flat timing:
 
 ::

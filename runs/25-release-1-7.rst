@@ -7,7 +7,10 @@ which found the layouts built and ran the whole sign-off of each level and
 the project's checks, then ``signoff run --release`` for each level with an
 output folder of its own, and last ``make handoff port-budgets
 pll-measured handoff-excerpt`` on the same build. Commit ff8f7e5 is release
-1.7. ``make signoff`` returned 0, as for release 1.6.
+1.7. ``make signoff`` returned 0, as for release 1.6. CI (``.ci/run``
+with an empty HOME, in a clean clone of commit bddd5dd, which adds the
+records of runs 24 and 25 to the release) passed in 23 min 8 s, after the
+release runs.
 
 Against release 1.6 (run 23), the top's phase trunks have inverting roots
 and nodes, the top register tree an inverting tap and root, and the
