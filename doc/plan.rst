@@ -555,9 +555,9 @@ inverter (clkinv_8) that drives the rising wire. The pair passes the edge
 through two stages where a mux2_4 and a clkbuf_16 took four, and reaches
 the wire 0.27 ns sooner at ss (run 14). The roots and nodes of the H-trees
 are inverters too, an inv_12 and a clkinv_16, and bring the edge to the
-partition pins 0.39 ns sooner at ss than two clkbuf_16 did (run 24). A
-clkinv_16 root would load the rising inverter with 41 fF and give back
-half of that.
+partition pins 0.32 to 0.35 ns sooner at ss than two clkbuf_16 did
+(run 24). Timed alone, a clkinv_16 root, whose 41 fF input slows the
+rising inverter, gave back more than half of that gain.
 
 The retiming registers have their own ``clk_ph0`` leaf buffers beside the
 sampler leaves and a root at the pin, and come about 0.2 ns after the
@@ -870,9 +870,9 @@ broadcast registers 1.6 ns early in the test modes, where they end scan
 chains, and broke the port skew limit (run 18), and a buffer clock tree by
 script brought them no sooner (run 20). Taking the tree one level up, about
 0.4 ns sooner in every mode, met the share on both ports (run 22). Since
-the phase trunks got inverting roots and nodes, the partitions take the
-clock 0.4 ns sooner, so the broadcast registers take the tree two levels
-up. In shift and capture they then launched before the partition's port
+the phase trunks got inverting roots and nodes, the partitions' registers
+take the clock about 0.37 ns sooner, so the broadcast registers take the
+tree two levels up. In shift and capture they then launched before the partition's port
 registers, and delay cells on the scan clock input of the ``clk_buf`` mux
 now keep those ports holding there without delay on the data (run 24).
 The top meets its share on ``rd_addr`` with 0.01 ns and on ``rd_en`` with

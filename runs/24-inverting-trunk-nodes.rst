@@ -41,9 +41,9 @@ edge passes two stages where it passed four. The tap on the rising wire
 and the root of the top register tree become an inv_12 and a clkinv_16
 in the same way.
 
-The partitions then take the clock about 0.4 ns sooner, and the top's
-share of the ``rd_addr`` and ``rd_en`` budgets, which is counted from the
-partition's mean register clock arrival, shrinks by as much. The broadcast
+The partitions' registers then take the clock about 0.37 ns sooner, and
+the top's share of the ``rd_addr`` and ``rd_en`` budgets, which is counted
+from the partition's mean register clock arrival, shrinks by as much. The broadcast
 units' read registers therefore take ``clk_buf`` two levels above their
 leaf instead of one. In shift and capture this brought them before the
 partition registers behind the read ports, and hold repair put a
