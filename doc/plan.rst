@@ -555,7 +555,7 @@ inverter (clkinv_8) that drives the rising wire. The pair passes the edge
 through two stages where a mux2_4 and a clkbuf_16 took four, and reaches
 the wire 0.27 ns sooner at ss (run 14). The roots and nodes of the H-trees
 are inverters too, an inv_12 and a clkinv_16, and bring the edge to the
-partition pins 0.32 to 0.35 ns sooner at ss than two clkbuf_16 did
+partition pins 0.32 to 0.36 ns sooner at ss than two clkbuf_16 did
 (run 24). Timed alone, a clkinv_16 root, whose 41 fF input slows the
 rising inverter, gave back more than half of that gain.
 
