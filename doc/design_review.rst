@@ -286,6 +286,7 @@ window the specification gives, in its existing runs (run 03, section
 Interface checks). Still unchecked are a line start evaluated on the very
 edge on which the enable takes effect, the reset release of the
 partitions' and the buffer clock's domains, the aborted row's command at
-the group register, the exact edge of a slot claim (the ports give only a
-window) and the settling time of ``scan_en``, which the specification
-leaves open.
+the group register and the exact edge of a slot claim (the ports give only a
+window). The specification now gives ``scan_en`` a window of 10 ns after a
+falling edge of ``scan_clk``, which the flat timing check times on the
+routed netlists (run 26); the benches hold ``scan_en`` while ``scan_clk`` runs.

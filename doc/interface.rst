@@ -514,7 +514,7 @@ Signal           Rule
 ``rst_n``        With ``test_mode`` = 1, changes only while ``scan_clk`` stands
                  still, and ``scan_clk`` stays still for at least 16 ns after it.
 ``scan_en``      0 whenever ``test_mode`` is 0. In test mode it changes only
-                 while ``scan_clk`` is low.
+                 from a falling edge of ``scan_clk`` to 10 ns after it.
 ``scan_in``      May change from 0 to 12 ns after a rising edge of ``scan_clk``.
 ``scan_out``     Settles at least 12 ns before each rising edge of ``scan_clk``
                  and holds until that edge.
@@ -538,6 +538,11 @@ with the scan clock held, and its release is not checked against a
 column accumulators and shadow registers, and in the netlist it switches
 every scan flop to its scan input, so a 1 in functional mode corrupts results
 and register contents. The constraints hold it constant in shift and in
-capture, so it has no timing budget of its own. The ``scan_in`` and
+capture, and its buffer tree takes up to 8.6 ns at ss to reach every scan
+flop and clock gate. The flat timing check times its paths on their own,
+with the change anywhere in its 10 ns window: the clock gates of the shadow
+registers, which take the next rising edge, keep 2.5 ns of setup at ss, and
+the samplers of phases 1 to 3, which take the falling edge itself, keep
+0.6 ns of hold at ff. The ``scan_in`` and
 ``scan_out`` budgets are 30% of the 40 ns scan period and count from the scan
 clock at the registers, not at the pin.

@@ -299,3 +299,13 @@ repaired, so the hold column is given only from the clock tree on.
      - 0
      - 0
      - PASS both levels and every check; phase met with 66 ps; skew 0.682 ns
+   * - `Scan enable window <26-scan-enable-window.rst>`_
+     - ff8f7e5
+     - both, flat
+     - flat timing check in shift and capture
+     - --
+     - --
+     - --
+     - --
+     - --
+     - scan_en window 0 to 10 ns after the falling scan_clk edge: setup +2.524 ns (ss), hold +0.635 ns (ff)
