@@ -585,16 +585,18 @@ for these registers had nine levels and came 0.37 ns after the partitions
 and one mux delay after ``clk_ph0``. The plan was to build its tree that
 much shorter, so that ``clk_buf`` and ``clk_ph0`` arrive together at the
 registers between the two domains. The tree builder's tree spans the die in
-eight levels instead, and the ``clk_buf`` registers arrive about 1.8 ns
-after the top's ``clk_ph0`` registers at ss. The read address and enable
-registers of each broadcast unit, which launch into the partition pins,
-therefore get a buffer of their own two levels up the tree and come about
-0.7 ns before the other ``clk_buf`` registers (section Port timing
-budgets). In shift and capture the scan clock reaches them that much
-early too, so the scan clock input of the ``clk_buf`` mux gets delay cells
-until the read ports hold at ff with twice the hold margin. ``st_clk`` is taken from the ``clk_buf`` tree at the node that
-also clocks the stream output registers, and it leaves through a buffer
-beside theirs. The data then always changes after ``st_clk`` at the pins.
+nine levels instead (eight up to release 1.6), and the ``clk_buf``
+registers arrive about 2.8 ns after the top's ``clk_ph0`` registers at ss
+(1.8 ns up to release 1.6). The read address and enable registers of each
+broadcast unit, which launch into the partition pins, therefore get a
+buffer of their own two levels up the tree and come about 0.7 ns before
+the other ``clk_buf`` registers (section Port timing budgets). In shift and
+capture the scan clock reaches them that much early too, so the scan clock
+input of the ``clk_buf`` mux gets delay cells until the read ports hold at
+ff with twice the hold margin. ``st_clk`` is taken from the ``clk_buf``
+tree at the node that also clocks the stream output registers, and it
+leaves through a buffer beside theirs. The data then always changes after
+``st_clk`` at the pins.
 
 The trees are built by script, with buffers placed by query and the tree
 builder run on the leaf nets.
