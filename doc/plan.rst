@@ -567,7 +567,7 @@ pin, each over the group nodes, shadow gates and register leaves of half
 the column groups. The entry buffers of the sampler trees make up for the
 stages of the logic tree (section Skew within a phase).
 
-Each fence's ``clk_ph0`` registers take a clkbuf_16 tap on the wire to
+Each fence's ``clk_ph0`` registers take a clkbuf_4 tap on the wire to
 their partition's pin and two levels of clkbuf_16 below it, with delay
 cells that bring them to the partition's insertion. The lockup latches
 between the partitions' scan chains join the fence of the nearest
