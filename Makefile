@@ -53,32 +53,29 @@ cadc_top_VIEWS   := $(SRAM_LIB) $(VIEWS)/$(SRAM).lef views/pll/$(PLL).lef \
 FLOW_COMMON := flow/scripts/common.tcl flow/$$*/settings.tcl $(TOOL_HOOKS) \
   $$(wildcard flow/$$*/hooks/*.tcl)
 
-.PHONY: all part-synth part-floorplan part-pdn part-place part-cts part-route part-eco part-final \
-  part-gds part-abstract top-synth top-floorplan top-pdn top-place top-cts top-route top-eco \
-  top-final top-gds views handoff equiv ci ci-flow signoff check-power-sources check-tool-names clean FORCE
+STAGES := synth floorplan pdn place cts route eco final gds
+
+.PHONY: all $(foreach level,part top,$(addprefix $(level)-,$(STAGES))) part-abstract views handoff \
+  equiv ci ci-flow signoff check-power-sources check-tool-names clean FORCE
 FORCE:
 
 all: part-gds part-abstract top-gds
 
-part-synth:     $(BUILD)/cadc_part/synth.v
-part-floorplan: $(BUILD)/cadc_part/2_floorplan.odb
-part-pdn:       $(BUILD)/cadc_part/3_pdn.odb
-part-place:     $(BUILD)/cadc_part/place.def $(BUILD)/cadc_part/place.png
-part-cts:       $(BUILD)/cadc_part/5_cts.odb
-part-route:     $(BUILD)/cadc_part/6_route.odb
-part-eco:       $(BUILD)/cadc_part/7_eco.odb
-part-final:     $(BUILD)/cadc_part/final.odb $(BUILD)/cadc_part/final.png
-part-gds:       $(BUILD)/cadc_part/final.gds
+# Stage targets of each level
+define stage_targets
+$(1)-synth:     $$(BUILD)/cadc_$(1)/synth.v
+$(1)-floorplan: $$(BUILD)/cadc_$(1)/2_floorplan.odb
+$(1)-pdn:       $$(BUILD)/cadc_$(1)/3_pdn.odb
+$(1)-place:     $$(BUILD)/cadc_$(1)/place.def $$(BUILD)/cadc_$(1)/place.png
+$(1)-cts:       $$(BUILD)/cadc_$(1)/5_cts.odb
+$(1)-route:     $$(BUILD)/cadc_$(1)/6_route.odb
+$(1)-eco:       $$(BUILD)/cadc_$(1)/7_eco.odb
+$(1)-final:     $$(BUILD)/cadc_$(1)/final.odb $$(BUILD)/cadc_$(1)/final.png
+$(1)-gds:       $$(BUILD)/cadc_$(1)/final.gds
+endef
+$(foreach level,part top,$(eval $(call stage_targets,$(level))))
+
 part-abstract:  $(PART_DIR)/cadc_part.lef $(PART_LIBS)
-top-synth:      $(BUILD)/cadc_top/synth.v
-top-floorplan:  $(BUILD)/cadc_top/2_floorplan.odb
-top-pdn:        $(BUILD)/cadc_top/3_pdn.odb
-top-place:      $(BUILD)/cadc_top/place.def $(BUILD)/cadc_top/place.png
-top-cts:        $(BUILD)/cadc_top/5_cts.odb
-top-route:      $(BUILD)/cadc_top/6_route.odb
-top-eco:        $(BUILD)/cadc_top/7_eco.odb
-top-final:      $(BUILD)/cadc_top/final.odb $(BUILD)/cadc_top/final.png
-top-gds:        $(BUILD)/cadc_top/final.gds
 views:          $(SRAM_LIB) $(VIEWS)/$(SRAM).lef $(FLOW_CELL_LEF)
 
 # Content stamps
