@@ -309,3 +309,13 @@ repaired, so the hold column is given only from the clock tree on.
      - --
      - --
      - scan_en window 0 to 10 ns after the falling scan_clk edge: setup +2.524 ns (ss), hold +0.635 ns (ff)
+   * - `Buffer clock depth and the phase 0 pin's antenna margin <27-buffer-clock-depth-and-ph0-pin-antenna.rst>`_
+     - ff8f7e5
+     - cadc_top (d5: both)
+     - clock tree (d1, d2, d5: GDS and checks)
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - six trials, none adopted: clk_buf tree 6 to 9 levels moves the rd_addr share from +0.7 to -0.6 ns; ph0 pin met3 antenna ratio 331 of 400 lets the router move the trunk off its layers (phase 0.362 ns in d1)
