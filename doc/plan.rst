@@ -865,20 +865,21 @@ Port                   Timed against           Outside     Reason
 
 In the built top the ``clk_buf`` registers arrive about 2.8 ns after the
 top's ``clk_ph0`` registers at ss, since the tree builder's buffer clock
-tree spans the die in eight or nine levels. On that tree alone
-``rd_addr`` overran the top's 40% by 0.07 ns (run 21). A buffer clock
-branch of their own from the mux met the share on ``rd_en`` but left the
-broadcast registers 1.6 ns early in the test modes, where they end scan
-chains, and broke the port skew limit (run 18), and a buffer clock tree by
-script brought them no sooner (run 20). Taking the tree one level up, about
-0.4 ns sooner in every mode, met the share on both ports (run 22). Since
-the phase trunks got inverting roots and nodes, the partitions' registers
-take the clock about 0.37 ns sooner, so the broadcast registers take the
-tree two levels up. In shift and capture they then launched before the partition's port
-registers, and delay cells on the scan clock input of the ``clk_buf`` mux
-now keep those ports holding there without delay on the data (run 24).
-The top meets its share on ``rd_addr`` with 0.01 ns and on ``rd_en`` with
-0.24 ns to spare (run 25).
+tree spans the die in eight or nine levels. On that tree alone ``rd_addr``
+overran the top's 40% by 0.07 ns (run 21). A buffer clock branch of their
+own from the mux met the share on ``rd_en`` but left the broadcast registers
+1.6 ns early in the test modes, where they end scan chains, and broke the
+port skew limit (run 18), and a buffer clock tree by script brought them no
+sooner (run 20). Taking the tree one level up, about 0.4 ns sooner in every
+mode, met the share on both ports (run 22). Since the phase trunks got
+inverting roots and nodes, the partitions' registers take the clock about
+0.37 ns sooner, so the broadcast registers take the tree two levels up. In
+shift and capture they then launched before the partition's port registers,
+and delay cells on the scan clock input of the ``clk_buf`` mux now keep
+those ports holding there without delay on the data (run 24). The top meets
+its share on ``rd_addr`` with 0.01 ns and on ``rd_en`` with 0.24 ns to spare
+(run 25). Trial builds that differ from it only near the divider got six
+to nine levels, which moved that share from +0.7 to -0.6 ns (run 27).
 
 RTL freeze
 ----------
