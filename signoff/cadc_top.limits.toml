@@ -22,10 +22,6 @@ ir_drop_pct = 2.0
 top_layer = "met5"
 top_supply_layer = "met5"
 
-[power.macro_mw]
-sky130_sram_1kbyte_1rw1r_32x256_8 = 3.0
-pll_4ph = 4.5
-
 [[timing.clock]]
 name = "clk_buf"
 modes = ["func"]
