@@ -50,7 +50,7 @@ cadc_top_LIBS    := $(SLOW_LIB) $(SRAM_LIB) views/pll/$(PLL)_ss_100C_1v60.lib \
 cadc_top_VIEWS   := $(SRAM_LIB) $(VIEWS)/$(SRAM).lef views/pll/$(PLL).lef \
   $(foreach corner,$(CORNERS),views/pll/$(PLL)_$(corner).lib) $(PART_DIR)/cadc_part.lef $(PART_LIBS)
 
-FLOW_COMMON := flow/scripts/common.tcl flow/$$*/settings.tcl $(TOOL_HOOKS) \
+FLOW_COMMON := flow/scripts/common.tcl flow/scripts/spares.tcl flow/$$*/settings.tcl $(TOOL_HOOKS) \
   $$(wildcard flow/$$*/hooks/*.tcl)
 
 STAGES := synth floorplan pdn place cts route eco final gds
@@ -224,6 +224,7 @@ $(BUILD)/%/final.odb: $$($$*_LAST) flow/scripts/final.tcl flow/scripts/clock_rep
 	$(stage_env) DB_IN=$< \
 	$(call PNR_RUN,flow/scripts/final.tcl,$(@D)/logs/final.log)
 	@cat $(@D)/reports/final_summary.txt
+	@cat $(@D)/reports/final_spares.txt
 
 $(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/final.odb
 	@test -s $@

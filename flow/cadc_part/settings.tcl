@@ -50,6 +50,24 @@ set port_buffers {outputs}
 set column_input_pattern {^col_cmp\[}
 set clock_ports {clk_ph0 clk_ph1 clk_ph2 clk_ph3}
 set cluster_pattern {^g_col\[(\d+)\]\.u_col\.(?:sample|retime)(\d)}
+
+# Spare cells
+# A kit at the logic of each column group and one at the control registers
+# by the bottom pins. The column index that the pattern captures picks the
+# group.
+set spare_kit {
+  nand2 sky130_fd_sc_hd__nand2_2  2
+  nor2  sky130_fd_sc_hd__nor2_2   2
+  inv   sky130_fd_sc_hd__inv_2    2
+  mux2  sky130_fd_sc_hd__mux2_1   1
+  flop  sky130_fd_sc_hd__sdfrtp_1 1
+}
+set spare_clusters {}
+for {set group 0} {$group < 8} {incr group} {
+  dict set spare_clusters group$group [list {^g_col\[(\d+)\]\.} \
+    [expr {$group * $columns_per_group}] [expr {($group + 1) * $columns_per_group - 1}]]
+}
+dict set spare_clusters control {^(win_cmd_q|rd_en|rd_addr_q|group_sel|half_word|rd_data|u_rst_sync)}
 set signal_layers met1-met4
 set clock_layers met3-met4
 

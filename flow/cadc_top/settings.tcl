@@ -147,6 +147,26 @@ set clock_reference_cell sky130_fd_sc_hd__clkbuf_8
 set clock_ports {ref_clk scan_clk}
 set port_buffers {outputs}
 
+# Spare cells
+# A kit beside each unit of the top's own logic. The broadcast units stand
+# in fences, which their kits join. The PLL keep-out gets none.
+set spare_kit {
+  nand2 sky130_fd_sc_hd__nand2_2  3
+  nor2  sky130_fd_sc_hd__nor2_2   3
+  inv   sky130_fd_sc_hd__inv_2    3
+  mux2  sky130_fd_sc_hd__mux2_1   2
+  flop  sky130_fd_sc_hd__sdfrtp_1 2
+}
+set spare_clusters {
+  fmt    {^u_fmt\.}
+  regs   {^u_regs\.}
+  rowbuf {^u_rowbuf\.}
+  bcast0 {^u_bcast0\.}
+  bcast1 {^u_bcast1\.}
+  bcast2 {^u_bcast2\.}
+  bcast3 {^u_bcast3\.}
+}
+
 # Routing
 # The top uses about 6% of its tracks, but all traffic across the bottom
 # strip passes the 40 um between the PLL keep-out and the SRAM row, and the

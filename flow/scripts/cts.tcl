@@ -2,6 +2,7 @@
 
 source flow/scripts/common.tcl
 source flow/scripts/clock_report.tcl
+source flow/scripts/spares.tcl
 load_design
 source_hook cts_pre
 
@@ -66,4 +67,5 @@ source_hook cts_post
 
 estimate_parasitics -placement
 report_timing_summary cts
+check_spares cts
 save_stage

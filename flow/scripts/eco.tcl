@@ -2,6 +2,7 @@
 
 source flow/scripts/common.tcl
 source flow/scripts/clock_report.tcl
+source flow/scripts/spares.tcl
 load_clocked_design
 add_test_modes
 source_hook eco_pre
@@ -250,5 +251,6 @@ while {($rounds == 0 || $setup + $hold + $electrical > 0) && $rounds < $eco_roun
 
 check_placement
 report_route_checks eco
+check_spares eco
 source_hook eco_post
 save_stage

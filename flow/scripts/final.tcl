@@ -2,8 +2,10 @@
 
 source flow/scripts/common.tcl
 source flow/scripts/clock_report.tcl
+source flow/scripts/spares.tcl
 load_clocked_design
 source_hook final_pre
+check_spares final
 
 set result $::env(RESULT)
 write_db $result.odb

@@ -2,6 +2,7 @@
 
 source flow/scripts/common.tcl
 source flow/scripts/scan.tcl
+source flow/scripts/spares.tcl
 load_design
 source_hook place_pre
 
@@ -95,12 +96,18 @@ buffer_inputs
 
 # Timing-driven placement of the stitched netlist
 global_placement -incremental -timing_driven -density $place_density
+
+# Spares
+# They come after the scan chains are stitched, so no chain takes the spare
+# flops, and the legalization below places them.
+place_spares
 estimate_parasitics -placement
 repair_static_nets
 repair_design
 repair_timing -setup
 detailed_placement
 check_placement
+check_spares place
 source_hook place_post
 
 # Reports
@@ -200,9 +207,16 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 set cell_area 0.0
 set partition_area 0.0
+set spare_area 0.0
+set spare_plan [spare_plan]
+set spare_counts {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[dict exists $spare_plan [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    dict incr spare_counts [lindex [dict get $spare_plan [$inst getName]] 1]
+  }
   if {[$master getName] eq $part_cell} {
     set partition_area [expr {$partition_area + $area}]
     dict incr counts macros
@@ -225,7 +239,19 @@ foreach inst [$block getInsts] {
 dict for {kind count} $counts {
   puts $summary [format "cells %-12s %8d" $kind $count]
 }
-puts $summary [format "cells %-12s %8d" total [tcl::mathop::+ {*}[dict values $counts]]]
+set cell_count [tcl::mathop::+ {*}[dict values $counts]]
+puts $summary [format "cells %-12s %8d" total $cell_count]
+
+# Spares by kind, and their share of the cells and the cell area, taps and
+# macros included
+dict for {kind count} $spare_counts {
+  puts $summary [format "spares %-11s %8d" $kind $count]
+}
+set spare_count [tcl::mathop::+ 0 {*}[dict values $spare_counts]]
+puts $summary [format "spares %-11s %8d" total $spare_count]
+puts $summary [format "spare share %.2f%% of cells, %.2f%% of cell area (%.0f of %.0f um2)" \
+  [expr {100.0 * $spare_count / $cell_count}] [expr {100.0 * $spare_area / $cell_area}] \
+  [expr {$spare_area / $units / $units}] [expr {$cell_area / $units / $units}]]
 
 set points [[$block getDieAreaPolygon] getPoints]
 set die_polygon_area 0.0
@@ -240,6 +266,7 @@ puts $summary [format "utilization %.1f%% of %.0f um2, core %.2f x %.2f um, die 
   [expr {100.0 * $cell_area / $core_area}] [expr {$core_area / $units / $units}] \
   [expr {[$core dx] / double($units)}] [expr {[$core dy] / double($units)}] \
   [expr {[$die dx] / double($units)}] [expr {[$die dy] / double($units)}]]
+puts $summary [format "utilization without spares %.1f%%" [expr {100.0 * ($cell_area - $spare_area) / $core_area}]]
 close $summary
 puts [read [open $report_dir/place_summary.txt]]
 

@@ -2,6 +2,7 @@
 
 source flow/scripts/common.tcl
 source flow/scripts/clock_report.tcl
+source flow/scripts/spares.tcl
 load_clocked_design
 add_test_modes
 source_hook route_pre
@@ -47,6 +48,7 @@ filler_placement $fill_cells
 global_connect
 check_placement
 report_route_checks route
+check_spares route
 save_stage
 
 # Routed timing on extracted parasitics
