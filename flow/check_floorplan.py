@@ -4,6 +4,7 @@
 import argparse
 import os
 import re
+import subprocess
 import sys
 from pathlib import Path
 
@@ -31,6 +32,8 @@ SEQUENTIAL = re.compile(r"__(s?e?df\w*|sdf\w*)$")
 SCAN_FLOP = re.compile(r"__(sdf|sedf)\w*$")
 LATCH = re.compile(r"__dlx\w*$")
 FIRST_STAGE = re.compile(r"sync\w*\.stage\[0\]|\.sample\d")
+SPARE_PREFIX = "spare_"
+TIED_HIGH = re.compile(r"^(RESET|SET)_B$")
 BUFFER = re.compile(r"__(buf|bufinv|bufbuf|clkbuf|inv|clkinv|clkinvlp|dlygate|dlymetal|clkdlybuf|dlybuf)\w*$")
 
 
@@ -403,9 +406,11 @@ def check_orientation(design):
 
 
 def check_scan(design, macros):
-    """Every flop is a scan flop, and the chains from scan_in reach each exactly once and end at scan_out."""
+    """Every flop is a scan flop, and the chains from scan_in reach each exactly once and end at scan_out.
+    Spare flops stay out of the chains, and the spares check holds their inputs."""
     components = design["components"]
-    flops = {name for name, c in components.items() if SEQUENTIAL.search(c["master"])}
+    flops = {name for name, c in components.items()
+             if SEQUENTIAL.search(c["master"]) and not name.startswith(SPARE_PREFIX)}
     plain = sorted(name for name in flops if not SCAN_FLOP.search(components[name]["master"]))
     if plain:
         raise Miss(f"{len(plain)} of {len(flops)} flops are not scan flops, such as {plain[0]}")
@@ -477,6 +482,76 @@ def check_scan(design, macros):
     return words
 
 
+def read_spare_plan(level, settings):
+    """Planned spares by name, as (cluster, kind, master), from the level's settings."""
+    script = (f"source flow/{level}/settings.tcl\n"
+              "foreach name [dict keys $spare_clusters] {puts \"cluster $name\"}\n"
+              "foreach {kind master count} $spare_kit {puts \"kit $kind $master $count\"}\n")
+    try:
+        run = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, timeout=60)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise CannotRun(f"the settings could not be read: {error}")
+    if run.returncode:
+        raise CannotRun(f"the settings give no spare plan: {run.stderr.strip()[:200]}")
+    clusters, kit = [], []
+    for line in run.stdout.splitlines():
+        words = line.split()
+        if words[:1] == ["cluster"] and len(words) == 2:
+            clusters.append(words[1])
+        elif words[:1] == ["kit"] and len(words) == 4:
+            kit.append((words[1], words[2], int(words[3])))
+        else:
+            raise CannotRun(f"unparsed line of the spare plan: {line}")
+    if not clusters or not kit or "tie_cell" not in settings:
+        raise CannotRun("the settings give no spare clusters, kit or tie cell")
+    plan = {}
+    for cluster in clusters:
+        for kind, master, count in kit:
+            for index in range(count):
+                plan[f"{SPARE_PREFIX}{cluster}_{kind}_{index}"] = (cluster, kind, master)
+        plan[f"{SPARE_PREFIX}{cluster}_tie_0"] = (cluster, "tie", settings["tie_cell"])
+    return plan
+
+
+def check_spares(level, design, macros, settings):
+    """Every planned spare is placed, and each of its inputs is on its cluster's tie, an
+    active-low reset or set on HI and every other input on LO."""
+    plan = read_spare_plan(level, settings)
+    components = design["components"]
+    net_of = {terminal: net for net, terminals in design["nets"].items() for terminal in terminals}
+    missing, loose, kinds = [], [], {}
+    for name, (cluster, kind, master) in sorted(plan.items()):
+        component = components.get(name)
+        if component is None or component["master"] != master or not component["placed"]:
+            missing.append(name)
+            continue
+        kinds[kind] = kinds.get(kind, 0) + 1
+        if kind == "tie":
+            continue
+        pins = macros.get(master, {}).get("pins")
+        if not pins:
+            raise CannotRun(f"no LEF gives the pins of {master}")
+        tie = f"{SPARE_PREFIX}{cluster}_tie_0"
+        for pin, direction in sorted(pins.items()):
+            if direction != "INPUT":
+                continue
+            level_pin = "HI" if TIED_HIGH.match(pin) else "LO"
+            net = net_of.get((name, pin))
+            if net is None or (tie, level_pin) not in design["nets"].get(net, []):
+                loose.append(f"{name}/{pin}")
+    unplanned = sorted(name for name in components if name.startswith(SPARE_PREFIX) and name not in plan)
+    clusters = len({cluster for cluster, _, _ in plan.values()})
+    words = (f"{len(plan) - len(missing)} of {len(plan)} spares in {clusters} clusters ("
+             + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())) + ")")
+    if unplanned:
+        words += f", {len(unplanned)} unplanned such as {unplanned[0]}"
+    if missing or loose:
+        problems = [f"{len(missing)} missing" + (f" such as {missing[0]}" if missing else ""),
+                    f"{len(loose)} inputs not tied" + (f" such as {loose[0]}" if loose else "")]
+        raise Miss(f"{words}; {', '.join(problems)}")
+    return words + "; every input tied"
+
+
 def check_layers(level, design, settings, layers):
     limit = TARGETS[level]["top_layer"]
     highest = layers.index(limit)
@@ -539,6 +614,7 @@ def main():
         run("keepout", lambda: check_keepout(design, macros))
         run("orientation", lambda: check_orientation(design))
     run("scan", lambda: check_scan(design, macros))
+    run("spares", lambda: check_spares(level, design, macros, settings))
     run("layers", lambda: check_layers(level, design, settings, layers))
 
     open_pending(results, f"floorplan.{level}")
