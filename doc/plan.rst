@@ -537,6 +537,63 @@ cells. The clock inputs and
 the test controls flank the keep-out, next to the clock muxes above it, and
 the register port and the stream lie further out.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare gates so that a logic fix found after routing can be
+made in metal alone. The spares stand in clusters beside the logic that a
+fix is most likely to touch. Each cluster holds one kit and its own tie cell
+(sky130_fd_sc_hd__conb_1). The tie's LO output holds every data, select,
+scan and clock input of the kit, and its HI output holds the active-low
+resets, so a spare flop never clocks and its outputs stay open. A fix
+takes the inputs that it needs off the tie nets and wires the spare in on
+the routing layers.
+
+==========  ============================  =========  ===========
+Kind        Cell                          Partition  Top
+==========  ============================  =========  ===========
+NAND2       sky130_fd_sc_hd__nand2_2      2          3
+NOR2        sky130_fd_sc_hd__nor2_2       2          3
+Inverter    sky130_fd_sc_hd__inv_2        2          3
+MUX2        sky130_fd_sc_hd__mux2_1       1          2
+Flop        sky130_fd_sc_hd__sdfrtp_1     1          2
+Tie         sky130_fd_sc_hd__conb_1       1          1
+Area                                      78.8 um²   137.6 um²
+==========  ============================  =========  ===========
+
+NAND2 and NOR2 make any small function, an inverter mends a polarity and a
+mux adds a bypass or a select in one cell. The size 2 gates can drive a few
+hundred microns of new wire. The flop is the scan flop with an asynchronous
+reset that the top's registers use, and with its reset held high it also
+stands in for the partition's registers, which have none. The top's units
+are mostly registers, so its kit has two flops and one more gate of each
+kind.
+
+The partition has a cluster on each group of 16 columns (8) and one beside
+the control registers at the bottom pins (the window command and read
+address registers, the read select and data, and the reset synchronizer).
+That is 81 spares and 709 um², 0.17 points of the partition's utilization.
+A column cluster serves a fix in its group's logic or in a few columns. A
+change to every column needs 128 copies, which is beyond a metal fix and
+means a new partition layout. The top has a cluster beside the formatter
+(``u_fmt``), the register port (``u_regs``), the row buffer control
+(``u_rowbuf``) and each broadcast unit (``u_bcast0`` to ``u_bcast3``), 98
+spares and 963 um² in all. Those of a broadcast unit stand in its fence.
+None stand in the PLL keep-out.
+
+The spares are made after the timing-driven global placement, so the scan
+chains, stitched after the first placement, never take the spare flops, and
+the outlines, sized at the floorplan, stay as they are. Each cluster is put
+on the unit's cell nearest the centroid of the unit's cells, which keeps it
+among the unit's own rows where the unit is split (the row buffer control
+lies on both sides of the PLL keep-out), and detailed placement legalizes
+it there. Timing repair keeps the gates, ties and tie nets. The flops are
+left free, because the clock tree builder stops on a kept flop. Every spare
+is named ``spare_<cluster>_<kind>_<n>``, with ``n`` from 0, and the tie nets
+``spare_<cluster>_lo`` and ``spare_<cluster>_hi``. Each stage from placement
+to the final views counts them by name and stops if one is missing or an
+input is off its tie, and the floorplan check does the same on a DEF.
+
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
 
