@@ -1,0 +1,2 @@
+# Trunk nets after the ECO round
+report_trunk_layers eco

@@ -1,0 +1,2 @@
+# Trunk nets after the detailed router and its antenna repair
+report_trunk_layers route
