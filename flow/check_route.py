@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Hold a routed level to zero router violations and antenna faults and to
-non-negative slack."""
+"""Hold a routed level to zero router violations and antenna faults, its
+phase trunks to their layers and its slack to non-negative."""
 
 import argparse
 import re
@@ -27,6 +27,14 @@ COUNTS = [
     ("eco_checks.txt", r"^antenna violations: (\d+)", "antennas"),
 ]
 
+# Phase trunk nets off their routing layers, after the detailed router and
+# after the ECO round. The route stage is held to it as well, since an ECO
+# round that happens to reroute a trunk back leaves the next build to chance.
+TRUNKS = [
+    ("route_trunks.txt", "trunks_route"),
+    ("eco_trunks.txt", "trunks_eco"),
+]
+
 
 def find(path, pattern):
     if not path.exists():
@@ -35,6 +43,22 @@ def find(path, pattern):
     if not match:
         raise ValueError(f"could not run: no line '{pattern}' in {path}")
     return match.group(1)
+
+
+def trunk_verdict(path):
+    if path.exists() and (unread := re.search(r"^trunk report not understood: .*$", path.read_text(), re.M)):
+        raise ValueError(f"could not run: {unread[0]} ({path})")
+    off, total = (int(value) for value in find(path, r"^trunk nets off their layers: (\d+ of \d+)$").split(" of "))
+    lengths = int(find(path, r"^trunk nets off their lengths: (\d+) of \d+$"))
+    nets = re.findall(r"^off layers: (\S+)", path.read_text(), re.M)
+    if len(nets) != off:
+        raise ValueError(f"could not run: {path} counts {off} nets off their layers and lists {len(nets)}")
+    if total == 0:
+        raise ValueError(f"could not run: {path} holds no trunk nets")
+    words = f"{off} of {total} nets off their layers, {lengths} off their lengths"
+    if nets:
+        words += f" ({', '.join(nets)})"
+    return ("PASS" if off == 0 else "FAIL"), words
 
 
 def main():
@@ -56,6 +80,12 @@ def main():
         try:
             count = int(find(options.reports / name, pattern))
             results.append((check, "PASS" if count == 0 else "FAIL", str(count)))
+        except ValueError as error:
+            results.append((check, "FAIL", str(error)))
+
+    for name, check in TRUNKS:
+        try:
+            results.append((check, *trunk_verdict(options.reports / name)))
         except ValueError as error:
             results.append((check, "FAIL", str(error)))
 
