@@ -269,10 +269,16 @@ $(PART_DIR)/abstract.stamp: $(PART_DIR)/final.odb constraints/cadc_part.sdc \
     flow/scripts/common.tcl flow/cadc_part/settings.tcl flow/scripts/abstract.tcl FORCE
 	$(call stamp,$(TOOL_VERSIONS))
 
-$(PART_DIR)/cadc_part.lef: $(PART_DIR)/abstract.stamp
+$(PART_DIR)/cadc_part.lef: $(PART_DIR)/abstract.stamp flow/check_pin_antennas.py
 	LEVEL=cadc_part BUILD_DIR=$(PART_DIR) VIEWS_DIR=$(VIEWS) PART_DIR=$(PART_DIR) \
 	SDC_FILE=constraints/cadc_part.sdc DB_IN=$(PART_DIR)/final.odb ABSTRACT=lef RESULT=$(basename $@) \
 	$(call PNR_RUN,flow/scripts/abstract.tcl,$(PART_DIR)/logs/abstract_lef.log)
+	$(call check_pin_antennas,$@,$(PART_DIR)/reports/pin_antennas.txt)
+
+# Antenna figures of each input pin of an abstract before any wire of the
+# level above, held to half of each limit: $(call check_pin_antennas,LEF,REPORT)
+check_pin_antennas = mkdir -p $(dir $(2)) && $(PYTHON_EXE) flow/check_pin_antennas.py $(1) $(TECH_LEF) > $(2) \
+  || { grep -E '^FAIL|FAIL$$|limit' $(2); exit 1; }; tail -1 $(2)
 
 $(PART_DIR)/cadc_part_%.lib: $(PART_DIR)/abstract.stamp
 	LEVEL=cadc_part BUILD_DIR=$(PART_DIR) VIEWS_DIR=$(VIEWS) PART_DIR=$(PART_DIR) \
@@ -465,9 +471,10 @@ equiv-%: $(BUILD)/%/final.v FORCE
 
 # CI: sign-off's quick groups and the mutants on both levels, the flow at
 # full size through detailed routing and the ECO round, the early sign-off
-# checks and the floorplan check on each placed layout, the routing and
-# slack check on each routed one, and the equivalence of both final netlists
-# with the RTL, in this order. Each sign-off run writes a folder of its own.
+# checks and the floorplan check on each placed layout, the antenna check of
+# the partition's abstract, the routing, trunk layer and slack check on each
+# routed level, and the equivalence of both final netlists with the RTL, in
+# this order. Each sign-off run writes a folder of its own.
 # The sign-off configurations read their layouts from build/, so CI runs
 # with the default BUILD.
 CI_OUT     := $(BUILD)/ci
@@ -483,6 +490,7 @@ ci: check-tool-names
 	$(PYTHON_EXE) flow/check_floorplan.py cadc_part $(BUILD)/cadc_part/place.def
 	$(PYTHON_EXE) flow/check_floorplan.py cadc_top $(BUILD)/cadc_top/place.def
 	$(PYTHON_EXE) flow/power_sources.py
+	$(call check_pin_antennas,$(PART_DIR)/cadc_part.lef,$(CI_OUT)/pin_antennas.txt)
 	$(PYTHON_EXE) flow/check_route.py cadc_part $(BUILD)/cadc_part/reports
 	$(PYTHON_EXE) flow/check_route.py cadc_top $(BUILD)/cadc_top/reports
 	$(MAKE) equiv
