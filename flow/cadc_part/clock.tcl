@@ -136,6 +136,21 @@ foreach spine {clk_ph0 clk_ph1 clk_ph2 clk_ph3} slot {0 1 2 3} {
   lappend clock_trunk $entry $entry_pin
 }
 
+# Antenna diodes
+# Each phase pin gets a diode beside it, which the abstract states as
+# diffusion area, so the top's wire to the pin may come on any layer. Without
+# it the wiring behind the phase 0 pin alone took 331 of the 400 allowed for
+# met3 side area, and the top's antenna repair moved a phase 0 trunk wire
+# onto met1 and met2. The scan inputs get one too, since the router takes
+# them along the edge on met3 to their buffers, which stand up to 56 um away.
+foreach port {clk_ph0 clk_ph1 clk_ph2 clk_ph3 scan_in[0] scan_in[1] scan_in[2] scan_in[3]} {
+  lassign [pin_location $port] x
+  set diode [odb::dbInst_create $block [[ord::get_db] findMaster $diode_cell] [string map {[ {} ] {}} $port]_diode]
+  place_at $diode $x [expr {$core_bottom + 0.5 * $row_height}]
+  [$diode findITerm DIODE] connect [[$block findBTerm $port] getNet]
+  lappend clock_trunk $diode
+}
+
 # Phase 0 logic tree
 # The phase 0 pin also drives the two logic roots and the retiming root,
 # which stand in a cluster beside it. Load on that pin moves the phase 0
