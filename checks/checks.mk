@@ -11,9 +11,18 @@ CHECK_TARGETS := check-flat check-phase check-skew check-scan check-fourstate ch
 # final reads each level's final netlist and the SPEF of each corner from the
 # flow (% stands for the corner), signoff the netlists that sign-off exported
 # and its own extraction. placed estimates both from each level's placed DEF,
-# for work before routing.
+# for work before routing. route takes the top as its route stage left it,
+# before the ECO round and the phase trim, with the partition's final views,
+# so that a trunk wire that the router moved shows in the phase sum even
+# where the ECO round happens to put it back.
 CHECK_LAYOUT ?= final
-ifeq ($(CHECK_LAYOUT),placed)
+ifeq ($(CHECK_LAYOUT),route)
+CHECK_PART_NETLIST ?= $(BUILD)/cadc_part/final.v
+CHECK_TOP_NETLIST  ?= $(BUILD)/cadc_top/reports/route.v
+CHECK_PART_SPEF    ?= $(BUILD)/cadc_part/final.%.spef
+CHECK_TOP_SPEF     ?= $(BUILD)/cadc_top/reports/route.%.spef
+CHECK_TOP_DEF      ?= $(BUILD)/cadc_top/reports/route.def
+else ifeq ($(CHECK_LAYOUT),placed)
 CHECK_PART_NETLIST ?= $(CHECK_DIR)/placed/cadc_part.v
 CHECK_TOP_NETLIST  ?= $(CHECK_DIR)/placed/cadc_top.v
 CHECK_PART_SPEF    ?= $(CHECK_DIR)/placed/cadc_part.spef

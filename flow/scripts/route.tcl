@@ -51,6 +51,7 @@ report_route_checks route
 check_spares route
 save_stage
 
-# Routed timing on extracted parasitics
+# Routed timing on extracted parasitics, and the netlist that goes with them
+write_verilog -remove_cells $physical_cells $report_dir/route.v
 extract_corners $report_dir/route
 report_timing_summary route
