@@ -607,6 +607,17 @@ spine along the row of samplers at the top with one leaf buffer for each
 16 columns. Each sampler leaf drives only the 16 samplers of its phase, so
 the four phases carry the same load at each leaf (R6).
 
+A diode (diode_2) stands beside each phase pin and each ``scan_in`` pin
+inside the partition, and the partition's abstract gives these pins its
+diffusion area. In release 1.7 the partition's met3 behind the ``clk_ph0``
+pin took 331 of the 400 allowed for met3 side area over the abstract's gate
+area, and the router's antenna repair at the top moved a phase 0 trunk wire
+onto met1 and met2, which raised the phase sum from 0.334 to 0.362 ns at ss
+(run 27). The phase nets are routed on met3 and met4 and reach their diodes
+through met4, so the diffusion counts from met4 up, and the met3 behind
+each phase pin must stay short by itself. The abstract check holds every
+input pin to half of each antenna limit before any wire of the top.
+
 Each test mux is an inverting mux2i_4, and the first cell above it an
 inverter (clkinv_8) that drives the rising wire. The pair passes the edge
 through two stages where a mux2_4 and a clkbuf_16 took four, and reaches
@@ -737,6 +748,11 @@ at ss and ff, on flat timing:
 
 where ``a_K`` is the insertion delay of phase K from its PLL pin to the
 sampler leaf of that column.
+
+The script also runs on the top as its route stage left it
+(``CHECK_LAYOUT=route``), with the partition's final views and every trim
+bank whole. A trunk wire that the router moved off its layers then shows in
+the sum even where the ECO round happens to route it back.
 
 The four samplers of a column share one ``col_cmp`` net and are placed side
 by side, so the net reaches them within a few picoseconds of each other. A
