@@ -310,10 +310,12 @@ if {$divider eq ""} {
 }
 
 # The divider output is a clock net, which repair leaves as synthesis sized
-# it. Its register and the cells up to the mux get drive strength 4.
-foreach inst $path {
+# it. The cells between the divider and the mux get drive strength 4, and the
+# mux too. The divider drives only the mux and one buffer beside it, and
+# there an sdfrtp_1 reaches its output 0.1 ns sooner at ss than an sdfrtp_4.
+foreach inst [concat $path [list $buffer_mux]] {
   regexp {^(.*)_[0-9]+$} [[$inst getMaster] getName] -> base
-  set master [$db findMaster ${base}_4]
+  set master [$db findMaster ${base}_[expr {$inst eq $divider ? 1 : 4}]]
   if {$master ne "NULL"} {
     $inst swapMaster $master
   }
@@ -335,9 +337,10 @@ $divider_clock disconnect
 $divider_clock connect [[$phase0_rise findITerm Y] getNet]
 
 # On the rising wire itself the divider's clock pin saw 162 ps of slew at tt,
-# over the 150 ps limit, so it takes the wire through a buffer of its own.
+# over the 150 ps limit, so it takes the wire through a buffer of its own. A
+# buf_8 passes the edge 0.1 ns sooner than a clkbuf_4 at ss.
 lassign [box_of $divider] x0 y0 x1 y1
-set divider_tap [odb_inst [insert_buffer -buffer_cell $clock_tap_cell -load_pins [list [sta_pin $divider_clock]] \
+set divider_tap [odb_inst [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [list [sta_pin $divider_clock]] \
   -location [list $x0 [expr {$y0 - $row_height}]] -buffer_name clk_ph0_divider -net_name clk_ph0_divider]]
 lappend clock_trunk $divider_tap
 
@@ -549,11 +552,12 @@ foreach phase {1 2 3} {
 }
 
 # Buffer clock
-# Each SRAM clock pin gets a buffer of its own beside it, which the tree
-# builder then reaches like a register, or it would put the macros on one
-# cluster of their own. The st_clk port buffer comes off the net before the
-# tree is built and is hung on the register tree afterwards.
+# The st_clk port buffer comes off the net before the tree is built and is
+# hung on the tree afterwards. Each SRAM clock pin gets a buffer of its own
+# beside it, which the tree then reaches like a register.
 set buffer_net [output_net $buffer_mux]
+set buffer_sinks {}
+set broadcast_clocks {}
 set sram_pins {}
 set stream_clock_buffer ""
 foreach iterm [input_loads $buffer_net] {
@@ -563,6 +567,10 @@ foreach iterm [input_loads $buffer_net] {
   } elseif {[[$inst getMaster] findMTerm CLK] eq "NULL" && [[$inst getMaster] findMTerm GATE_N] eq "NULL"} {
     set stream_clock_buffer $inst
     $iterm disconnect
+  } elseif {[regexp {^u_bcast(\d+)\.} [$inst getName] -> index]} {
+    dict lappend broadcast_clocks $index $iterm
+  } else {
+    lappend buffer_sinks $iterm
   }
 }
 if {$stream_clock_buffer eq ""} {
@@ -571,11 +579,113 @@ if {$stream_clock_buffer eq ""} {
 foreach iterm $sram_pins {
   lassign [box_of $iterm] x0 y0 x1 y1
   set name [string map {\\ {} . _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
-  lappend clock_trunk [odb_inst [insert_buffer -buffer_cell $clock_tap_cell -load_pins [list [sta_pin $iterm]] \
+  set buffer [odb_inst [insert_buffer -buffer_cell $clock_tap_cell -load_pins [list [sta_pin $iterm]] \
     -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] -buffer_name $name -net_name $name]]
+  lappend clock_trunk $buffer
+  lappend buffer_sinks [$buffer findITerm A]
 }
-lappend clock_leaf_nets $buffer_net
 puts "clock: [llength $sram_pins] SRAM clock pins buffered"
+
+# Buffer clock tree
+# The tree builder gave clk_buf six to nine levels from builds that differed
+# only near the divider, and the registers that launch into the partitions
+# moved with it by 0.3 ns a level. The tree is built here instead, with a
+# fixed depth: leaves of up to buffer_leaf_size sinks, grouped as for the
+# clk_ph0 registers, and two children to each node, so that each sink sits
+# buffer_levels + 1 cells below the mux. With four children to a node, the
+# upper wires spread over the whole bottom strip, and the ECO round's repair
+# strung six buffers along the root's.
+set buffer_leaf_size 40
+set buffer_leaf_span 450.0
+set buffer_cells {}
+proc buffer_node {pins location} {
+  global clock_trunk_cell clock_node_cell buffer_cells
+  set inst [odb_inst [insert_buffer -buffer_cell $clock_trunk_cell -load_pins $pins \
+    -location $location -buffer_name clk_buf_node -net_name clk_buf_node]]
+  set inst [replace_cell $inst $clock_node_cell {A A X Y}]
+  lappend buffer_cells $inst
+  return $inst
+}
+proc buffer_subtree {children levels} {
+  if {$levels == 0} {
+    return [lindex $children 0 0]
+  }
+  set parts [expr {[llength $children] > 1 ? [halve_by_count $children] : [list $children]}]
+  set subtrees [lmap part $parts {buffer_subtree $part [expr {$levels - 1}]}]
+  buffer_node [lmap subtree $subtrees {buffer_input $subtree}] [centroid [lmap subtree $subtrees {$subtree findITerm A}]]
+}
+set leaves {}
+foreach group [leaf_groups $buffer_sinks $buffer_leaf_size $buffer_leaf_span] {
+  set leaf [buffer_node [lmap iterm $group {sta_pin $iterm}] [centroid $group]]
+  lappend leaves [list $leaf {*}[centroid [list [$leaf findITerm A]]]]
+  puts [format "clock: clk_buf leaf of %d at %.0f %.0f" [llength $group] {*}[centroid $group]]
+}
+set buffer_levels [expr {int(ceil(log([llength $leaves]) / log(2)))}]
+
+# The two halves of the tree get a root each beside the mux. One root at
+# the middle of the bottom strip stood above the PLL keep-out, and its wires
+# to both halves, around the keep-out, left 0.54 ns of slew once routed.
+lassign [box_of $buffer_mux] x0 y0 x1 y1
+set buffer_roots {}
+foreach half [halve_by_count $leaves] offset {-6.0 6.0} {
+  set subtree [buffer_subtree $half [expr {$buffer_levels - 1}]]
+  set x [expr {$offset < 0 ? $x0 + $offset : $x1 + $offset}]
+  lappend buffer_roots [buffer_node [list [buffer_input $subtree]] [list $x $y0]]
+}
+
+# An odd count of inverters would invert the clock, so the roots are then
+# buffers.
+if {$buffer_levels % 2 == 0} {
+  foreach root $buffer_roots {
+    set index [lsearch -exact $buffer_cells $root]
+    set buffer_cells [lreplace $buffer_cells $index $index [replace_cell $root $clock_trunk_cell {A A Y X}]]
+  }
+}
+lappend clock_trunk {*}$buffer_cells
+puts "clock: clk_buf tree of [llength $buffer_cells] cells, [llength $leaves] leaves of up to $buffer_leaf_size sinks, $buffer_levels levels above them"
+
+# Broadcast branch
+# The read address and enable registers of each broadcast unit launch into
+# their partition's pins, and the top's share of those budgets waits for
+# them. They take a branch of their own from the mux, shaped as the phase
+# trunks: a rising buffer beside the mux, a root for each half at the centre
+# of the channel, and a node midway between two units for each unit, which
+# drives its registers. A root that drove both units of its half from the
+# centre had 1.7 mm of wire, and repair strung six buffers along it.
+lassign [box_of $buffer_mux] x0 y0 x1 y1
+set branch_rise [odb::dbInst_create $block [$db findMaster $clock_trunk_cell] clk_buf_broadcast_rise]
+$branch_rise setLocation [expr {round(($x1 + 2.0) * $units)}] [expr {round(($y0 + 2 * $row_height) * $units)}]
+$branch_rise setPlacementStatus PLACED
+set branch_net [odb::dbNet_create $block clk_buf_broadcast_rise]
+[$branch_rise findITerm A] connect $buffer_net
+[$branch_rise findITerm X] connect $branch_net
+set branch_cells [list $branch_rise]
+set branch_y [expr {$channel_y + 5 * $row_height}]
+set units_by_x [lsort -real -index 1 [lmap index [dict keys $broadcast_clocks] {
+  list $index [lindex [centroid [dict get $broadcast_clocks $index]] 0]
+}]]
+foreach side {left right} first {0 2} {
+  set pair [lrange $units_by_x $first [expr {$first + 1}]]
+  if {[llength $pair] != 2} {
+    error "clock: broadcast units [lmap item $units_by_x {lindex $item 0}] do not make two pairs"
+  }
+  set x [expr {([lindex $pair 0 1] + [lindex $pair 1 1]) / 2}]
+  set nodes {}
+  foreach item $pair offset {-6.0 6.0} {
+    set index [lindex $item 0]
+    lappend nodes [odb_inst [insert_buffer -buffer_cell $clock_trunk_cell \
+      -load_pins [lmap iterm [dict get $broadcast_clocks $index] {sta_pin $iterm}] \
+      -location [list [expr {$x + $offset}] $branch_y] -buffer_name clk_buf_broadcast$index -net_name clk_buf_broadcast$index]]
+  }
+  set root [odb_inst [insert_buffer -buffer_cell $clock_trunk_cell -load_pins [lmap node $nodes {buffer_input $node}] \
+    -location [list [expr {$gap_centre + ($side eq "left" ? -6.0 : 6.0)}] $branch_y] \
+    -buffer_name clk_buf_broadcast_$side -net_name clk_buf_broadcast_$side]]
+  [$root findITerm A] disconnect
+  [$root findITerm A] connect $branch_net
+  lappend branch_cells $root {*}$nodes
+}
+lappend clock_trunk {*}$branch_cells
+puts "clock: clk_buf broadcast branch of [llength $branch_cells] cells to [dict size $broadcast_clocks] units"
 
 # Reference clock
 set reference_net ""
@@ -614,37 +724,8 @@ puts "clock: [llength $clock_trunk] trunk cells, leaf nets $clock_leaf_nets"
 # st_clk leaves from the leaf that clocks the stream output registers, through
 # its port buffer placed beside theirs
 proc clock_after_tree {} {
-  global stream_clock_buffer units
+  global stream_clock_buffer
   set block [ord::get_db_block]
-
-  # The tree builder sized some upper cells of the buffer clock for their
-  # pins, not for the way around an SRAM: a clkbuf_4 that drove 588 um down an
-  # SRAM gap left 0.51 ns of slew at ss. A tree cell whose loads span more
-  # than 250 um becomes a clkbuf_16.
-  set strong [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-  set resized 0
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] eq "sky130_fd_sc_hd__clkbuf_16"} {
-      continue
-    }
-    set net [[$inst findITerm X] getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      set box [[$iterm getInst] getBBox]
-      lappend xs [$box xMin]
-      lappend ys [$box yMin]
-    }
-    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($units)}]
-    if {$span > 250.0} {
-      $inst swapMaster $strong
-      incr resized
-    }
-  }
-  puts "clock: $resized tree cells with loads over 250 um resized to clkbuf_16"
 
   set port_net [[$block findBTerm st_data\[0\]] getNet]
   set port_buffer [[driver_of $port_net] getInst]
@@ -654,62 +735,6 @@ proc clock_after_tree {} {
   $stream_clock_buffer setLocation {*}[$port_buffer getLocation]
   $stream_clock_buffer setPlacementStatus PLACED
   puts "clock: st_clk taken from [$stream_leaf getName]"
-
-  # Broadcast registers on the buffer clock
-  # The read address and enable registers of each broadcast unit launch
-  # into their partition's pins on clk_buf, whose tree arrives about 1.8 ns
-  # after the top's clk_ph0 registers, and they overran the top's share of
-  # those ports. Each unit's clk_buf registers get a clkbuf_16 of their own
-  # that takes the clock two levels above their leaf, so that they launch
-  # two buffers sooner. One level sufficed until the phase trunks got
-  # inverters and the partitions took the clock 0.4 ns sooner. The scan
-  # clock reaches them through the same tree in shift and capture, where they
-  # come that much before the other clk_buf registers (clock_test_balance).
-  global buffer_net clock_trunk_cell
-  set units_found {}
-  foreach inst [$block getInsts] {
-    if {![regexp {^u_bcast(\d+)\.} [$inst getName] -> index] || [$inst findITerm CLK] eq "NULL"} {
-      continue
-    }
-    set driver [driver_of [[$inst findITerm CLK] getNet]]
-    if {$driver eq "" || ![string match "clkbuf_*_$buffer_net" [[$driver getInst] getName]]} {
-      continue
-    }
-    dict lappend units_found $index [$inst findITerm CLK]
-  }
-  set master [[ord::get_db] findMaster $clock_trunk_cell]
-  dict for {index clocks} $units_found {
-    set parent [[driver_of [[lindex $clocks 0] getNet]] getInst]
-    for {set level 0} {$level < 2} {incr level} {
-      set above [driver_of [[$parent findITerm A] getNet]]
-      if {$above eq "" || ![string match "clkbuf_*_$buffer_net" [[$above getInst] getName]]} {
-        break
-      }
-      set parent [$above getInst]
-    }
-    set source [[$parent findITerm A] getNet]
-    set buffer [odb::dbInst_create $block $master clk_buf_bcast$index]
-    set net [odb::dbNet_create $block clk_buf_bcast${index}_]
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm X] connect $net
-    set old_nets {}
-    foreach iterm $clocks {
-      dict set old_nets [[$iterm getNet] getName] [$iterm getNet]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    lassign [centroid $clocks] x y
-    $buffer setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
-    $buffer setPlacementStatus PLACED
-    foreach old [dict values $old_nets] {
-      if {![llength [input_loads $old]]} {
-        set emptied [[driver_of $old] getInst]
-        odb::dbInst_destroy $emptied
-        odb::dbNet_destroy $old
-      }
-    }
-    puts "clock: broadcast unit $index, [llength $clocks] clk_buf registers on their own buffer above [$parent getName]"
-  }
 }
 
 # Partition insertion from its timing view: the midpoint of the shortest and
@@ -898,12 +923,12 @@ proc clock_test_balance {} {
     add_delay [list $scan_input] $missing
   }
 
-  # The broadcast units' read address and enable registers take clk_buf two
-  # levels up its tree. In shift and capture they then launched before the
-  # registers behind their partitions' ports took the clock, and hold repair
-  # put delay cells on the read address, which cost as much in func. The scan
-  # clock input gets delay until those ports hold with twice the hold margin
-  # at the fast corner.
+  # The broadcast units' read address and enable registers take clk_buf
+  # from their own branch, which is shorter than the tree. In shift and
+  # capture they then launch before the registers behind their partitions'
+  # ports take the clock, and hold repair would put delay cells on the read
+  # address, which cost as much in func. The scan clock input gets delay
+  # until those ports hold with twice the hold margin at the fast corner.
   global hold_margin
   set launch {}
   foreach inst [[ord::get_db_block] getInsts] {
