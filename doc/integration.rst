@@ -319,15 +319,16 @@ port-budgets`` from the flat timing of the hand-off build.
 
 .. include:: port_budgets.inc.rst
 
-The top meets its share on every port. ``rd_addr`` and ``rd_en``, with
-the least to spare (0.01 and 0.24 ns), are launched on ``clk_buf``, whose
-tree from the tree builder has nine levels across the die and reaches
-the top's registers about 2.8 ns after its ``clk_ph0`` registers at ss,
-where the plan had the two arrive together. The broadcast registers that
-launch them take that tree two levels up and come about 0.7 ns before the
-other ``clk_buf`` registers (runs 22 and 24), and the fences keep their wires to the pins short (run 18).
-``rd_addr`` keeps the least margin of any port budget, and a tree builder
-that gives ``clk_buf`` one more level would take it below zero.
+The top meets its share on every port. ``rd_addr`` and ``rd_en`` are
+launched on ``clk_buf``, which comes from the divider about 2.1 ns after
+the PLL pin at ss. Their registers take it from a branch of their own,
+three clkbuf_16 deep, and launch about 0.6 ns after the partition's
+registers take ``clk_ph0`` (*Column ADC back end: plan*, section Clock
+distribution), so the top keeps about 1.5 ns of its share on both. Both
+the branch and the rest of the ``clk_buf`` tree are built by script with
+a fixed depth, so the shares no longer move with the depth that a tree
+builder chooses. A build that differs only in the cells near the divider
+moved them by 0.3 ns (run 28).
 
 Power and IR drop
 -----------------

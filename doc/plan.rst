@@ -649,22 +649,70 @@ partitions' spread without further delay (run 20). The tree builder's tree
 for these registers had nine levels and came 0.37 ns after the partitions
 (run 18).
 
-``clk_buf`` starts at the divider beside the muxes, about one clock-to-output
-and one mux delay after ``clk_ph0``. The plan was to build its tree that
-much shorter, so that ``clk_buf`` and ``clk_ph0`` arrive together at the
-registers between the two domains. The tree builder's tree spans the die in
-nine levels instead (eight up to release 1.6), and the ``clk_buf``
-registers arrive about 2.8 ns after the top's ``clk_ph0`` registers at ss
-(1.8 ns up to release 1.6). The read address and enable registers of each
-broadcast unit, which launch into the partition pins, therefore get a
-buffer of their own two levels up the tree and come about 0.7 ns before
-the other ``clk_buf`` registers (section Port timing budgets). In shift and
-capture the scan clock reaches them that much early too, so the scan clock
-input of the ``clk_buf`` mux gets delay cells until the read ports hold at
-ff with twice the hold margin. ``st_clk`` is taken from the ``clk_buf``
-tree at the node that also clocks the stream output registers, and it
-leaves through a buffer beside theirs. The data then always changes after
-``st_clk`` at the pins.
+``clk_buf`` starts at the divider beside the muxes. The divider takes
+``clk_ph0`` at the foot of the rising wire through a buf_8, and its
+clock-to-output and the mux put the buffer clock at the mux output about
+2.1 ns after the PLL pin at ss, where the top's ``clk_ph0`` registers
+take the clock at about 2.5 ns. A tree that reaches a thousand registers
+across the bottom strip and the SRAM row needs more than the 0.4 ns that
+remain, so the two clocks do not arrive together, as the first plan had
+them. ``clk_buf`` has two parts instead, both built by script with a fixed
+depth:
+
+- The tree for every ``clk_buf`` register but the broadcast units' and for
+  the SRAM clock pins. Its sinks are grouped into leaves of up to 40 within
+  450 um, and the leaves are halved by count, as for the top's ``clk_ph0``
+  registers. Each half has a root beside the mux, a clkbuf_16, and below it
+  every node and leaf is a clkinv_16, so that every sink is the same number
+  of cells from the mux (seven for the 45 leaves of release 1.8). Each SRAM
+  clock pin has a clkbuf_4 of its own beside it, which the tree reaches like
+  a register.
+- The broadcast branch for the read address and enable registers of the
+  four broadcast units, shaped as the phase trunks: a rising buffer beside
+  the mux, a root for each half at the centre of the channel and a node
+  midway between two units for each unit, which drives its seven registers.
+  All three are clkbuf_16s.
+
+The branch exists for the top's share of the ``rd_addr`` and ``rd_en``
+budgets (section Port timing budgets). The tree builder's tree had six to
+nine levels from builds that differed only near the divider, and each level
+moved the launch into the partitions by about 0.3 ns (run 27). In shift and
+capture the scan clock reaches the branch before the registers behind the
+partitions' read ports, so the scan clock input of the ``clk_buf`` mux gets
+delay cells until those ports hold at ff with twice the hold margin.
+``st_clk`` is taken from the leaf that also clocks the stream output
+registers, and it leaves through a buffer beside theirs. The data then
+always changes after ``st_clk`` at the pins.
+
+The insertion of ``clk_buf`` at ss_100C_1v60 splits by segment as follows,
+on the late path with the derate. The measured values come from the
+release build of release 1.8 (run 30).
+
+==============================================  ===========  ============
+Segment at ss                                   Budget (ns)  Measured
+==============================================  ===========  ============
+PLL pin to the phase 0 test mux output          0.25         0.26
+Rising inverter (clkinv_8)                      0.35         0.33
+Divider tap (buf_8)                             0.30         0.27
+Divider clock to output (sdfrtp_1)              0.75         0.73
+Buffer clock mux (mux2_4)                       0.50         0.50
+*At the mux output*                             *2.15*       *2.09*
+Branch: rising buffer and wire to the channel   0.40         0.35
+Branch: root, to the node between two units     0.45         0.43
+Branch: node, to the unit's registers           0.50         0.48
+*Broadcast registers*                           *3.50*       *3.35*
+Tree: root beside the mux                       0.50         0.43 to 0.46
+Tree: five node levels (clkinv_16)              1.60         1.15 to 1.26
+Tree: leaf (clkinv_16)                          0.25         0.11 to 0.14
+*Other* ``clk_buf`` *registers*                 *4.50*       *3.15 to 4.46*
+==============================================  ===========  ============
+
+The top's ``clk_buf`` registers therefore come about 1.3 ns after its
+``clk_ph0`` registers at ss (mean 3.79 against 2.51 ns), and the paths
+between the two clocks are timed with that skew. Hold repair at the top
+inserted 268 buffers at the clock stage, 250 after global routing and 188
+in the ECO round, against 527, 186 and 120 with the tree builder's tree,
+and the final netlist holds 700 hold cells against 833 (run 28).
 
 The trees are built by script, with buffers placed by query and the tree
 builder run on the leaf nets.
@@ -924,8 +972,10 @@ Port                   Timed against           Outside     Reason
 ``win_cmd``            ``clk_ph0``             40% input   Outside: clock to Q, under 200 um of wire and the
                                                            skew between the top's leaf and the partition,
                                                            about 1.8 ns. Inside: one pin register.
-``rd_en``,             ``clk_ph0`` (launched   40% input   As ``win_cmd``. The ``clk_buf`` register and
-``rd_addr``            on ``clk_buf``)                     ``clk_ph0`` arrive together by construction.
+``rd_en``,             ``clk_ph0`` (launched   40% input   Outside: the broadcast branch's clock, about
+``rd_addr``            on ``clk_buf``)                     0.6 ns after the partition's registers, clock to
+                                                           Q and the wire to the pin, about 2.0 ns. Inside:
+                                                           one pin register.
 ``rd_data``            ``clk_ph0`` (taken on   50% output  Outside: about 1 ns of repeated wire and the
                        ``clk_buf``)                        SRAM's 0.1 ns setup. Inside: a pin register.
 ``col_cmp``            asynchronous            --          At most 1.0 ns from pin to sampler, about half a
@@ -936,23 +986,18 @@ Port                   Timed against           Outside     Reason
 ``scan_out``                                               register, which has half a period.
 =====================  ======================  ==========  ==================================================
 
-In the built top the ``clk_buf`` registers arrive about 2.8 ns after the
-top's ``clk_ph0`` registers at ss, since the tree builder's buffer clock
-tree spans the die in eight or nine levels. On that tree alone ``rd_addr``
-overran the top's 40% by 0.07 ns (run 21). A buffer clock branch of their
-own from the mux met the share on ``rd_en`` but left the broadcast registers
-1.6 ns early in the test modes, where they end scan chains, and broke the
-port skew limit (run 18), and a buffer clock tree by script brought them no
-sooner (run 20). Taking the tree one level up, about 0.4 ns sooner in every
-mode, met the share on both ports (run 22). Since the phase trunks got
-inverting roots and nodes, the partitions' registers take the clock about
-0.37 ns sooner, so the broadcast registers take the tree two levels up. In
-shift and capture they then launched before the partition's port registers,
-and delay cells on the scan clock input of the ``clk_buf`` mux now keep
-those ports holding there without delay on the data (run 24). The top meets
-its share on ``rd_addr`` with 0.01 ns and on ``rd_en`` with 0.24 ns to spare
-(run 25). Trial builds that differ from it only near the divider got six
-to nine levels, which moved that share from +0.7 to -0.6 ns (run 27).
+The broadcast registers launch ``rd_addr`` and ``rd_en`` on ``clk_buf``,
+which the divider makes from ``clk_ph0``, and the partition takes them on
+``clk_ph0``. Their branch brings the clock to them at 3.50 ns at ss at most
+(section Clock distribution), about 0.75 ns after the partition's registers
+(2.75 ns). With 0.75 ns of clock to Q and about 0.5 ns of wire and buffers
+to the pin, the data reach the pin 2.0 ns after the partition's clock,
+against the 3.33 ns of the top's share, so the budget leaves the top about
+1.3 ns. On the tree builder's ``clk_buf`` tree the same registers came 1.8
+to 3.2 ns after the partition's (runs 18 to 27), and the share was met by
+0.01 ns in release 1.7 and missed by 0.63 ns in a trial build (run 27).
+The release build of release 1.8 meets it with 1.51 ns on ``rd_addr`` and
+1.79 ns on ``rd_en`` (run 30).
 
 RTL freeze
 ----------
