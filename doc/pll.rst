@@ -67,9 +67,8 @@ Within +-80 ps of quadrature        Not modelled, but added as 80 ps to the SDC'
 300 ps transition into 50 fF        Liberty ``rise_transition`` and ``fall_transition`` of
                                     0.300 on ``ph0`` to ``ph3`` and ``lock``,
                                     ``max_capacitance : 0.050`` on the same pins
-4.5 mW from 1.8 V VDDA/VSSA         Liberty ``leakage_power`` of 4500000 nW on ``vdda``,
-                                    ``voltage_map (vdda, 1.80)``, and ``pll_4ph = 4.5``
-                                    under ``[power.macro_mw]`` in the sign-off limits
+4.5 mW from 1.8 V VDDA/VSSA         Liberty ``leakage_power`` of 4500000 nW on ``vdda`` and
+                                    ``voltage_map (vdda, 1.80)``
 ==================================  ============================================================
 
 A few values in the views are not from the data sheet. These are the input
@@ -136,9 +135,7 @@ Four 120 MHz phases within         SDC ``create_clock`` on ``ph0`` to ``ph3`` at
                                    ``max_capacitance : 0.050`` on ``ph0`` to
                                    ``ph3`` and ``lock``
 4.5 mW from ``VDDA``/``VSSA`` at   Liberty ``leakage_power`` 4500000 nW on         Strap resistance and drop (straps
-1.8 V                              ``vdda`` with ``voltage_map (vdda, 1.80)``,     table)
-                                   and ``pll_4ph = 4.5`` under
-                                   ``[power.macro_mw]`` in the sign-off limits
+1.8 V                              ``vdda`` with ``voltage_map (vdda, 1.80)``      table)
 20 um keep-out                     Top floorplan script: ``pll_keepout`` of 20 um  Nearest cell and wires (distances
                                    in the settings, a placement blockage and       table)
                                    routing obstructions on met1 to met5 over the
@@ -189,10 +186,10 @@ The net has no resistance in this test, so the input slew equals the pin's.
 On a routed net the input slew grows with the wire, and the 50 fF limit on
 the pins is checked by the usual capacitance report.
 
-The 4.5 mW appear in ``report_power`` as leakage of the PLL instance. The
-sign-off limits list the same figure, and sign-off adds a macro's figure
-from its limits to what its Liberty gives, so the sign-off power and IR
-checks count the PLL at 9.0 mW (5 mA on each rail).
+The 4.5 mW appear in ``report_power`` as leakage of the PLL instance, and
+the sign-off power and IR checks take the PLL's power from its Liberty
+alone, 2.5 mA on each rail. Their ``VDDA`` and ``VSSA`` drops are given in
+*Column ADC back end: integration notes*, section Power and IR drop.
 
 Behavioural model
 -----------------
