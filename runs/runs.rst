@@ -319,3 +319,23 @@ repaired, so the hold column is given only from the clock tree on.
      - 0
      - --
      - six trials, none adopted: clk_buf tree 6 to 9 levels moves the rd_addr share from +0.7 to -0.6 ns; ph0 pin met3 antenna ratio 331 of 400 lets the router move the trunk off its layers (phase 0.362 ns in d1)
+   * - `Buffer clock tree by script <28-buffer-clock-tree-by-script.rst>`_
+     - 0d7d28d
+     - cadc_top (integrated: both)
+     - GDS, port budgets (trials 1 to 8 at the clock stage or final views)
+     - +0.26 / +1.13
+     - 0
+     - +0.11 / +0.10
+     - 0
+     - 0
+     - clk_buf tree of 6 levels and a leaf, broadcast branch; rd_addr share +1.51 ns (+1.21 ns with the divider cells of release 1.7), rd_en +1.79 ns; 700 hold cells against 833
+   * - `Spare cells and phase pin diodes <29-spare-cells-and-phase-pin-diodes.rst>`_
+     - 0d7d28d
+     - both
+     - GDS, layout checks, partial sign-off
+     - +0.26 / +1.13
+     - 0
+     - +0.11 / +0.10
+     - 0
+     - 0
+     - 81 and 98 spares (0.33% and 0.34% of cells); every abstract input pin at 29% of an antenna limit at most; no trunk wire off its layers; phase 0.376 ns at the route stage, 0.337 ns final
