@@ -7,6 +7,20 @@ load_clocked_design
 source_hook final_pre
 check_spares final
 
+# Names in the netlist
+# A Verilog reader stops where an instance and a net share a name, which
+# the database allows.
+set nets {}
+foreach net [[ord::get_db_block] getNets] {
+  dict set nets [$net getName] 1
+}
+set clashes [lmap inst [[ord::get_db_block] getInsts] {
+  if {[dict exists $nets [$inst getName]]} {$inst getName} else continue
+}]
+if {[llength $clashes]} {
+  error "final: instances and nets share the names [lrange $clashes 0 9]"
+}
+
 set result $::env(RESULT)
 write_db $result.odb
 write_def $result.def
