@@ -656,7 +656,7 @@ lassign [box_of $buffer_mux] x0 y0 x1 y1
 set branch_rise [odb::dbInst_create $block [$db findMaster $clock_trunk_cell] clk_buf_broadcast_rise]
 $branch_rise setLocation [expr {round(($x1 + 2.0) * $units)}] [expr {round(($y0 + 2 * $row_height) * $units)}]
 $branch_rise setPlacementStatus PLACED
-set branch_net [odb::dbNet_create $block clk_buf_broadcast_rise]
+set branch_net [odb::dbNet_create $block clk_buf_broadcast_trunk]
 [$branch_rise findITerm A] connect $buffer_net
 [$branch_rise findITerm X] connect $branch_net
 set branch_cells [list $branch_rise]
