@@ -7,7 +7,8 @@ recomputed its budgets, and each row below is a fault shown with a failing
 case. R1 to R11 come from the first reading and R12 to R15 from a second one.
 R16 to R25 come from a reading of the redesigned top floorplan (PLL in the
 SRAM row, 100 um bottom strip, die 1,150.56 um tall) with only the plan and
-the two LEF files at hand.
+the two LEF files at hand. R26 comes from the built top of release 1.7
+(runs 27 and 28).
 The fixes are in *Column ADC back end: plan* and *Column ADC back end:
 interface*. A test or run marked planned does not exist yet.
 
@@ -254,6 +255,22 @@ interface*. A test or run marked planned does not exist yet.
      - low
      - 76 signals, 35 um of met2, in an outer gap now 44 um wide, with met4 as well.
      - Global routing of the top with no overflow (run 07).
+   * - R26
+     - The plan had ``clk_buf`` reach its registers together with the top's
+       ``clk_ph0`` registers. The divider's clock to output and the mux
+       alone bring ``clk_buf`` 2.1 ns after the PLL pin at ss, where the
+       ``clk_ph0`` registers are at 2.5 ns, and a tree across the bottom
+       strip and the SRAM row adds 1.3 to 2.4 ns. The ``rd_addr`` budget
+       rested on the equal arrival, and the tree builder's depth moved its
+       top share from +0.7 to -0.6 ns.
+     - high
+     - ``clk_buf`` is built by script with a fixed depth, and the broadcast
+       registers take a branch of their own shaped as the phase trunks.
+       The plan gives the insertion budget per segment and derives the
+       ``rd_addr`` and ``rd_en`` budgets from the branch (sections Clock
+       distribution and Port timing budgets).
+     - Port budgets of the release build and of a build that differs only
+       near the divider (runs 28 and 30).
 
 Interface specification read alone
 ----------------------------------
