@@ -339,3 +339,13 @@ repaired, so the hold column is given only from the clock tree on.
      - 0
      - 0
      - 81 and 98 spares (0.33% and 0.34% of cells); every abstract input pin at 29% of an antenna limit at most; no trunk wire off its layers; phase 0.376 ns at the route stage, 0.337 ns final
+   * - `Release 1.8 <30-release-1-8.rst>`_
+     - 9825722
+     - both
+     - sign-off, release
+     - +0.261 / +1.128
+     - 0
+     - +0.106 / +0.098
+     - 0
+     - 0
+     - PASS both levels and every check; phase 0.337 ns (63 ps margin), 0.376 ns at the route stage; skew 0.742 ns; every port share at least +0.74 ns; power 137.5 mW
