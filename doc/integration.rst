@@ -330,43 +330,57 @@ a fixed depth, so the shares no longer move with the depth that a tree
 builder chooses. A build that differs only in the cells near the divider
 moved them by 0.3 ns (run 28).
 
+Spare cells
+-----------
+
+Both levels carry spare cells for a fix in metal alone, 81 in the
+partition and 98 at the top (*Column ADC back end: plan*, section Spare
+cells). They appear in the hand-off netlists as instances named
+``spare_<cluster>_<kind>_<n>``, with every input on the tie nets
+``spare_<cluster>_lo`` and ``spare_<cluster>_hi`` and every output open.
+The spare flops are in no scan chain and have their clock tied low. A tool
+that flags undriven loads or unloaded drivers will list their outputs,
+which is expected.
+
 Power and IR drop
 -----------------
 
 The power figure is taken at tt_025C_1v80 on the testbench's workload test,
 which runs rows back to back at M = 4 and then at M = 1 with the stream
 always ready. It is averaged over the whole run, bring-up included, in the
-release sign-off of the top (run 25).
+sign-off of the release build of release 1.8 (run 30). Each macro counts
+once, with what its own view gives: a partition its own sign-off figure,
+an SRAM its typical Liberty view, and the PLL its Liberty leakage on
+``vdda``.
 
 =========================  ===========  ==================================================
 Part                       mW           Basis
 =========================  ===========  ==================================================
-Macros as reported         152.9        Four partitions at 25.4 mW each (their own
-                                        sign-off run), eight SRAMs and the PLL
-Top's own cells            12.8         Clock 7.3, sequential 5.0, combinational 0.5
-Total as reported          165.8
+Partitions                 101.4        Four at 25.35 mW each (their own sign-off run)
+SRAMs                      18.5         Eight at 2.31 mW each, from the typical Liberty
+                                        view alone, so an estimate
+PLL                        4.5          Liberty leakage on ``vdda``
+Top's own cells            13.1         Clock 7.5, sequential 5.0, combinational 0.5
+Total                      137.5
 =========================  ===========  ==================================================
 
-The sign-off adds each macro's figure from its limits (3 mW for an SRAM, an
-estimate, and 4.5 mW for the PLL) to what the macro's Liberty already gives
-(2.31 mW for an SRAM at typical, 4.5 mW for the PLL), so the reported total
-counts the SRAMs and the PLL about twice. Counted once, the total is about
-23 mW lower. Its IR check uses the same figures, so the drops below are high
-by about that share on ``VDD`` and ``VSS``, and twice the real value on
-``VDDA`` and ``VSSA``.
+Release 1.7 reported 165.8 mW because its sign-off limits added 3 mW for
+each SRAM and 4.5 mW for the PLL on top of their Liberty power. Those
+figures are gone from the limits, and the drops below fell with them.
 
 =================================  ==============  ======
-Static IR drop (run 25)            Measured        Limit
+Static IR drop (run 30)            Measured        Limit
 =================================  ==============  ======
-``VDD`` / ``VSS``, top             0.36% / 0.43%   2%
+``VDD`` / ``VSS``, top             0.32% / 0.30%   2%
 ``VDD`` / ``VSS``, partition       0.12% / 0.14%   1%
-``VDDA`` / ``VSSA``                0.73% / 0.65%   2%
+``VDDA`` / ``VSSA``                0.36% / 0.33%   2%
 =================================  ==============  ======
 
 The core grid was sized for 45 mW in each partition, estimated from a
 trial netlist at 10% activity, and 3 mW for each SRAM. The analog straps
 drop about 13 mV for both rails together at 2.5 mA (0.73% of 1.8 V),
-computed from their drawn shapes (*PLL macro pll_4ph*, section Data-sheet
+computed from their drawn shapes, close to the sign-off's 6.5 and 5.9 mV
+on the two rails (*PLL macro pll_4ph*, section Data-sheet
 figures on the top layout).
 
 Figures that rest on estimates
@@ -381,24 +395,26 @@ at every corner. So the following are estimates:
   10% derate.
 - The slew on the SRAMs' address and mask pins, which the SDC's 0.5 ns limit
   judges in place of the kit's 0.04 ns that no cell meets at ss.
-- The SRAMs' share of the power (3 mW each) and of the IR drop.
+- The SRAMs' share of the power (2.31 mW each, from the typical view) and
+  of the IR drop.
 - The PLL's 4.5 mW and its output transition of 0.3 ns at every corner.
 
 Sign-off status
 ---------------
 
 Both levels give SIGNOFF PASS in the whole sign-off of the release build
-(run 25), and in its release runs, with DRC, LVS, IR drop, timing in every
-mode and corner, the testbench on RTL and gate-level netlists, coverage and
-mutants. The project's own checks of the targets that the sign-off command
-does not measure pass on the same build: flat timing across both levels,
-phase matching, skew within a phase, scan shift, the four-state reset and
-the floorplan.
+of release 1.8 (run 30), and in its release runs, with DRC, LVS, IR drop,
+timing in every mode and corner, the testbench on RTL and gate-level
+netlists, coverage and mutants. The project's own checks of the targets
+that the sign-off command does not measure pass on the same build: flat
+timing across both levels, phase matching, skew within a phase, scan
+shift, the four-state reset and the floorplan.
 
 Open items
 ----------
 
-No target of the specification is open. Phase matching keeps 66 ps of
-margin at ss, more than the 50 ps that closure aimed for, since the phase
-trunks have inverting roots and nodes (*Column ADC back end: plan*,
-section Phase matching).
+No target of the specification is open. Phase matching keeps 63 ps of
+margin at ss on the final layout, after the trim of the phase trees on the
+routed top. On the route stage's own result, with every trim bank whole,
+the sum is 0.376 ns at ss (*Column ADC back end: plan*, section Phase
+matching). Skew within ``clk_ph0`` keeps 58 ps of margin at ss.

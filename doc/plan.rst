@@ -783,11 +783,11 @@ The root and node drive 0.5 to 1.2 mm of wire. As clkbuf_16s they took
 0.04 to 0.10 ns of mismatch (run 09) and missed the sum at ss. The trim
 banks bring the mismatch at the partition pins to within a few
 picoseconds, and at the worst columns 0.007 to 0.012 ns of mismatch
-remains. The worst sum is 0.334 ns at ss and 0.184 ns at ff in the
-release build of release 1.7 (run 25), so it keeps 0.066 ns of margin,
-against 0.030 ns in release 1.6. Two builds whose buffer clock trees, hold
-cells and routing differ gave 0.335 and 0.334 ns at ss (run 24, trials 2
-and 5). The phase-matching script checks the sum itself at each column,
+remains. The worst sum is 0.337 ns at ss and 0.191 ns at ff in the
+release build of release 1.8 (run 30), so it keeps 0.063 ns of margin,
+against 0.066 ns in release 1.7 and 0.030 ns in release 1.6. Builds whose
+buffer clock trees, hold cells and routing differ gave 0.334 to 0.337 ns
+at ss (run 24, trials 2 and 5, and runs 25 and 30). The phase-matching script checks the sum itself at each column,
 at ss and ff, on flat timing:
 
 ::
@@ -856,8 +856,10 @@ gated net's two buffer levels
 
 The shadow registers come last, 0.42 ns after the samplers, and the top's
 registers, on their tree from the rising wire, arrive between them. The
-skew over both levels is 0.682 ns at ss with the derate and 0.250 ns at
-ff in the release build of release 1.7 (run 25). Before the entry
+skew over both levels is 0.742 ns at ss with the derate and 0.293 ns at
+ff in the release build of release 1.8 (run 30), from a top register at
+2.285 ns to a partition's shadow register at 2.828 ns. Release 1.7 had
+0.682 and 0.250 ns (run 25). Before the entry
 buffers the samplers came two stages after the pin and the gated
 registers six, and the skew was 1.619 ns at ss (runs 08 to 20).
 
