@@ -8,7 +8,9 @@ the project's checks, then the phase check on the top's route-stage result
 (``CHECK_LAYOUT=route``), then ``signoff run --release`` for each level with
 an output folder of its own, and last ``make handoff port-budgets
 pll-measured handoff-excerpt`` on the same build. Commit 9825722 is release
-1.8. ``make signoff`` returned 0.
+1.8. ``make signoff`` returned 0. CI (``.ci/run`` with an empty HOME, in
+a clean clone of commit c47aa92, which adds the records of runs 28 to 30
+to the release) passed in 25 min 11 s, after the release runs.
 
 Against release 1.7 (run 25), the top's ``clk_buf`` tree is built by
 script with a fixed depth and the broadcast registers take a branch of
@@ -42,8 +44,9 @@ The last lines of the four sign-off runs::
 
 The record check is not applicable in the ``--record`` runs, which write
 the figures, and the lock check in every run of the clean clone, which has
-no locked copy beside it; the same limits files passed ``lock``
-in the working checkout (run 29).
+no locked copy beside it; the same limits files passed ``lock`` in
+the sign-off of the integrated build of runs 28 and 29 in the working
+checkout.
 
 The top's power fell from 165.8 to 137.5 mW and its ``VDDA`` drop from
 0.73% to 0.36%, since the limits no longer count the SRAMs and the PLL a
