@@ -5,7 +5,7 @@ import re
 import sys
 
 GRID = "build/cadc_top/power_sources.txt"
-CONFIG = "signoff/cadc_top.toml"
+CONFIG = "signoff/cadc_top_setup.toml"
 NETS = ("VDD", "VSS")
 
 
