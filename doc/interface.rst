@@ -375,14 +375,50 @@ core reset follows the PLL's lock directly, without that delay.
 
 A write to ``CTRL`` or ``BLACK`` starts a settings transfer. Writes that
 arrive while a transfer is on its way are collected, and one more transfer
-then carries the latest values. ``SET_BUSY`` is 1 from the write until the
-core has taken the set, and it stays 1 across a transfer that a core reset
-drops, until the resend after the reset has been taken. A core reset with no
-write waiting leaves ``SET_BUSY`` at 0, although the holding register is
-then empty, and the automatic resend raises it only once it starts, up to 4
-``clk_ref`` cycles after the core leaves reset. To know when the core holds
-its settings again after a reset, the host writes ``CTRL`` once more and
-waits for ``SET_BUSY`` = 0.
+then carries the latest values. A core reset empties the core's holding
+register, so the register port marks the settings pending for as long as it
+sees the core held, and sends them again when the core leaves reset (see
+Resets). ``SET_BUSY`` is 1 while a transfer is waiting or on its way and
+while the port sees the core held. A read of ``SET_BUSY`` = 0 therefore
+means that the core holds the latest values written to ``CTRL`` and
+``BLACK``. The port sees the core held from the edge on which a write sets
+``SOFT_RST`` and from the edge on which its synchronized ``PLL_LOCK`` falls,
+so ``SET_BUSY`` changes as follows:
+
+==============================  ================================================================
+Event                           ``SET_BUSY``
+==============================  ================================================================
+Block reset                     1 in the first read after ``rst_n`` rises, since ``PLL_EN``
+                                returns to 0 and ``PLL_LOCK`` reads 0. It stays 1 until the
+                                PLL has locked and the core has taken the resend.
+Write of ``SOFT_RST`` = 1       1 in every read after that write.
+Lock loss, or a write of        1 in the same read as ``PLL_LOCK`` = 0, 2 to 3 ``clk_ref``
+``PLL_EN`` = 0                  cycles after the PLL lowers its lock. A read in those cycles
+                                returns the state before the loss in both bits, although the
+                                core is already in reset.
+Core leaves reset (write of     The resend starts on the next ``clk_ref`` edge and runs as a
+``SOFT_RST`` = 0, or            transfer after a write: the core takes it within 2 cycles and
+``PLL_LOCK`` reads 1 again)     ``SET_BUSY`` falls at most 3 cycles later. A read performed 5
+                                or more cycles after the release edge returns 0, unless a write
+                                or another reset came in between.
+Write of ``CTRL`` or ``BLACK``  1 from the write until the core has taken a set that carries
+                                it.
+==============================  ================================================================
+
+Exactly one transfer follows each release. The core also asks for the
+settings on its first ``clk_ph0`` edge out of reset, but it lowers that
+request when it takes the resend, well before the port's handshake is idle
+again, so the port never starts a second transfer for it. A read during the
+resend returns ``SET_BUSY`` = 1 and the values of ``CTRL`` and ``BLACK`` that
+the resend carries, unless a later write has changed them.
+
+Release 1.8 marked the settings pending in a core reset only when a transfer
+was under way. There, a core reset with no write waiting leaves ``SET_BUSY``
+at 0, although the holding register is then empty, and the resend raises it
+only once it starts, up to 4 ``clk_ref`` cycles after the core leaves reset.
+A host of release 1.8 learns when the core holds its settings again by
+writing ``CTRL`` once more and waiting for ``SET_BUSY`` = 0. That sequence
+still works from release 1.9 on, at the cost of one more transfer.
 
 A write of ``PLL_EN`` = 0 stops the PLL and drops its lock, so the core reset
 asserts on the ``clk_ref`` edge on which the write is performed, and a row in
@@ -437,9 +473,9 @@ emptied. After the reset, the next row sent begins with ``st_first`` and has
 
 Each core reset also empties the holding register. While ``SOFT_RST`` or a
 lock loss holds the core in reset, no settings transfer starts, and one under
-way is dropped. When the core leaves reset it asks for the settings again,
-and the register port sends the values that ``CTRL`` and ``BLACK`` hold then,
-through the same handshake and without a host write. No row starts before
+way is dropped. When the core leaves reset, the register port sends the
+values that ``CTRL`` and ``BLACK`` hold then, through the same handshake and
+without a host write. No row starts before
 that transfer is complete, so a row never uses a set written during the reset
 unless it is the last one. A write performed while the resend is on its way
 goes out in one more transfer, so a line start that waits for the settings
@@ -488,8 +524,10 @@ whatever ``CTRL`` holds:
 =========================================  =====================================================
 Register or port                           In test mode
 =========================================  =====================================================
-``SET_BUSY``                               0 after a block reset, 1 from the first write of
-                                           ``CTRL`` or ``BLACK`` until the next block reset.
+``SET_BUSY``                               1 from the block reset on, since ``PLL_LOCK``
+                                           stays 0 and the port sees the core held. Release
+                                           1.8 reads 0 after a block reset and 1 from the
+                                           first write of ``CTRL`` or ``BLACK`` on.
 ``line_start``                             The first rising edge after a block reset waits for
                                            the settings, as after any core reset, and every
                                            later one is dropped.
