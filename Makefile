@@ -56,7 +56,7 @@ FLOW_COMMON := flow/scripts/common.tcl flow/scripts/spares.tcl flow/$$*/settings
 STAGES := synth floorplan pdn place cts route eco final gds
 
 .PHONY: all $(foreach level,part top,$(addprefix $(level)-,$(STAGES))) part-abstract views handoff \
-  equiv ci ci-flow signoff check-power-sources check-tool-names clean FORCE
+  equiv ci ci-flow signoff check-power-sources check-tool-names eco-src clean FORCE
 FORCE:
 
 all: part-gds part-abstract top-gds
@@ -524,7 +524,37 @@ signoff: all
 	$(MAKE) checks || status=1; \
 	exit $$status
 
+# Release 1.9: the SET_BUSY change as a metal-only ECO on the routed top
+# The released RTL, bench and model stay as they are. The patches in eco/
+# are applied to copies of them under the build folder, which the ECO's
+# synthesis, equivalence and bench read.
+ECO_SRC       := $(BUILD)/eco_src
+ECO_RTL_PATCH := eco/set_busy.patch
+ECO_TB_PATCH  := eco/set_busy_tb.patch
+
+# $(call eco_copy,FOLDERS,PATCH)
+define eco_copy
+	rm -rf $(addprefix $(ECO_SRC)/,$(1))
+	cp -r $(1) $(ECO_SRC)/
+	patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $(2)
+	touch $@
+endef
+
+$(ECO_SRC)/rtl.stamp: $(ECO_RTL_PATCH) $(wildcard rtl/*.sv) FORCE
+	$(call stamp,)
+
+$(ECO_SRC)/rtl.done: $(ECO_SRC)/rtl.stamp
+	$(call eco_copy,rtl,$(ECO_RTL_PATCH))
+
+$(ECO_SRC)/bench.stamp: $(ECO_TB_PATCH) $(wildcard tb/* model/*) FORCE
+	$(call stamp,)
+
+$(ECO_SRC)/bench.done: $(ECO_SRC)/bench.stamp
+	$(call eco_copy,tb model,$(ECO_TB_PATCH))
+
+eco-src: $(ECO_SRC)/rtl.done $(ECO_SRC)/bench.done
+
 clean:
-	rm -rf $(BUILD)/cadc_part $(BUILD)/cadc_top $(VIEWS) $(HANDOFF)
+	rm -rf $(BUILD)/cadc_part $(BUILD)/cadc_top $(VIEWS) $(HANDOFF) $(ECO_SRC)
 
 -include checks/checks.mk
