@@ -8,7 +8,9 @@ case. R1 to R11 come from the first reading and R12 to R15 from a second one.
 R16 to R25 come from a reading of the redesigned top floorplan (PLL in the
 SRAM row, 100 um bottom strip, die 1,150.56 um tall) with only the plan and
 the two LEF files at hand. R26 comes from the built top of release 1.7
-(runs 27 and 28).
+(runs 27 and 28). R27 to R31 come from a reading of release 1.9's
+``SET_BUSY`` change with only the interface specification and the RTL patch
+at hand, before its gates were written.
 The fixes are in *Column ADC back end: plan* and *Column ADC back end:
 interface*. A test or run marked planned does not exist yet.
 
@@ -271,6 +273,56 @@ interface*. A test or run marked planned does not exist yet.
        distribution and Port timing budgets).
      - Port budgets of the release build and of a build that differs only
        near the divider (runs 28 and 30).
+   * - R27
+     - After a lock loss the port sees the lock through its two-register
+       synchronizer, 2 to 3 ``clk_ref`` cycles after the core reset has
+       asserted. A read in those cycles returns ``PLL_LOCK`` = 1 and
+       ``SET_BUSY`` = 0 while the core holds no settings, so the new rule
+       that 0 means the core holds the latest values fails there.
+     - medium
+     - The Register map states the exception and its length (3 cycles),
+       and a host that must be sure reads ``STATUS`` again after them. An
+       asynchronous clear of the lock synchronizer from the lock would
+       close it, but adds a reset path from the PLL into the port with its
+       own removal timing and changes ``PLL_LOCK``'s timing, so it is left
+       to the next RTL release.
+     - ``+test=setbusy`` lock losses at every phase of ``clk_ref``.
+   * - R28
+     - A lock loss shorter than one ``clk_ref`` cycle can fall between two
+       edges. It resets the core, but the port never sees it, and only the
+       core's own request restores the settings, with ``SET_BUSY`` at 0
+       until that transfer starts. The text said that request never starts
+       a transfer, and the patch's header left that path out.
+     - low
+     - The Register map says when the core's request starts the transfer
+       and that the PLL model keeps its lock low for 8 reference periods,
+       and the header names the path again.
+     - None: the PLL model gives no shorter loss.
+   * - R29
+     - The Register map described ``SET_BUSY`` as a transfer waiting or on
+       its way, so a test written from it expects 0 after a block reset.
+     - low
+     - The field now reads as the core not yet holding the latest ``CTRL``
+       and ``BLACK``.
+     - ``+test=setbusy`` reads ``STATUS`` after a block reset.
+   * - R30
+     - The 5-cycle bound after a release did not follow from the stated
+       bounds (taken within 2 cycles, falling at most 3 cycles later), and
+       the release edge was not defined for a lock return or for a
+       ``SOFT_RST`` = 0 write while the lock is low.
+     - low
+     - The release edge is the edge on which the last of ``SOFT_RST`` and
+       the synchronized lock clears, and ``SET_BUSY`` falls on the second or
+       third edge after the core has taken the set.
+     - ``+test=setbusy`` measures the fall after each kind of release.
+   * - R31
+     - A write performed between the lock's rise and the edge after the
+       port sees it goes into the resend, so a waiting line start gets that
+       write, not the values held when the reset ended.
+     - low
+     - The Resets section gives the values held on the edge on which the
+       resend starts.
+     - ``+test=setbusy`` writes ``BLACK`` in the cycles around a relock.
 
 Interface specification read alone
 ----------------------------------
@@ -290,7 +342,8 @@ buffer, Output stream, Register port, Register map, Resets and Test mode.
 Some of the stated outcomes are ones a user may not want, and they stay
 because the RTL is frozen: ``M`` and the black level cannot change together
 for one row while rows run back to back, ``SET_BUSY`` reads 0 during a core
-reset while the core holds no settings, no register keeps a record of a
+reset while the core holds no settings (changed in release 1.9, R27 to R31),
+no register keeps a record of a
 past lock loss, a core reset clears the stream outputs at any point of the
 ``st_clk`` period, and ``scan_en`` is not gated by ``test_mode``. Test mode
 serves scan shift and capture only. The register port holds settings

@@ -354,8 +354,8 @@ Address  Name             Type  Reset      Fields
 0x02     ``BLACK``        RW    0x0000     [15:0] black level, two's complement.
 0x03     ``PLL``          RW    0x0008     [0] ``PLL_EN``, [3:1] ``PLL_TRIM`` (reset 4).
 0x04     ``RESET``        RW    0x0000     [0] ``SOFT_RST``: the core is held in reset while 1.
-0x05     ``STATUS``       RO    --         [0] ``PLL_LOCK``, [1] ``SET_BUSY``: a settings
-                                           transfer is waiting or on its way.
+0x05     ``STATUS``       RO    --         [0] ``PLL_LOCK``, [1] ``SET_BUSY``: the core does
+                                           not yet hold the latest ``CTRL`` and ``BLACK``.
 0x06     ``LINE_DROPS``   RO    0          Line starts dropped, modulo 65,536.
 0x07     ``ROW_DROPS``    RO    0          Rows dropped at a full buffer, modulo 65,536.
 0x08     ``ROWS_DONE``    RO    0          Rows converted (each ``XFER``), modulo 65,536.
@@ -379,11 +379,11 @@ then carries the latest values. A core reset empties the core's holding
 register, so the register port marks the settings pending for as long as it
 sees the core held, and sends them again when the core leaves reset (see
 Resets). ``SET_BUSY`` is 1 while a transfer is waiting or on its way and
-while the port sees the core held. A read of ``SET_BUSY`` = 0 therefore
-means that the core holds the latest values written to ``CTRL`` and
-``BLACK``. The port sees the core held from the edge on which a write sets
-``SOFT_RST`` and from the edge on which its synchronized ``PLL_LOCK`` falls,
-so ``SET_BUSY`` changes as follows:
+while the port sees the core held. The port sees the core held from the edge
+on which a write sets ``SOFT_RST`` and from the edge on which its
+synchronized ``PLL_LOCK`` falls. Its release edge is the edge on which the
+last of the two clears, that is the ``SOFT_RST`` = 0 write or the rise of
+the synchronized ``PLL_LOCK``. ``SET_BUSY`` changes as follows:
 
 ==============================  ================================================================
 Event                           ``SET_BUSY``
@@ -396,21 +396,35 @@ Lock loss, or a write of        1 in the same read as ``PLL_LOCK`` = 0, 2 to 3 `
 ``PLL_EN`` = 0                  cycles after the PLL lowers its lock. A read in those cycles
                                 returns the state before the loss in both bits, although the
                                 core is already in reset.
-Core leaves reset (write of     The resend starts on the next ``clk_ref`` edge and runs as a
-``SOFT_RST`` = 0, or            transfer after a write: the core takes it within 2 cycles and
-``PLL_LOCK`` reads 1 again)     ``SET_BUSY`` falls at most 3 cycles later. A read performed 5
-                                or more cycles after the release edge returns 0, unless a write
-                                or another reset came in between.
+Release edge                    The resend starts on the next ``clk_ref`` edge and carries the
+                                values that ``CTRL`` and ``BLACK`` hold then. The core takes it
+                                within 2 cycles, and ``SET_BUSY`` falls on the second or third
+                                edge after that. A read performed 5 or more cycles after the
+                                release edge returns 0, unless a write or another reset came in
+                                between.
 Write of ``CTRL`` or ``BLACK``  1 from the write until the core has taken a set that carries
                                 it.
 ==============================  ================================================================
 
-Exactly one transfer follows each release. The core also asks for the
+A read of ``SET_BUSY`` = 0 therefore means that the core holds the latest
+values written to ``CTRL`` and ``BLACK``, with one exception. The core reset
+follows the PLL's lock at once, but the port sees a lock loss only through
+the lock synchronizer, so a read performed in the 3 ``clk_ref`` cycles after
+the PLL lowers its lock can return ``PLL_LOCK`` = 1 and ``SET_BUSY`` = 0
+although the core is already in reset. A host that must know the core holds
+its settings reads ``STATUS`` again after 3 cycles.
+
+Exactly one transfer follows each release edge. The core also asks for the
 settings on its first ``clk_ph0`` edge out of reset, but it lowers that
 request when it takes the resend, well before the port's handshake is idle
-again, so the port never starts a second transfer for it. A read during the
+again, so the port starts no second transfer for it. A read during the
 resend returns ``SET_BUSY`` = 1 and the values of ``CTRL`` and ``BLACK`` that
-the resend carries, unless a later write has changed them.
+the resend carries, unless a later write has changed them. The core's
+request only starts a transfer where the port saw no core reset, which takes
+a lock loss shorter than one ``clk_ref`` cycle. The PLL model keeps its lock
+low for at least 8 reference periods (see Resets), and the data sheet gives
+no minimum. After such a short loss, ``SET_BUSY`` would read 0 until that
+transfer started, as in release 1.8.
 
 Release 1.8 marked the settings pending in a core reset only when a transfer
 was under way. There, a core reset with no write waiting leaves ``SET_BUSY``
@@ -479,7 +493,8 @@ without a host write. No row starts before
 that transfer is complete, so a row never uses a set written during the reset
 unless it is the last one. A write performed while the resend is on its way
 goes out in one more transfer, so a line start that waits for the settings
-gets the values held when the reset ended, not that write.
+gets the values held on the ``clk_ref`` edge on which the resend starts (see
+Register map), not that write.
 
 The core leaves reset in each domain on the second edge of that domain's
 clock after the reset request ends (the ``SOFT_RST`` = 0 write or the rise of

@@ -1,18 +1,19 @@
 --- a/rtl/cadc_regs.sv
 +++ b/rtl/cadc_regs.sv
-@@ -1,8 +1,9 @@
+@@ -1,8 +1,10 @@
  // Register port on clk_ref. We serve the four-phase host handshake, keep the
  // register map and PLL controls, and send {ENABLE, MSEL, BLACK} to the core
  // as one held set over a level request and acknowledge. A write during a
 -// transfer, or a request from the core after its reset, queues one more
 -// transfer. Event counters arrive in Gray code and are read back in binary.
-+// transfer, or a core reset, queues one more transfer, and SET_BUSY stays 1
-+// until the core has taken it. Event counters arrive in Gray code and are
-+// read back in binary.
++// transfer, a core reset, or a request from the core after a reset that we
++// did not see queues one more transfer, and SET_BUSY stays 1 until the core
++// has taken it. Event counters arrive in Gray code and are read back in
++// binary.
  module cadc_regs (
    input  logic        clk,
    input  logic        rst_n,
-@@ -150,10 +151,11 @@
+@@ -150,10 +152,11 @@
    logic set_start;
    logic set_busy;
  
@@ -28,7 +29,7 @@
    logic core_held;
    logic want_taken;
  
-@@ -161,12 +163,12 @@
+@@ -161,12 +164,12 @@
    assign want_taken = want_sync & ~core_held;
    assign set_idle = ~set_req & ~ack_sync;
    assign set_start = set_idle & ~core_held & (set_pending | want_taken);
