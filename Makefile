@@ -56,7 +56,7 @@ FLOW_COMMON := flow/scripts/common.tcl flow/scripts/spares.tcl flow/$$*/settings
 STAGES := synth floorplan pdn place cts route eco final gds
 
 .PHONY: all $(foreach level,part top,$(addprefix $(level)-,$(STAGES))) part-abstract views handoff \
-  equiv ci ci-flow signoff check-power-sources check-tool-names eco-src clean FORCE
+  equiv ci ci-flow signoff check-power-sources check-tool-names eco-src eco-synth eco-final eco-gds clean FORCE
 FORCE:
 
 all: part-gds part-abstract top-gds
@@ -111,13 +111,18 @@ $(VIEWS)/npc_abutments.tcl: $(VIEWS)/npc.stamp
 	$(PYTHON_EXE) flow/scripts/npc_abutments.py $(VIEWS)
 
 # 1: synthesis
-$(BUILD)/%/1_synth.stamp: $$($$*_RTL) constraints/%.sdc $(SYNTH_SCRIPT) $$($$*_LIBS) FORCE
+# A build folder that holds a variant of a level, such as the ECO's, names
+# its design; the others are named after it.
+level_design = $(or $($(1)_DESIGN),$(1))
+
+$(BUILD)/%/1_synth.stamp: $$($$*_RTL) constraints/$$(call level_design,$$*).sdc $(SYNTH_SCRIPT) $$($$*_LIBS) FORCE
 	$(call stamp,$(TOOL_VERSIONS) $($*_KEEP) $($*_BOXES) $(DONT_USE))
 
 $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.stamp
 	@mkdir -p $(@D)/reports $(@D)/logs
-	DESIGN=$* SYNTH_SOURCES='$($*_RTL)' SYNTH_KEEP='$($*_KEEP)' SYNTH_BLACKBOXES='$($*_BOXES)' SYNTH_PARAMETERS='' \
-	SYNTH_LIBS='$($*_LIBS)' SYNTH_SDC=constraints/$*.sdc SYNTH_SDC_DIR=/opt/signoff TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+	DESIGN=$(call level_design,$*) SYNTH_SOURCES='$($*_RTL)' SYNTH_KEEP='$($*_KEEP)' SYNTH_BLACKBOXES='$($*_BOXES)' \
+	SYNTH_PARAMETERS='' SYNTH_LIBS='$($*_LIBS)' SYNTH_SDC=constraints/$(call level_design,$*).sdc SYNTH_SDC_DIR=/opt/signoff \
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
 	SYNTH_THREADS=$(FLOW_THREADS) SYNTH_NETLIST=$@ SYNTH_REPORTS=$(@D)/reports SYNTH_STAGES=$(@D)/stages \
 	$(call SYNTH_RUN,$(@D)/logs/1_synth.log)
 	@if grep -E '^\s*sky130_fd_sc_hd__dl' $@; then echo "$@: latches in the netlist"; rm $@; exit 1; fi
@@ -244,7 +249,7 @@ cadc_top_BLACK     := $(PLL)
 # DEF beside it.
 $(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/scripts/gds.py $$($$*_GDS_LEFS) $$($$*_GDS)
 	rm -f $@ $(@D)/final.part.gds
-	klayout -zz -r flow/scripts/gds.py -rd def=$< -rd out=$(@D)/final.part.gds -rd top=$* \
+	klayout -zz -r flow/scripts/gds.py -rd def=$< -rd out=$(@D)/final.part.gds -rd top=$(call level_design,$*) \
 	  -rd map=$(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map \
 	  -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF) $($*_GDS_LEFS))" \
 	  -rd gds="$(KIT_DIR)/gds/sky130_fd_sc_hd.gds $($*_GDS)" \
@@ -258,7 +263,7 @@ $(BUILD)/%/place.png: $(BUILD)/%/place.def flow/scripts/image.tcl $$($$*_VIEWS)
 	openroad -exit -no_splash flow/scripts/image.tcl > $(BUILD)/$*/logs/place_image.log 2>&1
 
 $(BUILD)/%/final.png: $(BUILD)/%/final.def flow/scripts/image.tcl $$($$*_VIEWS)
-	LEVEL=$* VIEWS_DIR=$(VIEWS) PART_DIR=$(PART_DIR) DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	LEVEL=$(call level_design,$*) VIEWS_DIR=$(VIEWS) PART_DIR=$(PART_DIR) DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	openroad -exit -no_splash flow/scripts/image.tcl > $(BUILD)/$*/logs/final_image.log 2>&1
 
 # Partition abstract
@@ -554,7 +559,69 @@ $(ECO_SRC)/bench.done: $(ECO_SRC)/bench.stamp
 
 eco-src: $(ECO_SRC)/rtl.done $(ECO_SRC)/bench.done
 
+# The patched RTL is synthesized as the top is, and equivalence holds the
+# ECO's netlist to that synthesis.
+ECO_DIR := $(BUILD)/cadc_top_eco
+
+cadc_top_eco_DESIGN := cadc_top
+cadc_top_eco_RTL    := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(cadc_top_RTL))
+cadc_top_eco_KEEP   := $(cadc_top_KEEP)
+cadc_top_eco_BOXES  := $(cadc_top_BOXES)
+cadc_top_eco_LIBS   := $(cadc_top_LIBS)
+cadc_top_eco_VIEWS  := $(cadc_top_VIEWS)
+cadc_top_eco_CLOCKS := $(cadc_top_CLOCKS)
+cadc_top_eco_GDS_LEFS := $(cadc_top_GDS_LEFS)
+cadc_top_eco_GDS      := $(cadc_top_GDS)
+cadc_top_eco_BLACK    := $(cadc_top_BLACK)
+
+$(cadc_top_eco_RTL): $(ECO_SRC)/rtl.done
+	@test -s $@
+
+# Metal-only ECO of the routed top
+# The edit list reconnects spare cells of release 1.8's top. The changed
+# nets are routed alone on the ECO's layers, with every other wire held as
+# it is, and their wiring replaces theirs in the top's final DEF. The ECO's
+# final views then come from that DEF as the top's do.
+ECO_EDITS  := eco/set_busy.eco
+ECO_LAYERS := met1-met3
+eco_env = LEVEL=cadc_top BUILD_DIR=$(ECO_DIR) VIEWS_DIR=$(VIEWS) PART_DIR=$(PART_DIR) SDC_FILE=constraints/cadc_top.sdc
+
+$(ECO_DIR)/9_eco.stamp: $(TOP_DIR)/final.def $(ECO_EDITS) flow/scripts/eco_route.tcl flow/scripts/eco_edits.tcl \
+    flow/scripts/common.tcl flow/cadc_top/settings.tcl $(cadc_top_VIEWS) FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(ECO_LAYERS))
+
+$(ECO_DIR)/9_eco_routed.def: $(ECO_DIR)/9_eco.stamp
+	@mkdir -p $(@D)/logs
+	$(eco_env) ECO_DEF_IN=$(TOP_DIR)/final.def ECO_EDITS=$(ECO_EDITS) ECO_LAYERS=$(ECO_LAYERS) \
+	ECO_NETS=$(ECO_DIR)/eco_nets.txt ECO_ROUTED=$@ $(call PNR_RUN,flow/scripts/eco_route.tcl,$(@D)/logs/9_eco_route.log)
+	@grep '^eco:' $(@D)/logs/9_eco_route.log
+
+$(ECO_DIR)/9_eco.def: $(ECO_DIR)/9_eco_routed.def flow/scripts/eco_splice.py flow/scripts/def_nets.py
+	$(PYTHON_EXE) flow/scripts/eco_splice.py --base $(TOP_DIR)/final.def --routed $< --nets $(ECO_DIR)/eco_nets.txt --out $@
+
+$(ECO_DIR)/9_eco.odb: $(ECO_DIR)/9_eco.def flow/scripts/eco_db.tcl flow/scripts/common.tcl
+	$(eco_env) ECO_DEF_IN=$< RESULT=$(basename $@) $(call PNR_RUN,flow/scripts/eco_db.tcl,$(@D)/logs/9_eco_db.log)
+	@grep 'ANT-000' $(@D)/logs/9_eco_db.log
+
+# The final stage's DEF is held to the routed top's: only the changed nets
+# may differ, and only on the ECO's layers.
+$(ECO_DIR)/final.odb: $(ECO_DIR)/9_eco.odb flow/scripts/final.tcl flow/scripts/clock_report.tcl flow/scripts/common.tcl \
+    flow/scripts/spares.tcl flow/scripts/eco_edits.tcl flow/cadc_top/settings.tcl flow/check_eco.py flow/scripts/def_nets.py \
+    $(TOOL_HOOKS) $(wildcard flow/cadc_top/hooks/*.tcl flow/cadc_top/report.tcl)
+	$(eco_env) DB_IN=$< ECO_EDITS=$(ECO_EDITS) RESULT=$(basename $@) $(call PNR_RUN,flow/scripts/final.tcl,$(@D)/logs/final.log)
+	@cat $(@D)/reports/final_summary.txt $(@D)/reports/final_spares.txt
+	$(PYTHON_EXE) flow/check_eco.py --base $(TOP_DIR)/final.def --eco $(ECO_DIR)/final.def --nets $(ECO_DIR)/eco_nets.txt \
+	  --layers $(ECO_LAYERS) --tech-lef $(TECH_LEF) > $(ECO_DIR)/reports/eco_check.txt || { cat $(ECO_DIR)/reports/eco_check.txt; exit 1; }
+	@cat $(ECO_DIR)/reports/eco_check.txt
+
+$(foreach corner,$(CORNERS),$(ECO_DIR)/final.$(corner).spef): $(ECO_DIR)/final.odb
+	@test -s $@
+
+eco-synth: $(ECO_DIR)/synth.v
+eco-final: $(ECO_DIR)/final.odb $(ECO_DIR)/final.png
+eco-gds:   $(ECO_DIR)/final.gds
+
 clean:
-	rm -rf $(BUILD)/cadc_part $(BUILD)/cadc_top $(VIEWS) $(HANDOFF) $(ECO_SRC)
+	rm -rf $(BUILD)/cadc_part $(BUILD)/cadc_top $(VIEWS) $(HANDOFF) $(ECO_SRC) $(ECO_DIR)
 
 -include checks/checks.mk

@@ -5,7 +5,12 @@ source flow/scripts/clock_report.tcl
 source flow/scripts/spares.tcl
 load_clocked_design
 source_hook final_pre
-check_spares final
+if {[info exists ::env(ECO_EDITS)]} {
+  source flow/scripts/eco_edits.tcl
+  check_spares final [eco_spares $::env(ECO_EDITS)]
+} else {
+  check_spares final
+}
 
 # Names in the netlist
 # A Verilog reader stops where an instance and a net share a name, which

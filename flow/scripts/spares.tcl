@@ -164,7 +164,9 @@ proc place_spares {} {
 # Spares found by query
 # Every planned spare must be there, and each input of it on its cluster's
 # tie net at the planned level. The report gives the count by kind.
-proc check_spares {stage} {
+# Spares that an ECO has taken into the logic are counted, and their inputs
+# are no longer tied.
+proc check_spares {stage {used {}}} {
   global report_dir spare_prefix
   set block [ord::get_db_block]
   set plan [spare_plan]
@@ -185,7 +187,7 @@ proc check_spares {stage} {
       continue
     }
     dict incr counts $kind
-    if {$kind eq "tie"} {
+    if {$kind eq "tie" || $name in $used} {
       continue
     }
     foreach iterm [[dict get $found $name] getITerms] {
@@ -209,6 +211,9 @@ proc check_spares {stage} {
   }
   puts $channel "spares missing: [llength $missing] [lrange $missing 0 4]"
   puts $channel "spare inputs not tied: [llength $loose] [lrange $loose 0 4]"
+  if {[llength $used]} {
+    puts $channel "spares used by the ECO: [llength $used] $used"
+  }
   close $channel
   puts "spares: $stage, [expr {[dict size $plan] - [llength $missing]}] of [dict size $plan] found, [llength $loose] inputs not tied"
   if {[llength $missing] || [llength $loose]} {
