@@ -1020,3 +1020,72 @@ changes no logic.
 From the freeze on, coverage and mutants run on every change, and an RTL
 change needs a reason from a report, a review or a failing test. A later
 change to the architecture gets the same review as this plan.
+
+SET_BUSY change (release 1.9)
+-----------------------------
+
+Release 1.9 changes the ``SET_BUSY`` rule of the interface specification
+(section Register map) after release 1.8's base layers are fixed, so it is
+made as a metal-only ECO on release 1.8's routed top. The RTL stays frozen.
+The change is an RTL patch to ``cadc_regs`` in ``eco/``, which make applies
+to a copy of the RTL in the build folder, with a testbench patch applied the
+same way. The patch makes two lines differ: ``set_pending`` is set whenever
+``core_held`` is 1, not only while ``set_req`` is high, and ``set_busy``
+takes ``core_held`` as a third term.
+
+Gates
+~~~~~
+
+Only two registers of the top get a new next state, ``u_regs.set_pending``
+and ``u_regs.reg_rdata[1]``, the read of ``SET_BUSY``. In release 1.8's
+final netlist their cones hold one complex gate each that carries the old
+term, and the change is made at those two gates:
+
+=====================  ============================================  ==========================================
+Register               Gate in release 1.8                           Change
+=====================  ============================================  ==========================================
+``set_pending``        ``_04329_`` (o22ai_1), Y = !((A1 | A2) &      A1 is tied low, so Y = core_held |
+                       (B1 | B2)) with A1 = !set_req, A2 =           (set_pending & !set_start).
+                       !core_held, B1 = !set_pending, B2 =
+                       set_start. Y is the hold-or-set term of the
+                       next state.
+``reg_rdata[1]``       ``_03944_`` (o21a_1), X = (A1 | A2) & B1 =    B1 takes NOR(set_pending, core_held) from
+                       !set_busy with A1 = ack_sync, A2 =            a spare, so X = !set_busy with the new
+                       !set_req, B1 = !set_pending.                  term.
+=====================  ============================================  ==========================================
+
+Here ``core_held`` is the net ``_01986_``, the NAND of the inverted
+``soft_rst`` and the synchronized lock, which already exists next to both
+gates. The change takes one spare and one tie pin of the register port's
+cluster (``spare_regs_*``), which stands about 60 um from the two gates:
+
+- ``spare_regs_nor2_0`` (sky130_fd_sc_hd__nor2_2): A from
+  ``u_regs.set_pending``, B from ``_01986_``, Y on the new net
+  ``u_regs.eco_busy_n`` to ``_03944_`` B1.
+- The LO pin of ``spare_regs_tie_0`` (net ``spare_regs_lo``) also holds
+  ``_04329_`` A1.
+
+The nets cut are ``_02109_`` (``!set_req``), which keeps ``_03944_`` A2 and
+loses ``_04329_`` A1, and ``_02110_`` (``!set_pending``), which keeps
+``_04329_`` B1 and loses ``_03944_`` B1. The nets joined are
+``spare_regs_lo``, which gains ``_04329_`` A1 and loses the spare's A and B,
+and ``u_regs.set_pending`` and ``_01986_``, which gain the spare's inputs.
+With the new net that makes 6 changed nets, and no cell is added, removed,
+moved or resized. The connections are listed, one a line, in
+``eco/set_busy.eco``, which the ECO stage reads.
+
+Routing
+~~~~~~~
+
+The ECO stage reads release 1.8's final top, makes the connections, and
+routes the 6 changed nets whole on met1 to met3. Every other net keeps its
+wires: in the routing session they are held as special wiring, which the
+router routes around but never moves, and only the changed nets' wiring is
+then spliced into release 1.8's final DEF. The masks that may change are
+therefore li1 (landings of new vias on cell pins), mcon, met1, via, met2,
+via2 and met3. The masks from via3 up, the cells and the partitions stay as
+they are. The touched paths are all on ``clk_ref`` (33.3 ns) within the
+register port, so timing is not at risk. The sign-off configuration of the
+ECO holds the base layers, pins, pin order, outline and clock tree, and the
+layers from via3 to met5, to release 1.8's final top. Its goals allow no
+cell added, removed, moved or resized and at most the 6 changed nets.
