@@ -50,13 +50,17 @@ cadc_top_LIBS    := $(SLOW_LIB) $(SRAM_LIB) views/pll/$(PLL)_ss_100C_1v60.lib \
 cadc_top_VIEWS   := $(SRAM_LIB) $(VIEWS)/$(SRAM).lef views/pll/$(PLL).lef \
   $(foreach corner,$(CORNERS),views/pll/$(PLL)_$(corner).lib) $(PART_DIR)/cadc_part.lef $(PART_LIBS)
 
+# Release 1.9's metal-only ECO of the top builds in a folder of its own and
+# keeps the top's design name.
+cadc_top_eco_DESIGN := cadc_top
+
 FLOW_COMMON := flow/scripts/common.tcl flow/scripts/spares.tcl flow/$$*/settings.tcl $(TOOL_HOOKS) \
   $$(wildcard flow/$$*/hooks/*.tcl)
 
 STAGES := synth floorplan pdn place cts route eco final gds
 
 .PHONY: all $(foreach level,part top,$(addprefix $(level)-,$(STAGES))) part-abstract views handoff \
-  equiv ci ci-flow signoff check-power-sources check-tool-names eco-src eco-synth eco-final eco-gds clean FORCE
+  equiv ci ci-flow signoff check-power-sources check-tool-names eco-src eco-synth eco-final eco-gds eco checks-eco clean FORCE
 FORCE:
 
 all: part-gds part-abstract top-gds
@@ -298,15 +302,15 @@ $(PART_DIR)/cadc_part_%.lib: $(PART_DIR)/abstract.stamp
 # partition's does, and flat timing of the handed-over netlists and SPEF
 # goes beside them.
 HANDOFF        := $(BUILD)/handoff
-HANDOFF_LEVELS := cadc_part cadc_top
+HANDOFF_LEVELS := cadc_part cadc_top cadc_top_eco
 HANDOFF_MODES  := func shift capture
 HANDOFF_TIMING := $(HANDOFF)/timing
 TOP_DIR        := $(BUILD)/cadc_top
 
-handoff_views = $(foreach kind,gds lef v,$(HANDOFF)/$(1)/$(1).$(kind)) \
-  $(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1).$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1).$(mode).sdc)
-HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)))
+handoff_views = $(foreach kind,gds lef v,$(HANDOFF)/$(1)/$(2).$(kind)) \
+  $(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(2)_$(corner).lib $(HANDOFF)/$(1)/$(2).$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(2).$(mode).sdc)
+HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level),$(call level_design,$(level))))
 HANDOFF_RUNS  := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(mode).$(corner)))
 HANDOFF_REPORTS := $(foreach run,$(HANDOFF_RUNS),$(foreach kind,txt setup.rpt hold.rpt,$(HANDOFF_TIMING)/$(run).$(kind))) \
   $(HANDOFF_TIMING)/summary.txt
@@ -316,39 +320,45 @@ HANDOFF_REPORTS := $(foreach run,$(HANDOFF_RUNS),$(foreach kind,txt setup.rpt ho
 handoff: $(HANDOFF)/SHA256SUMS
 
 $(HANDOFF)/SHA256SUMS: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS) flow/scripts/handoff_check.py
-	$(PYTHON_EXE) flow/scripts/handoff_check.py $(HANDOFF) --prune --levels $(HANDOFF_LEVELS) \
+	$(PYTHON_EXE) flow/scripts/handoff_check.py $(HANDOFF) --prune \
+	  --levels $(foreach level,$(HANDOFF_LEVELS),$(level):$(call level_design,$(level))) \
 	  --corners $(CORNERS) --modes $(HANDOFF_MODES) --extra $(patsubst $(HANDOFF)/%,%,$(HANDOFF_REPORTS))
 
 # Layout files that the final stage writes beside its database
 $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(CORNERS),$(BUILD)/$(level)/final.$(corner).spef)): $$(@D)/final.odb
 	@test -s $@
 
-# Top abstract, as the partition's
-$(TOP_DIR)/abstract.stamp: $(TOP_DIR)/final.odb constraints/cadc_top.sdc \
-    flow/scripts/common.tcl flow/cadc_top/settings.tcl flow/scripts/abstract.tcl $(cadc_top_VIEWS) FORCE
-	$(call stamp,$(TOOL_VERSIONS))
+# Top abstract, as the partition's, for release 1.8's top and for its ECO
+define top_abstract
+$(1)/abstract.stamp: $(1)/final.odb constraints/cadc_top.sdc \
+    flow/scripts/common.tcl flow/cadc_top/settings.tcl flow/scripts/abstract.tcl $$(cadc_top_VIEWS) FORCE
+	$$(call stamp,$$(TOOL_VERSIONS))
 
-$(TOP_DIR)/cadc_top.lef: $(TOP_DIR)/abstract.stamp
-	LEVEL=cadc_top BUILD_DIR=$(TOP_DIR) VIEWS_DIR=$(VIEWS) PART_DIR=$(PART_DIR) \
-	SDC_FILE=constraints/cadc_top.sdc DB_IN=$(TOP_DIR)/final.odb ABSTRACT=lef RESULT=$(basename $@) \
-	$(call PNR_RUN,flow/scripts/abstract.tcl,$(TOP_DIR)/logs/abstract_lef.log)
+$(1)/cadc_top.lef: $(1)/abstract.stamp
+	LEVEL=cadc_top BUILD_DIR=$(1) VIEWS_DIR=$$(VIEWS) PART_DIR=$$(PART_DIR) \
+	SDC_FILE=constraints/cadc_top.sdc DB_IN=$(1)/final.odb ABSTRACT=lef RESULT=$$(basename $$@) \
+	$$(call PNR_RUN,flow/scripts/abstract.tcl,$(1)/logs/abstract_lef.log)
 
-$(TOP_DIR)/cadc_top_%.lib: $(TOP_DIR)/abstract.stamp $(TOP_DIR)/final.%.spef
-	LEVEL=cadc_top BUILD_DIR=$(TOP_DIR) VIEWS_DIR=$(VIEWS) PART_DIR=$(PART_DIR) \
-	SDC_FILE=constraints/cadc_top.sdc DB_IN=$(TOP_DIR)/final.odb ABSTRACT=lib ONLY_CORNER=$* SDC_NO_DRIVING_CELL=1 \
-	PARASITICS=$(TOP_DIR)/final RESULT=$(basename $@) \
-	$(call PNR_RUN,flow/scripts/abstract.tcl,$(TOP_DIR)/logs/abstract_$*.log)
+$(1)/cadc_top_%.lib: $(1)/abstract.stamp $(1)/final.%.spef
+	LEVEL=cadc_top BUILD_DIR=$(1) VIEWS_DIR=$$(VIEWS) PART_DIR=$$(PART_DIR) \
+	SDC_FILE=constraints/cadc_top.sdc DB_IN=$(1)/final.odb ABSTRACT=lib ONLY_CORNER=$$* SDC_NO_DRIVING_CELL=1 \
+	PARASITICS=$(1)/final RESULT=$$(basename $$@) \
+	$$(call PNR_RUN,flow/scripts/abstract.tcl,$(1)/logs/abstract_$$*.log)
+endef
+$(eval $(call top_abstract,$(TOP_DIR)))
 
 # SDC of each mode
 # The SDC is read once the tree and every corner's parasitics are loaded,
 # so its port budgets name the register nearest the extracted mean arrival.
 $(BUILD)/%/handoff/sdc.stamp: $(BUILD)/%/final.odb $$(foreach corner,$$(CORNERS),$(BUILD)/$$*/final.$$(corner).spef) \
-    constraints/%.sdc flow/scripts/common.tcl flow/%/settings.tcl flow/scripts/handoff_sdc.tcl $$($$*_VIEWS) FORCE
+    constraints/$$(call level_design,$$*).sdc flow/scripts/common.tcl flow/$$(call level_design,$$*)/settings.tcl \
+    flow/scripts/handoff_sdc.tcl $$($$*_VIEWS) FORCE
 	$(call stamp,$(TOOL_VERSIONS))
 
 $(HANDOFF)/%.sdc: $(BUILD)/$$(*D)/handoff/sdc.stamp
 	@mkdir -p $(@D) $(BUILD)/$(*D)/handoff/logs
-	LEVEL=$(*D) BUILD_DIR=$(BUILD)/$(*D) VIEWS_DIR=$(VIEWS) PART_DIR=$(PART_DIR) SDC_FILE=constraints/$(*D).sdc \
+	LEVEL=$(call level_design,$(*D)) BUILD_DIR=$(BUILD)/$(*D) VIEWS_DIR=$(VIEWS) PART_DIR=$(PART_DIR) \
+	SDC_FILE=constraints/$(call level_design,$(*D)).sdc \
 	DB_IN=$(BUILD)/$(*D)/final.odb PARASITICS=$(BUILD)/$(*D)/final HANDOFF_MODE=$(subst .,,$(suffix $*)) RESULT=$@ \
 	$(call PNR_RUN,flow/scripts/handoff_sdc.tcl,$(BUILD)/$(*D)/handoff/logs/sdc$(suffix $*).log)
 
@@ -469,26 +479,31 @@ EQUIV_WALL_S      := 1800
 equiv: equiv-cadc_part equiv-cadc_top
 
 equiv-%: $(BUILD)/%/final.v FORCE
-	EQUIV_LEVEL=$* EQUIV_NETLIST=$< EQUIV_STAGES=$(BUILD)/$*/stages EQUIV_SOURCES='$($*_RTL)' \
+	EQUIV_LEVEL=$(call level_design,$*) EQUIV_NETLIST=$< EQUIV_STAGES=$(BUILD)/$*/stages EQUIV_SOURCES='$($*_RTL)' \
 	EQUIV_LIBS='$($*_LIBS)' EQUIV_BOXES='$($*_BOXES)' EQUIV_CLOCKS='$($*_CLOCKS)' \
 	EQUIV_REWIRES='$($*_REWIRES)' EQUIV_WORK=$(BUILD)/$*/equiv EQUIV_THREADS=$(FLOW_THREADS) \
 	EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIV_RUN)
 
-# CI: sign-off's quick groups and the mutants on both levels, the flow at
-# full size through detailed routing and the ECO round, the early sign-off
-# checks and the floorplan check on each placed layout, the antenna check of
-# the partition's abstract, the routing, trunk layer and slack check on each
-# routed level, and the equivalence of both final netlists with the RTL, in
-# this order. Each sign-off run writes a folder of its own.
+# CI: sign-off's quick groups and the mutants on both levels, the patched
+# bench of the top's ECO, the flow at full size through detailed routing and
+# the ECO round, the early sign-off checks and the floorplan check on each
+# placed layout, the antenna check of the partition's abstract, the routing,
+# trunk layer and slack check on each routed level, the equivalence of both
+# final netlists with the RTL, and the top's metal-only ECO with its check
+# and its equivalence with the patched RTL, in this order. Each sign-off run
+# writes a folder of its own.
 # The sign-off configurations read their layouts from build/, so CI runs
 # with the default BUILD.
 CI_OUT     := $(BUILD)/ci
 CI_GROUPS  := lock,design,bench,coverage,mutants
+CI_ECO_GROUPS := lock,design,bench
 CI_THREADS ?= 4
 
 ci: check-tool-names
 	signoff run signoff/cadc_part.toml --only $(CI_GROUPS) -j $(CI_THREADS) --out $(CI_OUT)/cadc_part
 	signoff run signoff/cadc_top.toml --only $(CI_GROUPS) -j $(CI_THREADS) --out $(CI_OUT)/cadc_top
+	$(MAKE) eco-src
+	signoff run signoff/cadc_top_eco.toml --only $(CI_ECO_GROUPS) -j $(CI_THREADS) --out $(CI_OUT)/cadc_top_eco
 	$(MAKE) ci-flow
 	signoff run signoff/cadc_part.toml --early $(BUILD)/cadc_part/place.def --out $(CI_OUT)/cadc_part_early
 	signoff run signoff/cadc_top.toml --early $(BUILD)/cadc_top/place.def --out $(CI_OUT)/cadc_top_early
@@ -499,6 +514,8 @@ ci: check-tool-names
 	$(PYTHON_EXE) flow/check_route.py cadc_part $(BUILD)/cadc_part/reports
 	$(PYTHON_EXE) flow/check_route.py cadc_top $(BUILD)/cadc_top/reports
 	$(MAKE) equiv
+	$(MAKE) eco-final
+	$(MAKE) equiv-cadc_top_eco
 
 # The top reads the partition's views from its routed layout, so the
 # partition goes through its final views before the top is placed. Each
@@ -518,15 +535,17 @@ check-tool-names:
 check-power-sources: $(BUILD)/cadc_top/3_pdn.odb
 	$(PYTHON_EXE) flow/power_sources.py
 
-# Full sign-off of both levels
+# Full sign-off of both levels and of the top's ECO
 # Every check runs even after one fails, and the target fails if any did.
 # SIGNOFF_FLAGS passes options such as --release --record.
-signoff: all
+signoff: all eco
 	status=0; \
 	$(MAKE) check-power-sources || status=1; \
 	signoff run signoff/cadc_part.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/cadc_top.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/cadc_top_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) checks-eco || status=1; \
 	exit $$status
 
 # Release 1.9: the SET_BUSY change as a metal-only ECO on the routed top
@@ -563,7 +582,6 @@ eco-src: $(ECO_SRC)/rtl.done $(ECO_SRC)/bench.done
 # ECO's netlist to that synthesis.
 ECO_DIR := $(BUILD)/cadc_top_eco
 
-cadc_top_eco_DESIGN := cadc_top
 cadc_top_eco_RTL    := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(cadc_top_RTL))
 cadc_top_eco_KEEP   := $(cadc_top_KEEP)
 cadc_top_eco_BOXES  := $(cadc_top_BOXES)
@@ -614,12 +632,17 @@ $(ECO_DIR)/final.odb: $(ECO_DIR)/9_eco.odb flow/scripts/final.tcl flow/scripts/c
 	  --layers $(ECO_LAYERS) --tech-lef $(TECH_LEF) > $(ECO_DIR)/reports/eco_check.txt || { cat $(ECO_DIR)/reports/eco_check.txt; exit 1; }
 	@cat $(ECO_DIR)/reports/eco_check.txt
 
-$(foreach corner,$(CORNERS),$(ECO_DIR)/final.$(corner).spef): $(ECO_DIR)/final.odb
-	@test -s $@
+$(eval $(call top_abstract,$(ECO_DIR)))
 
 eco-synth: $(ECO_DIR)/synth.v
 eco-final: $(ECO_DIR)/final.odb $(ECO_DIR)/final.png
 eco-gds:   $(ECO_DIR)/final.gds
+eco:       eco-src eco-synth eco-final eco-gds
+
+# The project's checks on the ECO's layout, beside release 1.8's
+checks-eco:
+	$(MAKE) checks CHECK_DIR=$(BUILD)/checks-eco CHECK_TOP_NETLIST=$(ECO_DIR)/final.v \
+	  CHECK_TOP_SPEF='$(ECO_DIR)/final.%.spef' CHECK_TOP_DEF=$(ECO_DIR)/final.def
 
 clean:
 	rm -rf $(BUILD)/cadc_part $(BUILD)/cadc_top $(VIEWS) $(HANDOFF) $(ECO_SRC) $(ECO_DIR)

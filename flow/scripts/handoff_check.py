@@ -65,7 +65,8 @@ def check_file(path, level, corner=None, mode=None):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", type=Path)
-    parser.add_argument("--levels", nargs="+", required=True)
+    parser.add_argument("--levels", nargs="+", required=True,
+                        help="folders of the hand-off, each FOLDER or FOLDER:DESIGN where they differ")
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--extra", nargs="*", default=[], help="further files, relative to the folder")
@@ -73,13 +74,15 @@ def main():
     args = parser.parse_args()
 
     views = []
-    for level in args.levels:
-        views += [(f"{level}/{level}.{kind}", level, None, None) for kind in ("gds", "lef", "v")]
+    for entry in args.levels:
+        folder, _, level = entry.partition(":")
+        level = level or folder
+        views += [(f"{folder}/{level}.{kind}", level, None, None) for kind in ("gds", "lef", "v")]
         for corner in args.corners:
-            views.append((f"{level}/{level}_{corner}.lib", level, corner, None))
-            views.append((f"{level}/{level}.{corner}.spef", level, corner, None))
+            views.append((f"{folder}/{level}_{corner}.lib", level, corner, None))
+            views.append((f"{folder}/{level}.{corner}.spef", level, corner, None))
         for mode in args.modes:
-            views.append((f"{level}/{level}.{mode}.sdc", level, None, mode))
+            views.append((f"{folder}/{level}.{mode}.sdc", level, None, mode))
 
     problems = []
     for name, level, corner, mode in views:
