@@ -628,6 +628,7 @@ $(ECO_DIR)/final.odb: $(ECO_DIR)/9_eco.odb flow/scripts/final.tcl flow/scripts/c
     $(TOOL_HOOKS) $(wildcard flow/cadc_top/hooks/*.tcl flow/cadc_top/report.tcl)
 	$(eco_env) DB_IN=$< ECO_EDITS=$(ECO_EDITS) RESULT=$(basename $@) $(call PNR_RUN,flow/scripts/final.tcl,$(@D)/logs/final.log)
 	@cat $(@D)/reports/final_summary.txt $(@D)/reports/final_spares.txt
+	@if grep -q VIOLATED $(@D)/reports/final_electrical.rpt; then cat $(@D)/reports/final_electrical.rpt; exit 1; fi
 	$(PYTHON_EXE) flow/check_eco.py --base $(TOP_DIR)/final.def --eco $(ECO_DIR)/final.def --nets $(ECO_DIR)/eco_nets.txt \
 	  --layers $(ECO_LAYERS) --tech-lef $(TECH_LEF) > $(ECO_DIR)/reports/eco_check.txt || { cat $(ECO_DIR)/reports/eco_check.txt; exit 1; }
 	@cat $(ECO_DIR)/reports/eco_check.txt

@@ -1054,13 +1054,20 @@ Register               Gate in release 1.8                           Change
                        !set_req, B1 = !set_pending.                  term.
 =====================  ============================================  ==========================================
 
-Here ``core_held`` is the net ``_01986_``, the NAND of the inverted
-``soft_rst`` and the synchronized lock, which already exists next to both
-gates. The change takes one spare and one tie pin of the register port's
-cluster (``spare_regs_*``), which stands about 60 um from the two gates:
+Here ``core_held`` is the NAND of the inverted ``soft_rst`` (net ``_01985_``,
+from an inv_4) and the synchronized lock (``u_clkrst.u_sync_lock.stage[1]``,
+from an sdfrtp_2). The net ``_01986_`` already carries it beside both gates,
+but its driver is a nand2_1, and with the 100 um of wire to the spares its
+slew came to 0.508 ns at ss against the 0.5 ns limit in a first trial. So a
+spare NAND2 forms its own copy from the two stronger nets. The change takes
+two spares and one tie pin of the register port's cluster (``spare_regs_*``),
+which stands 60 to 90 um from the two gates:
 
+- ``spare_regs_nand2_2`` (sky130_fd_sc_hd__nand2_2): A from ``_01985_``, B
+  from ``u_clkrst.u_sync_lock.stage[1]``, Y on the new net
+  ``u_regs.eco_core_held``.
 - ``spare_regs_nor2_0`` (sky130_fd_sc_hd__nor2_2): A from
-  ``u_regs.set_pending``, B from ``_01986_``, Y on the new net
+  ``u_regs.set_pending``, B from ``u_regs.eco_core_held``, Y on the new net
   ``u_regs.eco_busy_n`` to ``_03944_`` B1.
 - The LO pin of ``spare_regs_tie_0`` (net ``spare_regs_lo``) also holds
   ``_04329_`` A1.
@@ -1068,17 +1075,18 @@ cluster (``spare_regs_*``), which stands about 60 um from the two gates:
 The nets cut are ``_02109_`` (``!set_req``), which keeps ``_03944_`` A2 and
 loses ``_04329_`` A1, and ``_02110_`` (``!set_pending``), which keeps
 ``_04329_`` B1 and loses ``_03944_`` B1. The nets joined are
-``spare_regs_lo``, which gains ``_04329_`` A1 and loses the spare's A and B,
-and ``u_regs.set_pending`` and ``_01986_``, which gain the spare's inputs.
-With the new net that makes 6 changed nets, and no cell is added, removed,
-moved or resized. The connections are listed, one a line, in
-``eco/set_busy.eco``, which the ECO stage reads.
+``spare_regs_lo``, which gains ``_04329_`` A1 and loses the four inputs of
+the two spares, and ``u_regs.set_pending``, ``_01985_`` and
+``u_clkrst.u_sync_lock.stage[1]``, which gain a spare input each. With the
+two new nets that makes 8 changed nets, and no cell is added, removed, moved
+or resized. The connections are listed, one a line, in ``eco/set_busy.eco``,
+which the ECO stage reads.
 
 Routing
 ~~~~~~~
 
 The ECO stage reads release 1.8's final top, makes the connections, and
-routes the 6 changed nets whole on met1 to met3. Every other net keeps its
+routes the 8 changed nets whole on met1 to met3. Every other net keeps its
 wires: in the routing session they are held as special wiring, which the
 router routes around but never moves, and only the changed nets' wiring is
 then spliced into release 1.8's final DEF. The masks that may change are
@@ -1088,4 +1096,4 @@ they are. The touched paths are all on ``clk_ref`` (33.3 ns) within the
 register port, so timing is not at risk. The sign-off configuration of the
 ECO holds the base layers, pins, pin order, outline and clock tree, and the
 layers from via3 to met5, to release 1.8's final top. Its goals allow no
-cell added, removed, moved or resized and at most the 6 changed nets.
+cell added, removed, moved or resized and at most the 8 changed nets.

@@ -40,7 +40,7 @@ proc apply_eco_edits {path} {
       $iterm disconnect
     }
     $iterm connect $net
-    dict set changed $net_name 1
+    dict set changed [$net getName] 1
     puts "eco: $inst_name/$pin_name from [expr {$old eq "NULL" ? "no net" : [$old getName]}] to $net_name"
   }
   return [dict keys $changed]
