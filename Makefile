@@ -644,10 +644,26 @@ $(ECO_DIR)/reports/eco_masks.txt: $(ECO_DIR)/final.gds $(TOP_DIR)/final.gds flow
 	mv $@.new $@
 	@grep -v ': equal' $@
 
+# Slack at the two changed registers and slew of the changed nets, in
+# release 1.8's top and in the ECO's, at the slow and the fast corner
+ECO_REGISTERS := u_regs.set_pending$$_DFFE_PP0P_ u_regs.reg_rdata\[1\]$$_DFFE_PP0P_
+
+$(ECO_DIR)/reports/eco_paths.txt: $(ECO_DIR)/final.odb $(TOP_DIR)/final.odb flow/scripts/eco_paths.tcl
+	for layout in $(TOP_DIR) $(ECO_DIR); do for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  LEVEL=cadc_top BUILD_DIR=$(ECO_DIR) VIEWS_DIR=$(VIEWS) PART_DIR=$(PART_DIR) SDC_FILE=constraints/cadc_top.sdc \
+	  DB_IN=$$layout/final.odb ONLY_CORNER=$$corner PARASITICS=$$layout/final ECO_NETS=$(ECO_DIR)/eco_nets.txt \
+	  ECO_REGISTERS='$(ECO_REGISTERS)' RESULT=$(ECO_DIR)/reports/eco_paths.$$(basename $$layout).$$corner.txt \
+	  $(call PNR_RUN,flow/scripts/eco_paths.tcl,$(ECO_DIR)/logs/eco_paths.$$(basename $$layout).$$corner.log); \
+	done; done
+	for corner in ss_100C_1v60 ff_n40C_1v95; do for layout in $(TOP_DIR) $(ECO_DIR); do \
+	  echo "$$(basename $$layout) $$corner"; tail -n +2 $(ECO_DIR)/reports/eco_paths.$$(basename $$layout).$$corner.txt; \
+	done; done > $@
+	@cat $@
+
 $(eval $(call top_abstract,$(ECO_DIR)))
 
 eco-synth: $(ECO_DIR)/synth.v
-eco-final: $(ECO_DIR)/final.odb $(ECO_DIR)/final.png
+eco-final: $(ECO_DIR)/final.odb $(ECO_DIR)/final.png $(ECO_DIR)/reports/eco_paths.txt
 eco-gds:   $(ECO_DIR)/final.gds $(ECO_DIR)/reports/eco_masks.txt
 eco:       eco-src eco-synth eco-final eco-gds
 
