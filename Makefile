@@ -670,7 +670,7 @@ eco:       eco-src eco-synth eco-final eco-gds
 # The project's checks on the ECO's layout, beside release 1.8's
 checks-eco:
 	$(MAKE) checks CHECK_DIR=$(BUILD)/checks-eco CHECK_TOP_NETLIST=$(ECO_DIR)/final.v \
-	  CHECK_TOP_SPEF='$(ECO_DIR)/final.%.spef' CHECK_TOP_DEF=$(ECO_DIR)/final.def
+	  CHECK_TOP_SPEF='$(ECO_DIR)/final.%.spef' CHECK_TOP_DEF=$(ECO_DIR)/final.def CHECK_ECO_EDITS=$(ECO_EDITS)
 
 clean:
 	rm -rf $(BUILD)/cadc_part $(BUILD)/cadc_top $(VIEWS) $(HANDOFF) $(ECO_SRC) $(ECO_DIR)

@@ -45,6 +45,9 @@ CHECK_PART_DEF     ?= $(BUILD)/cadc_part/final.def
 CHECK_TOP_DEF      ?= $(BUILD)/cadc_top/final.def
 CHECK_TREE_BUILT   ?= 1
 
+# An ECO's edit list, whose spares the floorplan check takes as used
+CHECK_ECO_EDITS    ?=
+
 CHECK_ENV = PART_NETLIST=$(CHECK_PART_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
   PART_SPEF=$(subst %,$$corner,$(CHECK_PART_SPEF)) TOP_SPEF=$(subst %,$$corner,$(CHECK_TOP_SPEF)) \
   CLOCK_TREE_BUILT=$(CHECK_TREE_BUILT) VIEWS_DIR=$(VIEWS)
@@ -142,7 +145,8 @@ check-floorplan:
 	@mkdir -p $(CHECK_DIR)/floorplan
 	@for level in cadc_part cadc_top; do \
 	  def=$(CHECK_PART_DEF); [ $$level = cadc_top ] && def=$(CHECK_TOP_DEF); \
-	  { $(PYTHON_EXE) flow/check_floorplan.py $$level $$def && echo PASS || echo "FAIL $$level"; } \
+	  eco=; [ $$level = cadc_top ] && [ -n "$(CHECK_ECO_EDITS)" ] && eco="--eco $(CHECK_ECO_EDITS)"; \
+	  { $(PYTHON_EXE) flow/check_floorplan.py $$level $$def $$eco && echo PASS || echo "FAIL $$level"; } \
 	    > $(CHECK_DIR)/floorplan/$$level.log 2>&1; \
 	  cat $(CHECK_DIR)/floorplan/$$level.log; \
 	done

@@ -513,9 +513,23 @@ def read_spare_plan(level, settings):
     return plan
 
 
-def check_spares(level, design, macros, settings):
+def eco_spares(path):
+    """Spares that an ECO's edit list connects into the logic."""
+    used = set()
+    for line in open(path):
+        fields = line.split()
+        if len(fields) == 3 and not line.lstrip().startswith("#"):
+            if fields[0].startswith(SPARE_PREFIX):
+                used.add(fields[0])
+        elif fields and not line.lstrip().startswith("#"):
+            raise CannotRun(f"unparsed line of {path}: {line.strip()}")
+    return used
+
+
+def check_spares(level, design, macros, settings, used=frozenset()):
     """Every planned spare is placed, and each of its inputs is on its cluster's tie, an
-    active-low reset or set on HI and every other input on LO."""
+    active-low reset or set on HI and every other input on LO, except the spares that an
+    ECO has taken into the logic."""
     plan = read_spare_plan(level, settings)
     components = design["components"]
     net_of = {terminal: net for net, terminals in design["nets"].items() for terminal in terminals}
@@ -526,7 +540,7 @@ def check_spares(level, design, macros, settings):
             missing.append(name)
             continue
         kinds[kind] = kinds.get(kind, 0) + 1
-        if kind == "tie":
+        if kind == "tie" or name in used:
             continue
         pins = macros.get(master, {}).get("pins")
         if not pins:
@@ -545,11 +559,15 @@ def check_spares(level, design, macros, settings):
              + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())) + ")")
     if unplanned:
         words += f", {len(unplanned)} unplanned such as {unplanned[0]}"
+    if used:
+        words += f", {len(used)} used by the ECO ({' '.join(sorted(used))})"
+    if used - set(plan):
+        raise Miss(f"{words}; the ECO uses spares that the plan does not hold: {' '.join(sorted(used - set(plan)))}")
     if missing or loose:
         problems = [f"{len(missing)} missing" + (f" such as {missing[0]}" if missing else ""),
                     f"{len(loose)} inputs not tied" + (f" such as {loose[0]}" if loose else "")]
         raise Miss(f"{words}; {', '.join(problems)}")
-    return words + "; every input tied"
+    return words + ("; every other input tied" if used else "; every input tied")
 
 
 def check_layers(level, design, settings, layers):
@@ -578,6 +596,7 @@ def main():
     parser.add_argument("level", choices=sorted(TARGETS))
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("--lef", action="append", default=[], help="further LEF files of macros")
+    parser.add_argument("--eco", help="edit list of a metal ECO, whose spares are no longer tied")
     options = parser.parse_args()
 
     pdk = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
@@ -614,7 +633,8 @@ def main():
         run("keepout", lambda: check_keepout(design, macros))
         run("orientation", lambda: check_orientation(design))
     run("scan", lambda: check_scan(design, macros))
-    run("spares", lambda: check_spares(level, design, macros, settings))
+    run("spares", lambda: check_spares(level, design, macros, settings,
+                                       eco_spares(options.eco) if options.eco else frozenset()))
     run("layers", lambda: check_layers(level, design, settings, layers))
 
     open_pending(results, f"floorplan.{level}")
