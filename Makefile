@@ -634,13 +634,15 @@ $(ECO_DIR)/final.odb: $(ECO_DIR)/9_eco.odb flow/scripts/final.tcl flow/scripts/c
 	@cat $(ECO_DIR)/reports/eco_check.txt
 
 # Masks of the ECO: the top's own wiring of both GDS files, XORed layer by
-# layer, may differ only on the ECO's layers, and no cell may move.
+# layer, may differ only on the ECO's layers, and no cell may move. A
+# picture of the changed area goes beside the report.
 ECO_MASKS := li1 mcon met1 via met2 via2 met3
 
 $(ECO_DIR)/reports/eco_masks.txt: $(ECO_DIR)/final.gds $(TOP_DIR)/final.gds flow/scripts/eco_diff.py
 	klayout -zz -r flow/scripts/eco_diff.py -rd base=$(TOP_DIR)/final.gds -rd eco=$< -rd top=cadc_top \
 	  -rd map=$(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map -rd components="cadc_part $(PLL)" \
-	  -rd allowed="$(ECO_MASKS)" -rd out=$@.new > $(ECO_DIR)/logs/eco_masks.log 2>&1 || { cat $(ECO_DIR)/logs/eco_masks.log; exit 1; }
+	  -rd allowed="$(ECO_MASKS)" -rd out=$@.new -rd image=$(ECO_DIR)/eco_area.png \
+	  > $(ECO_DIR)/logs/eco_masks.log 2>&1 || { cat $(ECO_DIR)/logs/eco_masks.log; exit 1; }
 	mv $@.new $@
 	@grep -v ': equal' $@
 

@@ -3,8 +3,9 @@
 # A KLayout script exits 0 on sys.exit with a message, so failures print
 # their message and exit 1.
 # klayout -zz -r eco_diff.py -rd base=GDS -rd eco=GDS -rd top=NAME -rd map=MAP -rd out=REPORT
-#   -rd components="MACRO ..." -rd allowed="LAYER ..."
+#   -rd components="MACRO ..." -rd allowed="LAYER ..." [-rd image=PNG]
 
+import os
 import sys
 
 import pya
@@ -85,6 +86,40 @@ for key in sorted(set(base_wiring) | set(eco_wiring)):
     lines.append(f"layer {name} {key[0]}/{key[1]}: {difference.count()} shapes differ, "
                  f"{difference.area() / 1e6:.2f} um2, within ({box.left / 1000:.2f} {box.bottom / 1000:.2f}) "
                  f"({box.right / 1000:.2f} {box.top / 1000:.2f})")
+
+# Picture of the changed area: the ECO's wiring on the changed layers, with
+# the shapes that it added in bright colours and those it removed in grey.
+if globals().get("image"):
+    added_layer = eco_layout.layer(250, 1)
+    removed_layer = eco_layout.layer(250, 2)
+    area = pya.Box()
+    for key in set(base_wiring) | set(eco_wiring):
+        if names.get(key) not in ("met1", "met2", "met3"):
+            continue
+        before = base_wiring.get(key, pya.Region())
+        after = eco_wiring.get(key, pya.Region())
+        eco_top = top_cell(eco_layout, eco)
+        eco_top.shapes(added_layer).insert(after - before)
+        eco_top.shapes(removed_layer).insert(before - after)
+        area += (after ^ before).bbox()
+    scratch = out + ".picture.gds"
+    eco_layout.write(scratch)
+    view = pya.LayoutView()
+    view.load_layout(scratch, True)
+    view.max_hier()
+    colours = {(68, 20): 0x4060c0, (69, 20): 0xc04080, (70, 20): 0x40a060, (250, 1): 0xffd000, (250, 2): 0x909090}
+    for node in view.each_layer():
+        key = (node.source_layer, node.source_datatype)
+        node.visible = key in colours
+        if key in colours:
+            node.fill_color = colours[key]
+            node.frame_color = colours[key]
+            node.dither_pattern = 0 if key[0] == 250 else 5
+    margin = 8000
+    view.zoom_box(pya.DBox(area.enlarged(margin, margin)) * eco_layout.dbu)
+    view.set_config("background-color", "#000000")
+    view.save_image(image, 1200, int(1200 * (area.height() + 2 * margin) / (area.width() + 2 * margin)))
+    os.remove(scratch)
 
 moved = base_placed ^ eco_placed
 lines.append(f"components: {len(base_placed)} placed in the base, "
