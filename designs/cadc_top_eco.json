@@ -46,7 +46,7 @@
       "+test=workload",
       "+test=ramps +seed=2",
       "+test=stream +seed=3",
-      "+test=registers +seed=4",
+      "+test=registers,setbusy +seed=4",
       "+test=settings +seed=5",
       "+test=midrow +seed=6",
       "+test=resets +seed=7",
