@@ -1,10 +1,11 @@
 --- a/model/cadc_model.sv
 +++ b/model/cadc_model.sv
-@@ -14,6 +14,7 @@
+@@ -14,6 +14,8 @@
    localparam int SET_TAKE_IDLE_REF = 2;     // holding register loaded after a write, transfer idle
    localparam int SET_TAKE_QUEUED_REF = 11;  // the same behind a transfer already on its way
    localparam int SET_BUSY_FALL_REF = 3;     // SET_BUSY low after the holding register is loaded
 +  localparam int SET_BUSY_RELEASE_REF = 5;  // SET_BUSY low in a read this many edges after a core release
++  localparam int SET_BUSY_RELEASE_SIM_REF = 4;  // the first such read with no metastable synchronizer stage
    localparam int RESEND_START_REF = 4;      // resend after a core reset starts within this
    localparam int LOCK_SYNC_MIN_REF = 2;     // a read returns the lock of this many edges before
    localparam int LOCK_SYNC_MAX_REF = 3;
@@ -135,7 +136,7 @@
            wait_ramp_count();
            reg_check(ADDR_LINE_DROPS);
          end
-@@ -2384,6 +2415,190 @@
+@@ -2384,6 +2415,197 @@
      check_counters(0, 0, 0);
    endtask
  
@@ -214,6 +215,13 @@
 +               busy_kind_name(kind), fall);
 +    else
 +      $display("SET_BUSY after the release of %s: first read of 0 on edge %0d", busy_kind_name(kind), fall);
++    // The simulation resolves every synchronizer stage at once, so SET_BUSY
++    // falls on the earliest edge that the rule allows: the resend leaves on
++    // edge 1, the core takes it before edge 2, and its acknowledge passes two
++    // clk_ref registers. The bound of 5 leaves an edge for a metastable stage.
++    if (kind != BUSY_SOFT && fall != SET_BUSY_RELEASE_SIM_REF)
++      fail($sformatf("SET_BUSY first read 0 on edge %0d after the release of %s, expected %0d with no metastable stage",
++                     fall, busy_kind_name(kind), SET_BUSY_RELEASE_SIM_REF));
 +    if (kind != BUSY_SOFT && fall > busy_fall_worst)
 +      busy_fall_worst = fall;
 +  endfunction
@@ -326,7 +334,7 @@
    // Test mode with scan_en = 0. The scan clock drives every domain, rst_n
    // resets them without a synchronizer and the PLL stays off, so the register
    // port works on scan_clk and the core stays idle. The reference clock is
-@@ -2441,6 +2656,7 @@
+@@ -2441,6 +2663,7 @@
      reg_check(ADDR_RESET);
      for (int k = 0; k < 4; k++) begin
        write_across_block_reset(ADDR_BLACK, 16'(random32() | 1), k * SCAN_PERIOD + random_real(0.0, 2.0), k % 2 == 0);
@@ -334,7 +342,7 @@
        reg_check(ADDR_BLACK);
        reg_check(ADDR_RESET);
      end
-@@ -2611,7 +2827,7 @@
+@@ -2611,7 +2834,7 @@
      seq_grace = 0;
  
      idle_inputs(1'b0);
@@ -343,7 +351,7 @@
      scan_en = 1'b0;
      scan_in = '0;
      rst_n = 1'b1;
-@@ -2627,7 +2843,26 @@
+@@ -2627,7 +2850,26 @@
      core_reset_sure = 1'b1;
      checking = 1'b1;
  
@@ -371,7 +379,7 @@
        "workload": test_workload();
        "ramps": test_ramps();
        "stream": test_stream();
-@@ -2639,14 +2874,9 @@
+@@ -2639,14 +2881,9 @@
        "chatter": test_chatter();
        "handover": test_handover();
        "testmode": test_testmode();
