@@ -1,5 +1,6 @@
-# Slack at the registers that an ECO changes, and the slew of the nets it
-# rewires, in the routed top at one corner in functional mode
+# Slack at the registers that an ECO changes, and the slew and the worst
+# slack through each net it rewires, in the routed top at one corner in
+# functional mode. A tie net carries no path.
 
 source flow/scripts/common.tcl
 load_clocked_design
@@ -28,14 +29,19 @@ foreach register $::env(ECO_REGISTERS) {
 foreach net_name $nets {
   set net [get_nets -quiet [string map {\\ {}} $net_name]]
   if {![llength $net]} {
-    lappend lines [format "slew  %-45s %s" $net_name "not in this layout"]
+    lappend lines [format "net   %-45s %s" $net_name "not in this layout"]
     continue
   }
   set worst 0.0
   foreach pin [get_pins -of_objects $net] {
     set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
-  lappend lines [format "slew  %-45s %8.3f" [get_full_name $net] $worst]
+  set slacks {}
+  foreach check {max min} {
+    set path [lindex [find_timing_paths -through $net -path_delay $check] 0]
+    lappend slacks [expr {$path eq "" ? "none" : [format %.3f [get_property $path slack]]}]
+  }
+  lappend lines [format "net   %-45s slew %6.3f  setup %7s  hold %7s" [get_full_name $net] $worst {*}$slacks]
 }
 
 set channel [open $::env(RESULT) w]
