@@ -342,6 +342,73 @@ The spare flops are in no scan chain and have their clock tied low. A tool
 that flags undriven loads or unloaded drivers will list their outputs,
 which is expected.
 
+SET_BUSY ECO (release 1.9)
+--------------------------
+
+Release 1.9 is release 1.8 with one functional change at the top, made in
+metal alone with its spare cells. ``SET_BUSY`` now reads 1 from the start
+of any core reset (block reset, ``SOFT_RST`` = 1, or ``PLL_LOCK`` reading
+0) until the core has taken ``CTRL`` and ``BLACK`` after its release, so a
+host no longer writes ``CTRL`` again after a core reset to learn when the
+core holds its settings. The exact timing, the one exception after a lock
+loss and release 1.8's rule are in *Column ADC back end: interface*,
+section Register map. In test mode ``SET_BUSY`` now reads 1 from the block
+reset on.
+
+The change uses two spares of the register port's cluster and the LO pin
+of its tie cell (*Column ADC back end: plan*, section SET_BUSY change):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare or pin
+     - Inputs
+     - Output
+   * - ``spare_regs_nand2_2``
+     - ``_01985_`` (inverted ``soft_rst``) and
+       ``u_clkrst.u_sync_lock.stage[1]``
+     - ``u_regs.eco_core_held``
+   * - ``spare_regs_nor2_0``
+     - ``u_regs.set_pending`` and ``u_regs.eco_core_held``
+     - ``u_regs.eco_busy_n``, to ``_03944_`` B1
+   * - ``spare_regs_tie_0``
+     - --
+     - LO, now also on ``_04329_`` A1
+
+Eight nets change: the two new ones, the tie net ``spare_regs_lo``, the
+cut nets ``_02109_`` and ``_02110_``, and ``u_regs.set_pending``,
+``_01985_`` and ``u_clkrst.u_sync_lock.stage[1]``, which gain a spare
+input. No cell is added, removed, moved or resized. The ECO stage routes
+the eight nets on met1 to met3 with every other wire held, so the masks
+that change are li1, mcon, met1, via, met2, via2 and met3, all within
+(1918.7, 25.5) to (2032.7, 70.4) um of the top. There, 26 mcon, 57 via
+and 45 via2 shapes and 188 um² of met1 to met3 differ between the two
+layouts (added or removed). Every base layer and the
+masks from via3 to met5 are unchanged, as are the partitions, the PLL and
+SRAM placements, every pin, the pin order, the outline and the clock trees.
+The change lies inside the register port, so no port budget, port timing or
+partition view changes, and the hand-off gives the ECO's views in
+``cadc_top_eco/`` beside release 1.8's.
+
+The touched paths all run on ``clk_ref`` (33.3 ns). Their worst slack, from
+``make eco-final`` on release 1.8's top and on the ECO's (run 31), is:
+
+===================================  ===================  ===================
+Slack at the changed registers (ns)  Release 1.8          Release 1.9
+===================================  ===================  ===================
+``set_pending``, setup at ss         4.083                4.083
+``set_pending``, hold at ff          0.408                0.473
+``reg_rdata[1]``, setup at ss        3.252                3.253
+``reg_rdata[1]``, hold at ff         0.300                0.300
+Through the new nets, setup at ss    --                   27.935
+Through the new nets, hold at ff     --                   0.767
+===================================  ===================  ===================
+
+The slowest slew of a changed net at ss is 0.463 ns on ``u_regs.set_pending``,
+against the 0.5 ns limit. A first trial that took ``core_held`` from its
+NAND2_1 driver, ``_01986_``, gave that net 0.508 ns, so the change forms its
+own copy in a spare.
+
 Power and IR drop
 -----------------
 
