@@ -286,7 +286,9 @@ interface*. A test or run marked planned does not exist yet.
        close it, but adds a reset path from the PLL into the port with its
        own removal timing and changes ``PLL_LOCK``'s timing, so it is left
        to the next RTL release.
-     - ``+test=setbusy`` lock losses at every phase of ``clk_ref``.
+     - ``+test=registers,setbusy``: every read that shows ``PLL_LOCK`` = 0
+       has ``SET_BUSY`` = 1. Lock losses come at one phase of ``clk_ref``,
+       with no sweep over the phases.
    * - R28
      - A lock loss shorter than one ``clk_ref`` cycle can fall between two
        edges. It resets the core, but the port never sees it, and only the
@@ -304,7 +306,8 @@ interface*. A test or run marked planned does not exist yet.
      - low
      - The field now reads as the core not yet holding the latest ``CTRL``
        and ``BLACK``.
-     - ``+test=setbusy`` reads ``STATUS`` after a block reset.
+     - ``+test=registers,setbusy`` reads ``STATUS`` right after each block
+       reset.
    * - R30
      - The 5-cycle bound after a release did not follow from the stated
        bounds (taken within 2 cycles, falling at most 3 cycles later), and
@@ -314,7 +317,8 @@ interface*. A test or run marked planned does not exist yet.
      - The release edge is the edge on which the last of ``SOFT_RST`` and
        the synchronized lock clears, and ``SET_BUSY`` falls on the second or
        third edge after the core has taken the set.
-     - ``+test=setbusy`` measures the fall after each kind of release.
+     - ``+test=registers,setbusy`` reads ``SET_BUSY`` on each edge after
+       each kind of release.
    * - R31
      - A write performed between the lock's rise and the edge after the
        port sees it goes into the resend, so a waiting line start gets that
@@ -322,7 +326,8 @@ interface*. A test or run marked planned does not exist yet.
      - low
      - The Resets section gives the values held on the edge on which the
        resend starts.
-     - ``+test=setbusy`` writes ``BLACK`` in the cycles around a relock.
+     - ``+test=registers,setbusy`` writes ``CTRL`` in the resend's cycles
+       after each kind of release, and the next row must show it.
 
 Interface specification read alone
 ----------------------------------

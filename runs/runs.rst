@@ -349,3 +349,13 @@ repaired, so the hold column is given only from the clock tree on.
      - 0
      - 0
      - PASS both levels and every check; phase 0.337 ns (63 ps margin), 0.376 ns at the route stage; skew 0.742 ns; every port share at least +0.74 ns; power 137.5 mW
+   * - `SET_BUSY ECO on release 1.8's top <31-set-busy-eco.rst>`_
+     - c7380e2
+     - cadc_top_eco
+     - ECO route, final views, GDS, partial sign-off
+     - +1.13
+     - 0
+     - +0.10
+     - 0
+     - 0
+     - 2 spares and a tie pin, 8 nets rerouted on met1 to met3, no cell added or moved; first trial missed the slew limit by 8 ps at ss
