@@ -617,7 +617,7 @@ $(ECO_DIR)/9_eco_routed.def: $(ECO_DIR)/9_eco.stamp
 $(ECO_DIR)/9_eco.def: $(ECO_DIR)/9_eco_routed.def flow/scripts/eco_splice.py flow/scripts/def_nets.py
 	$(PYTHON_EXE) flow/scripts/eco_splice.py --base $(TOP_DIR)/final.def --routed $< --nets $(ECO_DIR)/eco_nets.txt --out $@
 
-$(ECO_DIR)/9_eco.odb: $(ECO_DIR)/9_eco.def flow/scripts/eco_db.tcl flow/scripts/common.tcl
+$(ECO_DIR)/9_eco.odb: $(ECO_DIR)/9_eco.def flow/scripts/eco_db.tcl flow/scripts/eco_edits.tcl flow/scripts/common.tcl
 	$(eco_env) ECO_DEF_IN=$< RESULT=$(basename $@) $(call PNR_RUN,flow/scripts/eco_db.tcl,$(@D)/logs/9_eco_db.log)
 	@grep 'ANT-000' $(@D)/logs/9_eco_db.log
 

@@ -1,5 +1,16 @@
 # Connections of a metal-only ECO, from an edit list
 
+# A routed level from its DEF, which the ECO's sessions start from
+proc read_routed_def {path} {
+  global tech_lef cell_lef macro_lefs
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach lef $macro_lefs {
+    read_lef $lef
+  }
+  read_def $path
+}
+
 # Applies each line of the list and returns the nets whose pins changed,
 # those that lost a pin as well as those that gained one.
 proc apply_eco_edits {path} {

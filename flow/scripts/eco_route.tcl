@@ -4,12 +4,7 @@
 source flow/scripts/common.tcl
 source flow/scripts/eco_edits.tcl
 
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs {
-  read_lef $lef
-}
-read_def $::env(ECO_DEF_IN)
+read_routed_def $::env(ECO_DEF_IN)
 set block [ord::get_db_block]
 
 set changed [lsort [apply_eco_edits $::env(ECO_EDITS)]]
