@@ -514,7 +514,7 @@ ci: check-tool-names
 	$(PYTHON_EXE) flow/check_route.py cadc_part $(BUILD)/cadc_part/reports
 	$(PYTHON_EXE) flow/check_route.py cadc_top $(BUILD)/cadc_top/reports
 	$(MAKE) equiv
-	$(MAKE) eco-final
+	$(MAKE) $(ECO_DIR)/final.odb $(ECO_DIR)/synth.v
 	$(MAKE) equiv-cadc_top_eco
 
 # The top reads the partition's views from its routed layout, so the
@@ -663,6 +663,9 @@ $(ECO_DIR)/reports/eco_paths.txt: $(ECO_DIR)/final.odb $(TOP_DIR)/final.odb flow
 	@cat $@
 
 $(eval $(call top_abstract,$(ECO_DIR)))
+
+# The ECO's equivalence takes its hints from the patched RTL's synthesis.
+equiv-cadc_top_eco: $(ECO_DIR)/synth.v
 
 eco-synth: $(ECO_DIR)/synth.v
 eco-final: $(ECO_DIR)/final.odb $(ECO_DIR)/final.png $(ECO_DIR)/reports/eco_paths.txt
