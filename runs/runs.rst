@@ -359,3 +359,13 @@ repaired, so the hold column is given only from the clock tree on.
      - 0
      - 0
      - 2 spares and a tie pin, 8 nets rerouted on met1 to met3, no cell added or moved; first trial missed the slew limit by 8 ps at ss
+   * - `Release 1.9 <32-release-1-9.rst>`_
+     - 3bad3f2
+     - cadc_part, cadc_top, cadc_top_eco
+     - sign-off, release
+     - +0.261 / +1.128 / +1.128
+     - 0
+     - +0.106 / +0.098 / +0.098
+     - 0
+     - 0
+     - PASS for all three and every check on both tops; release 1.8 rebuilt checksum for checksum; ECO: 0 cells changed, 8 nets rerouted, via3 to met5 held
