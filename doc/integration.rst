@@ -12,8 +12,10 @@ ports, registers and rules that a host or a testbench sees are in the
 interface specification (*Column ADC back end: interface*), and the reasons
 behind the floorplan are in *Column ADC back end: plan*.
 
-Figures come from the release build of release 1.7, commit ff8f7e5, and
-its sign-off runs (run 25).
+Figures come from the release build of release 1.9, commit 3bad3f2, and
+its sign-off runs (run 32). Release 1.9 is release 1.8 with one change
+made in metal on its top (section SET_BUSY ECO), and every figure of
+release 1.8 stands for it.
 
 Outline
 -------
@@ -391,7 +393,8 @@ partition view changes, and the hand-off gives the ECO's views in
 ``cadc_top_eco/`` beside release 1.8's.
 
 The touched paths all run on ``clk_ref`` (33.3 ns). Their worst slack, from
-``make eco-final`` on release 1.8's top and on the ECO's (run 31), is:
+``make eco-final`` on release 1.8's top and on the ECO's (runs 31 and 32),
+is:
 
 ===================================  ===================  ===================
 Slack at the changed registers (ns)  Release 1.8          Release 1.9
@@ -469,16 +472,25 @@ at every corner. So the following are estimates:
 Sign-off status
 ---------------
 
-Both levels give SIGNOFF PASS in the whole sign-off of the release build
-of release 1.8 (run 30), and in its release runs, with DRC, LVS, IR drop,
-timing in every mode and corner, the testbench on RTL and gate-level
-netlists, coverage and mutants. The project's own checks of the targets
-that the sign-off command does not measure pass on the same build: flat
-timing across both levels, phase matching, skew within a phase, scan
-shift, the four-state reset and the floorplan.
+Both levels and the ECO's top give SIGNOFF PASS in the whole sign-off of
+the release build of release 1.9 (run 32), and in its release runs, with
+DRC, LVS, IR drop, timing in every mode and corner, the testbench on RTL
+and gate-level netlists, coverage and mutants. The ECO's run also holds
+its layout to release 1.8's top (base layers, pins, pin order, outline,
+clock tree, and via3 to met5) and proves its netlist equal to the patched
+RTL. The project's own checks of the targets that the sign-off command
+does not measure pass on both tops of the same build: flat timing across
+both levels, phase matching, skew within a phase, scan shift, the
+four-state reset and the floorplan.
 
 Open items
 ----------
+
+For 3 ``clk_ref`` cycles after the PLL lowers its lock, a read can return
+``SET_BUSY`` = 0 while the core is already in reset, because the register
+port sees the lock through its synchronizer (*Column ADC back end:
+interface*, section Register map). A host that acts on ``SET_BUSY`` = 0
+and must be sure reads ``STATUS`` once more after those cycles.
 
 No target of the specification is open. Phase matching keeps 63 ps of
 margin at ss on the final layout, after the trim of the phase trees on the
