@@ -342,7 +342,9 @@ cells). They appear in the hand-off netlists as instances named
 ``spare_<cluster>_lo`` and ``spare_<cluster>_hi`` and every output open.
 The spare flops are in no scan chain and have their clock tied low. A tool
 that flags undriven loads or unloaded drivers will list their outputs,
-which is expected.
+which is expected. In release 1.9, ``spare_regs_nand2_2`` and
+``spare_regs_nor2_0`` are part of the logic (section SET_BUSY ECO), which
+leaves 96 spares at the top.
 
 SET_BUSY ECO (release 1.9)
 --------------------------
