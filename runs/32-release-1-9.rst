@@ -97,5 +97,7 @@ ECO's patched bench (design 14 of 14, bench 16 of 16) and everything up to
 the ECO's equivalence, which stopped because CI had not built the patched
 RTL's synthesis, whose hints it reads (``error copying
 ".../cadc_top_eco/stages"``). Commit 3674db6 builds it, and the
-equivalence then passed in the same clone. CI's result on the next clean
-clone is given in the README.
+equivalence then passed in the same clone. CI on a clean clone of commit
+3674db6, alone on the machine, passed in 28 min 37 s (``CI_EXIT=0``), with
+the ECO's patched bench, the ECO stage and its equivalence
+(``Verdict: EQUIVALENT (exit 0)``).
