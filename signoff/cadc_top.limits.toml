@@ -22,6 +22,12 @@ ir_drop_pct = 2.0
 top_layer = "met5"
 top_supply_layer = "met5"
 
+[power.macro_mw]
+# The specification assumes 3 mW for each SRAM. The kit's typical Liberty
+# view gives 2.31 mW on the workload (release 1.8 sign-off), so the rest,
+# 0.69 mW, is added to each instance. The PLL's view carries its 4.5 mW.
+sky130_sram_1kbyte_1rw1r_32x256_8 = 0.69
+
 [[timing.clock]]
 name = "clk_buf"
 modes = ["func"]
