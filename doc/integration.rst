@@ -242,10 +242,14 @@ Signal           Rule
 ===============  ==================================================================
 ``rst_n``        Changes only while ``scan_clk`` stands still, which then stays
                  still for at least 16 ns.
-``scan_en``      Changes only while ``scan_clk`` is low.
+``scan_en``      Changes only from a falling edge of ``scan_clk`` to 10 ns after
+                 it.
 ``scan_in``      May change from 0 to 12 ns after a rising edge of ``scan_clk``.
 ``scan_out``     Settles at least 12 ns before each rising edge and holds until it.
 ===============  ==================================================================
+
+The ``scan_in`` and ``scan_out`` budgets count from the scan clock at the
+registers, not at the pin.
 
 There are four chains. Chain ``k`` enters ``u_part0`` at the top's
 ``scan_in[k]``, runs through ``u_part0``, ``u_part1``, ``u_part2`` and
@@ -292,11 +296,12 @@ Register port
 
 The host reaches nine 16-bit registers through an asynchronous four-phase
 handshake (``reg_req``, ``reg_ack``) on an 8-bit address, synchronized into
-``clk_ref``. The port works while the PLL is off or the core is in reset. An
-access takes about 4 ``clk_ref`` cycles from ``reg_req`` to ``reg_ack`` and
-the same for the release. The handshake, the field layout and every rule of
-access are in *Column ADC back end: interface*, sections Register port and
-Register map.
+``clk_ref``. The port works while the PLL is off or the core is in reset.
+``reg_ack`` rises 2 to 4 ``clk_ref`` cycles after ``reg_req`` rises and falls
+2 to 4 cycles after it falls. A request held across a block reset is
+acknowledged at most 6 cycles after ``rst_n`` rises. The handshake, the
+field layout and every rule of access are in *Column ADC back end:
+interface*, sections Register port and Register map.
 
 =======  ===============  ==========================================================
 Address  Name             Use

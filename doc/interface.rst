@@ -73,6 +73,18 @@ Port                              Dir     Width   Timing and use
 Partition ``p`` (instance ``u_part<p>``, left to right) serves top columns
 ``128p`` to ``128p + 127``, and its ``col_cmp[j]`` is top ``col_cmp[128p + j]``.
 
+A read is a cycle with ``rd_en`` = 1. The pin register samples ``rd_en`` and
+``rd_addr`` at ``clk_ph0`` edge ``e``, and ``rd_data`` changes at edge
+``e + 3``. Word ``w`` holds the shadow register of the partition's column
+``2w`` in bits 15:0 and that of column ``2w + 1`` in bits 31:16, and
+``rd_addr`` stays below ``COLS`` / 2. ``rd_data`` holds the last word read
+until the next read's data arrives, and the partition reset clears it. Reads
+may come in consecutive cycles, each returning its word three edges later.
+A column's flip flag and count direction have no reset, like its
+accumulator. ``CLEAR`` sets the flip flag, so a ``COUNT`` before the next
+arm command leaves the accumulator unchanged, and a column is defined from
+its first ``CLEAR`` after a reset.
+
 Column measurement
 ------------------
 
@@ -191,7 +203,8 @@ Sequencer idle, settings valid and enabled    The row starts at most 6 cycles la
 A row running, no request waiting             The request waits and its row starts right after  Not counted
                                               the running row's last cycle.
 A row running and a request waiting           The new request is dropped.                       Counted
-Settings valid and ``ENABLE`` = 0             The request is ignored.                           Not counted
+Settings valid and ``ENABLE`` = 0             The request is ignored, also while a row is       Not counted
+                                              running.
 Settings not yet valid after a core reset     The request waits and its row starts once the     Second one counted
                                               settings have arrived. A second one is dropped.
 Core in reset                                 Ignored. A ``line_start`` that is still high      Not counted
@@ -199,7 +212,9 @@ Core in reset                                 Ignored. A ``line_start`` that is 
 ============================================  ================================================  ==================
 
 A row counts as running from the cycle in which its request is taken, which
-ends two cycles before its cycle 0 reaches the pins. Of two edges at the
+ends two cycles before its cycle 0 reaches the pins. It stops running after
+its last cycle at the sequencer, two cycles before that cycle reaches the
+pins, and an edge seen later finds the sequencer idle. Of two edges at the
 minimum spacing, the second one therefore finds the first row running and
 waits.
 
@@ -225,7 +240,8 @@ Settings and row start
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The row takes ``M``, the black level and ``ENABLE`` from the core's holding
-register in its cycle 0, in one step. A write to ``CTRL`` or ``BLACK`` is
+register in one step, in the cycle in which its request is taken (two cycles
+before its cycle 0 reaches the pins). A write to ``CTRL`` or ``BLACK`` is
 performed on the ``clk_ref`` edge on which ``reg_ack`` rises. One ``clk_ref``
 cycle later the register port copies both registers and sends the copy to the
 holding register as one set. The core takes it within 2 ``clk_ref`` cycles of
@@ -233,9 +249,10 @@ the write, or within 11 if the write has to wait for a transfer that is
 already on its way. ``SET_BUSY`` falls at most 3 ``clk_ref`` cycles after the
 core has taken the set. A core in reset takes no set (see Resets).
 
-A row that starts while a set is on its way takes the previous set, and a set
-that arrives in the same cycle as a row start applies from the next row. So
-each row runs with the one set that the holding register had in its cycle 0.
+A row whose request is taken while a set is on its way takes the previous
+set, and a set that arrives in the cycle in which a request is taken applies
+from the next row. So each row runs with the one set that the holding
+register had in that cycle.
 A set is a copy of both registers at one moment, though, and not a record of
 one write. A change of ``M`` and black level takes two writes and reaches
 the core as two sets, and a row that starts between them runs with the new
@@ -329,13 +346,15 @@ is off or the core is in reset. An access is a four-phase handshake:
    ``reg_req``. It holds all three until ``reg_req`` falls.
 2. The block synchronizes ``reg_req`` (two ``clk_ref`` registers), performs
    the access once and raises ``reg_ack``. For a read, ``reg_rdata`` is
-   valid when ``reg_ack`` rises and holds until the next access.
+   valid when ``reg_ack`` rises and holds until the next read. A write
+   leaves it unchanged.
 3. The host lowers ``reg_req``, and the block lowers ``reg_ack`` once it has
    seen ``reg_req`` low.
 
-The block takes a new request only after ``reg_ack`` has fallen. An access
-completes in about 4 ``clk_ref`` cycles from ``reg_req`` to ``reg_ack`` and
-the same again for the fall.
+The block takes a new request only after ``reg_ack`` has fallen.
+``reg_ack`` rises 2 to 4 ``clk_ref`` cycles after ``reg_req`` rises and falls
+2 to 4 cycles after it falls. A request held across a block reset is
+acknowledged at most 6 cycles after ``rst_n`` rises.
 
 A block reset clears ``reg_ack`` and ``reg_rdata`` at once, also in the
 middle of an access. ``reg_ack`` falling while ``reg_req`` is high therefore
@@ -398,10 +417,10 @@ Lock loss, or a write of        1 in the same read as ``PLL_LOCK`` = 0, 2 to 3 `
                                 core is already in reset.
 Release edge                    The resend starts on the next ``clk_ref`` edge and carries the
                                 values that ``CTRL`` and ``BLACK`` hold then. The core takes it
-                                within 2 cycles, and ``SET_BUSY`` falls on the second or third
-                                edge after that. A read performed 5 or more cycles after the
-                                release edge returns 0, unless a write or another reset came in
-                                between.
+                                within one cycle, and ``SET_BUSY`` falls on the second or third
+                                edge after the resend starts. A read performed 5 or more cycles
+                                after the release edge returns 0, unless a write or another
+                                reset came in between.
 Write of ``CTRL`` or ``BLACK``  1 from the write until the core has taken a set that carries
                                 it.
 ==============================  ================================================================

@@ -144,8 +144,9 @@ specification, section Register map). A write to ``CTRL`` or ``BLACK`` sends
 ``ENABLE``, ``MSEL`` and ``BLACK`` as one set to a holding register in the
 sequencer. The transfer uses a level request and acknowledge through
 ``cadc_sync``, with the data held stable while the request is high. The
-sequencer copies the holding register in cycle 0 of each row, in one step, so
-a row always uses one complete set (R7).
+sequencer copies the holding register in one step, in the cycle in which a
+row's request is taken (two cycles before its cycle 0 reaches the pins), so a
+row always uses one complete set (R7).
 
 The three event counters are kept in the core and cross back to ``clk_ref``
 in Gray code, one ``cadc_sync`` per bit. ``PLL_LOCK`` crosses through its
@@ -209,7 +210,11 @@ Column slice                  ``cadc_col``     ``clk_ph0`` to      Samples retim
 Partition command path        ``cadc_part``    ``clk_ph0``         Two registers (pin and group).
 Partition readout             ``cadc_part``    ``clk_ph0``         Three edges: the pin register samples ``rd_en``
                                                                    and ``rd_addr`` at edge ``e`` and ``rd_data``
-                                                                   changes at edge ``e + 3``.
+                                                                   changes at edge ``e + 3``. Word ``w`` holds
+                                                                   column ``2w`` in bits 15:0 and ``2w + 1`` in
+                                                                   bits 31:16. ``rd_data`` holds the last word
+                                                                   read until the next read's data arrives, and
+                                                                   reads may come in consecutive cycles.
 Broadcast                     ``cadc_bcast``   ``clk_ph0``,        One register for ``win_cmd`` (``clk_ph0``) and one
                                                ``clk_buf``         for ``rd_en`` and ``rd_addr`` (``clk_buf``).
 Row sequencer                 ``cadc_seq``     ``clk_ph0``         Command path of four registers from its output
