@@ -369,3 +369,13 @@ repaired, so the hold column is given only from the clock tree on.
      - 0
      - 0
      - PASS for all three and every check on both tops; release 1.8 rebuilt checksum for checksum; ECO: 0 cells changed, 8 nets rerouted, via3 to met5 held
+   * - `Release 1.9 with each SRAM at 3 mW <33-sram-power-3mw.rst>`_
+     - e5d7304
+     - cadc_part, cadc_top, cadc_top_eco
+     - sign-off, release
+     - +0.261 / +1.128 / +1.128
+     - 0
+     - +0.106 / +0.098 / +0.098
+     - 0
+     - 0
+     - PASS for all three and every check on both tops with the top's limits counting each SRAM at 3 mW; power 143.0 mW (137.5 before), VDD drop 0.320% (0.317% before), VDDA 0.36% unchanged

@@ -24,7 +24,7 @@ cadc_top,exceptions,24
 cadc_top,hold_slack_ns,0.098199
 cadc_top,max_delays_ns,25
 cadc_top,period_ns,33.3333
-cadc_top,power_mw,137.484
+cadc_top,power_mw,143.004
 cadc_top,setup_slack_ns,1.12831
 cadc_top,synth_cells,3372
 cadc_top,timed_endpoints,16549
@@ -40,7 +40,7 @@ cadc_top_eco,exceptions,24
 cadc_top_eco,hold_slack_ns,0.098199
 cadc_top_eco,max_delays_ns,25
 cadc_top_eco,period_ns,33.3333
-cadc_top_eco,power_mw,137.484
+cadc_top_eco,power_mw,143.004
 cadc_top_eco,setup_slack_ns,1.12829
 cadc_top_eco,synth_cells,3339
 cadc_top_eco,timed_endpoints,16549
