@@ -12,9 +12,10 @@ ports, registers and rules that a host or a testbench sees are in the
 interface specification (*Column ADC back end: interface*), and the reasons
 behind the floorplan are in *Column ADC back end: plan*.
 
-Figures come from the release build of release 1.9, commit 3bad3f2, and
-its sign-off runs (run 32). Release 1.9 is release 1.8 with one change
-made in metal on its top (section SET_BUSY ECO), and every figure of
+Figures come from the release build of release 1.9, whose sources are
+those of commit 3bad3f2, and its sign-off runs at commit e5d7304 (run 33),
+whose limits count each SRAM at 3 mW. Release 1.9 is release 1.8 with one
+change made in metal on its top (section SET_BUSY ECO), and every figure of
 release 1.8 stands for it.
 
 Outline
@@ -425,28 +426,24 @@ Power and IR drop
 The power figure is taken at tt_025C_1v80 on the testbench's workload test,
 which runs rows back to back at M = 4 and then at M = 1 with the stream
 always ready. It is averaged over the whole run, bring-up included, in the
-sign-off of the release build of release 1.8 (run 30). Each macro counts
-once, with what its own view gives: a partition its own sign-off figure,
-an SRAM its typical Liberty view, and the PLL its Liberty leakage on
-``vdda``.
+sign-off of the release build (run 33). A partition counts with its own
+sign-off figure and the PLL with its Liberty leakage on ``vdda``. Each SRAM
+counts at the specification's 3 mW: its typical Liberty view gives 2.31 mW
+on the workload, and the top's limits add 0.69 mW to each instance.
 
 =========================  ===========  ==================================================
 Part                       mW           Basis
 =========================  ===========  ==================================================
 Partitions                 101.4        Four at 25.35 mW each (their own sign-off run)
-SRAMs                      18.5         Eight at 2.31 mW each, from the typical Liberty
-                                        view alone, so an estimate
+SRAMs                      24.0         Eight at 3 mW each, an estimate: 2.31 mW from the
+                                        typical Liberty view and 0.69 mW from the limits
 PLL                        4.5          Liberty leakage on ``vdda``
 Top's own cells            13.1         Clock 7.5, sequential 5.0, combinational 0.5
-Total                      137.5
+Total                      143.0
 =========================  ===========  ==================================================
 
-Release 1.7 reported 165.8 mW because its sign-off limits added 3 mW for
-each SRAM and 4.5 mW for the PLL on top of their Liberty power. Those
-figures are gone from the limits, and the drops below fell with them.
-
 =================================  ==============  ======
-Static IR drop (run 30)            Measured        Limit
+Static IR drop (run 33)            Measured        Limit
 =================================  ==============  ======
 ``VDD`` / ``VSS``, top             0.32% / 0.30%   2%
 ``VDD`` / ``VSS``, partition       0.12% / 0.14%   1%
@@ -472,15 +469,15 @@ at every corner. So the following are estimates:
   10% derate.
 - The slew on the SRAMs' address and mask pins, which the SDC's 0.5 ns limit
   judges in place of the kit's 0.04 ns that no cell meets at ss.
-- The SRAMs' share of the power (2.31 mW each, from the typical view) and
-  of the IR drop.
+- The SRAMs' share of the power (3 mW each, as the specification assumes,
+  of which the typical view gives 2.31 mW) and of the IR drop.
 - The PLL's 4.5 mW and its output transition of 0.3 ns at every corner.
 
 Sign-off status
 ---------------
 
 Both levels and the ECO's top give SIGNOFF PASS in the whole sign-off of
-the release build of release 1.9 (run 32), and in its release runs, with
+the release build of release 1.9 (run 33), and in its release runs, with
 DRC, LVS, IR drop, timing in every mode and corner, the testbench on RTL
 and gate-level netlists, coverage and mutants. The ECO's run also holds
 its layout to release 1.8's top (base layers, pins, pin order, outline,

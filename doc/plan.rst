@@ -910,7 +910,11 @@ Power and IR drop
 The static IR drop may be 3% of the supply in all. The drops of the two
 levels add at a partition's cells, so the budget is split as 1% in the
 partition and 2% at the top. Each SRAM is counted at 3 mW (an estimate,
-1.67 mA at 1.8 V) and the PLL at 4.5 mW on ``VDDA`` (2.5 mA).
+1.67 mA at 1.8 V) and the PLL at 4.5 mW on ``VDDA`` (2.5 mA). In sign-off an
+SRAM's typical Liberty view gives 2.31 mW on the workload, and the top's
+limits add 0.69 mW to each instance. The top then takes 143.0 mW on the
+workload, and its worst drops are 0.36% on ``VDDA`` and 0.32% on ``VDD``
+(*Column ADC back end: integration notes*, section Power and IR drop).
 
 The partition has met1 rails and met4 straps, which are its supply pins. The
 top has met4 and met5 straps, met5 over the partitions and SRAMs, and a hole
