@@ -107,3 +107,12 @@ through the four chains, the four-state reset, and the floorplan (81 and 98
 spares, 2 used by the ECO on its top). ``make handoff`` rebuilt the views
 of the three (``SHA256SUMS`` lists 64 files), and ``make port-budgets
 pll-measured`` wrote both tables of the documents unchanged.
+
+CI
+--
+
+CI (``.ci/run`` with an empty HOME, in a clean clone of commit d32383f,
+alone on the machine) passed in 24 min 55 s (``CI_EXIT=0``), with the
+ECO's patched bench, the ECO stage and its equivalence (``Verdict:
+EQUIVALENT (exit 0)``). Commit d32383f holds the sources of e5d7304 and
+the documents and records of this run.
