@@ -299,8 +299,9 @@ The host reaches nine 16-bit registers through an asynchronous four-phase
 handshake (``reg_req``, ``reg_ack``) on an 8-bit address, synchronized into
 ``clk_ref``. The port works while the PLL is off or the core is in reset.
 ``reg_ack`` rises 2 to 4 ``clk_ref`` cycles after ``reg_req`` rises and falls
-2 to 4 cycles after it falls. A request held across a block reset is
-acknowledged at most 6 cycles after ``rst_n`` rises. The handshake, the
+2 to 4 cycles after it falls. A request that is high when ``rst_n``
+rises, or rises less than 2 cycles after it, is acknowledged instead at
+most 6 cycles after ``rst_n`` rises. The handshake, the
 field layout and every rule of access are in *Column ADC back end:
 interface*, sections Register port and Register map.
 

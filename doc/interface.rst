@@ -353,8 +353,9 @@ is off or the core is in reset. An access is a four-phase handshake:
 
 The block takes a new request only after ``reg_ack`` has fallen.
 ``reg_ack`` rises 2 to 4 ``clk_ref`` cycles after ``reg_req`` rises and falls
-2 to 4 cycles after it falls. A request held across a block reset is
-acknowledged at most 6 cycles after ``rst_n`` rises.
+2 to 4 cycles after it falls. A request that is high when ``rst_n``
+rises, or rises less than 2 cycles after it, is acknowledged instead at
+most 6 cycles after ``rst_n`` rises.
 
 A block reset clears ``reg_ack`` and ``reg_rdata`` at once, also in the
 middle of an access. ``reg_ack`` falling while ``reg_req`` is high therefore
